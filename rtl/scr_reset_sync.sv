@@ -1,0 +1,27 @@
+// ----------------------------------------------------------------------------
+// scr_reset_sync.sv : reset synchronizer, asynchronous assert
+// ----------------------------------------------------------------------------
+
+module scr_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  output logic rst_n
+);
+
+  logic meta_q;
+  logic sync_q;
+
+  // The only asynchronous reset in the design
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      meta_q <= 1'b0;
+      sync_q <= 1'b0;
+    end else begin
+      meta_q <= 1'b1;
+      sync_q <= meta_q;
+    end
+  end
+
+  assign rst_n = sync_q;
+
+endmodule
