@@ -1,0 +1,1391 @@
+// ----------------------------------------------------------------------------
+// karst_scr_tb.sv : self-checking top-level testbench
+// ----------------------------------------------------------------------------
+
+module karst_scr_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import scr_tb_pkg::*;
+  import scr_ref_pkg::*;
+
+  // The engine count is not visible at the ports, so the bench states the
+  // planned value and prints it with the workload figures.
+  localparam int ENGINES = 4;
+
+  // Test tiles start at 1 GB, clear of a state table at base 0
+  localparam logic [26:0] TILE_BASE  = 27'h080_0000;
+  localparam logic [33:0] MOVED_BASE = 34'h2_0000_0000;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real    core_period_ns = 0.714;
+  real    mc_period_ns   = 1.25;
+  real    last_mc_edge   = 0.0;
+  logic   clk_core       = 1'b0;
+  logic   clk_mc         = 1'b0;
+  logic   rst_core_n     = 1'b1;
+  logic   rst_mc_n       = 1'b1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("mc_period_ns=%f", mc_period_ns));
+    #0.2;
+    forever begin
+      #(core_period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    #0.45;
+    forever begin
+      #(mc_period_ns / 2.0);
+      clk_mc = ~clk_mc;
+    end
+  end
+
+  always @(posedge clk_mc) begin
+    last_mc_edge = $realtime;
+  end
+
+  // ==========================================================================
+  // Design and environment
+  // ==========================================================================
+
+  logic         scan_en       = 1'b0;
+  logic [7:0]   scan_in_core  = '0;
+  logic [1:0]   scan_in_mc    = '0;
+  logic [7:0]   scan_out_core;
+  logic [1:0]   scan_out_mc;
+
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [7:0]   axi_awid;
+  logic [33:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [511:0] axi_wdata;
+  logic [63:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [7:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [7:0]   axi_arid;
+  logic [33:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [7:0]   axi_rid;
+  logic [511:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+
+  logic         mc_cmd_valid;
+  logic         mc_cmd_ready;
+  logic         mc_cmd_write;
+  logic [27:0]  mc_cmd_addr;
+  logic [1:0]   mc_cmd_beats;
+  logic [7:0]   mc_cmd_qword_mask;
+  logic         mc_wdata_valid;
+  logic         mc_wdata_ready;
+  logic [511:0] mc_wdata_data;
+  logic         mc_wdata_last;
+  logic         mc_rdata_valid;
+  logic         mc_rdata_ready;
+  logic [511:0] mc_rdata_data;
+  logic         mc_rdata_last;
+
+  karst_scr dut (
+    .clk_core          (clk_core),
+    .clk_mc            (clk_mc),
+    .rst_core_n        (rst_core_n),
+    .rst_mc_n          (rst_mc_n),
+    .scan_en           (scan_en),
+    .scan_in_core      (scan_in_core),
+    .scan_out_core     (scan_out_core),
+    .scan_in_mc        (scan_in_mc),
+    .scan_out_mc       (scan_out_mc),
+    .axi_awvalid       (axi_awvalid),
+    .axi_awready       (axi_awready),
+    .axi_awid          (axi_awid),
+    .axi_awaddr        (axi_awaddr),
+    .axi_awlen         (axi_awlen),
+    .axi_awsize        (axi_awsize),
+    .axi_awburst       (axi_awburst),
+    .axi_wvalid        (axi_wvalid),
+    .axi_wready        (axi_wready),
+    .axi_wdata         (axi_wdata),
+    .axi_wstrb         (axi_wstrb),
+    .axi_wlast         (axi_wlast),
+    .axi_bvalid        (axi_bvalid),
+    .axi_bready        (axi_bready),
+    .axi_bid           (axi_bid),
+    .axi_bresp         (axi_bresp),
+    .axi_arvalid       (axi_arvalid),
+    .axi_arready       (axi_arready),
+    .axi_arid          (axi_arid),
+    .axi_araddr        (axi_araddr),
+    .axi_arlen         (axi_arlen),
+    .axi_arsize        (axi_arsize),
+    .axi_arburst       (axi_arburst),
+    .axi_rvalid        (axi_rvalid),
+    .axi_rready        (axi_rready),
+    .axi_rid           (axi_rid),
+    .axi_rdata         (axi_rdata),
+    .axi_rresp         (axi_rresp),
+    .axi_rlast         (axi_rlast),
+    .mc_cmd_valid      (mc_cmd_valid),
+    .mc_cmd_ready      (mc_cmd_ready),
+    .mc_cmd_write      (mc_cmd_write),
+    .mc_cmd_addr       (mc_cmd_addr),
+    .mc_cmd_beats      (mc_cmd_beats),
+    .mc_cmd_qword_mask (mc_cmd_qword_mask),
+    .mc_wdata_valid    (mc_wdata_valid),
+    .mc_wdata_ready    (mc_wdata_ready),
+    .mc_wdata_data     (mc_wdata_data),
+    .mc_wdata_last     (mc_wdata_last),
+    .mc_rdata_valid    (mc_rdata_valid),
+    .mc_rdata_ready    (mc_rdata_ready),
+    .mc_rdata_data     (mc_rdata_data),
+    .mc_rdata_last     (mc_rdata_last)
+  );
+
+  scr_axi_master u_axi (
+    .clk     (clk_core),
+    .rst_n   (rst_core_n),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .awid    (axi_awid),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .awsize  (axi_awsize),
+    .awburst (axi_awburst),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wlast   (axi_wlast),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .bid     (axi_bid),
+    .bresp   (axi_bresp),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arburst (axi_arburst),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast)
+  );
+
+  hbm_controller_model u_hbm (
+    .clk            (clk_mc),
+    .rst_n          (rst_mc_n),
+    .cmd_valid      (mc_cmd_valid),
+    .cmd_ready      (mc_cmd_ready),
+    .cmd_write      (mc_cmd_write),
+    .cmd_addr       (mc_cmd_addr),
+    .cmd_beats      (mc_cmd_beats),
+    .cmd_qword_mask (mc_cmd_qword_mask),
+    .wdata_valid    (mc_wdata_valid),
+    .wdata_ready    (mc_wdata_ready),
+    .wdata_data     (mc_wdata_data),
+    .wdata_last     (mc_wdata_last),
+    .rdata_valid    (mc_rdata_valid),
+    .rdata_ready    (mc_rdata_ready),
+    .rdata_data     (mc_rdata_data),
+    .rdata_last     (mc_rdata_last)
+  );
+
+  scr_ref_model model  = new();
+  scr_random    random = new(1);
+  string        test   = "smoke";
+  int           seed   = 1;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  bit core_started = 0;
+  bit mc_started   = 0;
+  bit core_settled = 0;
+  bit mc_settled   = 0;
+
+  always @(negedge rst_core_n) begin
+    core_started = 1;
+    core_settled = 0;
+  end
+
+  always @(negedge rst_mc_n) begin
+    mc_started = 1;
+    mc_settled = 0;
+  end
+
+  // handshake outputs gated with the reset (asynchronous part)
+  always @(negedge rst_core_n) begin
+    #0.005;
+    assert (!(axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
+      else fail("core reset asserted: AXI handshake outputs not gated at once");
+  end
+
+  always @(negedge rst_mc_n) begin
+    #0.005;
+    assert (!(mc_cmd_valid || mc_wdata_valid || mc_rdata_ready))
+      else fail("memory-side reset asserted: handshake outputs not gated at once");
+  end
+
+  // no transfer offered or taken at an edge inside a reset
+  always @(posedge clk_core) begin
+    if (core_started && !rst_core_n) begin
+      assert (!(axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
+        else fail($sformatf("core reset asserted at a clk_core edge: awready %b wready %b arready %b bvalid %b rvalid %b",
+                            axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+      assert (!((axi_awvalid && axi_awready) || (axi_wvalid && axi_wready) || (axi_arvalid && axi_arready)
+                || (axi_bvalid && axi_bready) || (axi_rvalid && axi_rready)))
+        else fail("AXI handshake completed while the core reset is asserted");
+    end
+  end
+
+  always @(posedge clk_mc) begin
+    if (mc_started && !rst_mc_n) begin
+      assert (!(mc_cmd_valid || mc_wdata_valid || mc_rdata_ready))
+        else fail($sformatf("memory-side reset asserted at a clk_mc edge: cmd_valid %b wdata_valid %b rdata_ready %b",
+                            mc_cmd_valid, mc_wdata_valid, mc_rdata_ready));
+      assert (!((mc_cmd_valid && mc_cmd_ready) || (mc_wdata_valid && mc_wdata_ready)
+                || (mc_rdata_valid && mc_rdata_ready)))
+        else fail("memory-side handshake completed while rst_mc_n is asserted");
+    end
+  end
+
+  // no unknown control output once a reset has acted
+  always @(posedge clk_core) begin
+    if (core_started && rst_core_n) begin
+      if (core_settled) begin
+        assert (!$isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, scan_out_core}))
+          else fail($sformatf("unknown AXI handshake output after reset: awready %b wready %b arready %b bvalid %b rvalid %b",
+                              axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+        assert (!(axi_bvalid && $isunknown({axi_bid, axi_bresp})))
+          else fail("unknown bid or bresp with bvalid");
+        assert (!(axi_rvalid && $isunknown({axi_rid, axi_rresp, axi_rlast})))
+          else fail("unknown rid, rresp or rlast with rvalid");
+      end
+      core_settled = 1;
+    end
+  end
+
+  always @(posedge clk_mc) begin
+    if (mc_started && rst_mc_n) begin
+      if (mc_settled) begin
+        assert (!$isunknown({mc_cmd_valid, mc_wdata_valid, mc_rdata_ready, scan_out_mc}))
+          else fail($sformatf("unknown memory-side handshake output after reset: cmd_valid %b wdata_valid %b rdata_ready %b",
+                              mc_cmd_valid, mc_wdata_valid, mc_rdata_ready));
+        assert (!(mc_cmd_valid && $isunknown({mc_cmd_write, mc_cmd_addr, mc_cmd_beats, mc_cmd_qword_mask})))
+          else fail("unknown memory-side command field with mc_cmd_valid");
+        assert (!(mc_wdata_valid && $isunknown(mc_wdata_last)))
+          else fail("unknown mc_wdata_last with mc_wdata_valid");
+      end
+      mc_settled = 1;
+    end
+  end
+
+  // B in AW order, R bursts whole, per ID, with rlast on the last beat only
+  logic [7:0]  aw_order [$];
+  int unsigned read_beats [logic [7:0]][$];
+  bit          r_in_burst     = 0;
+  logic [7:0]  r_burst_id     = '0;
+  int unsigned r_burst_seen   = 0;
+  int unsigned r_burst_length = 0;
+
+  always @(negedge rst_core_n) begin
+    aw_order.delete();
+    read_beats.delete();
+    r_in_burst = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (core_started && rst_core_n) begin
+      if (axi_awvalid && axi_awready) begin
+        aw_order.push_back(axi_awid);
+      end
+      if (axi_arvalid && axi_arready) begin
+        read_beats[axi_arid].push_back(int'(axi_arlen) + 1);
+      end
+      if (axi_bvalid && axi_bready) begin
+        assert (aw_order.size() != 0 && aw_order[0] == axi_bid)
+          else fail($sformatf("bid %0d out of AW order (oldest AW id %0d)", axi_bid,
+                              aw_order.size() != 0 ? int'(aw_order[0]) : -1));
+        if (aw_order.size() != 0) begin
+          void'(aw_order.pop_front());
+        end
+      end
+      if (axi_rvalid && axi_rready) begin
+        if (!r_in_burst) begin
+          assert (read_beats.exists(axi_rid) && read_beats[axi_rid].size() != 0)
+            else fail($sformatf("R burst of id %0d with no read of that id", axi_rid));
+          r_burst_length = (read_beats.exists(axi_rid) && read_beats[axi_rid].size() != 0)
+                           ? read_beats[axi_rid].pop_front() : 1;
+          r_burst_id     = axi_rid;
+          r_burst_seen   = 0;
+          r_in_burst     = 1;
+        end
+        assert (axi_rid == r_burst_id)
+          else fail($sformatf("R beat of id %0d inside a burst of id %0d", axi_rid, r_burst_id));
+        r_burst_seen++;
+        assert (axi_rlast == (r_burst_seen == r_burst_length))
+          else fail($sformatf("id %0d: rlast %b on beat %0d of %0d", axi_rid, axi_rlast, r_burst_seen,
+                              r_burst_length));
+        if (axi_rlast || r_burst_seen >= r_burst_length) begin
+          r_in_burst = 0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test);
+      $error("bench failed");
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk_core) begin
+    if (error_count >= error_limit) begin
+      note("error limit reached");
+      finish_run();
+    end
+  end
+
+  // Test steps end a quarter cycle after the edge, so that a request pushed
+  // by a test never races the driver at that edge.
+  task automatic tick();
+    @(posedge clk_core);
+    #(core_period_ns / 4.0);
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) tick();
+  endtask
+
+  task automatic wait_quiet(string what, int limit = 20000);
+    int waited = 0;
+    while (u_axi.busy() || model.outstanding() != 0) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: traffic not finished after %0d cycles; outstanding:%s", what, limit,
+                       model.pending_text()));
+        finish_run();
+      end
+    end
+    cycles(2);
+  endtask
+
+  task automatic wait_writes(string what, int limit);
+    int waited = 0;
+    while (model.writes.size() != 0 || u_axi.aw_queue.size() != 0 || u_axi.w_queue.size() != 0) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: writes not answered after %0d cycles; outstanding:%s", what, limit,
+                       model.pending_text()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Requests
+  // ==========================================================================
+
+  function automatic logic [26:0] tile_at(int line, int slot);
+    return TILE_BASE + 27'(line * 32 + slot);
+  endfunction
+
+  function automatic void issue(axi_request request);
+    request.tag = model.new_tag();
+    u_axi.push(request);
+  endfunction
+
+  function automatic axi_request read_of(logic [7:0] id, logic [26:0] tile);
+    axi_request request = make_read(id, address_of(tile));
+    issue(request);
+    return request;
+  endfunction
+
+  function automatic axi_request write_of(logic [7:0] id, logic [26:0] tile, tile_t data);
+    axi_request request = make_write(id, address_of(tile), data);
+    issue(request);
+    return request;
+  endfunction
+
+  function automatic void fit_beats(axi_request request);
+    while (request.data.size() < request.beats()) begin
+      request.data.push_back(beat_t'({random.next(), random.next(), random.next(), random.next(),
+                                      random.next(), random.next(), random.next(), random.next()}));
+      request.strobe.push_back('1);
+    end
+    while (request.data.size() > request.beats()) begin
+      void'(request.data.pop_back());
+      void'(request.strobe.pop_back());
+    end
+  endfunction
+
+  function automatic axi_request config_request(logic [11:0] offset, logic [63:0] value);
+    tile_t data = '0;
+    data[63:0] = value;
+    return make_write(8'(random.below(8)), WINDOW_BASE + 34'(offset), data);
+  endfunction
+
+  // one of the bursts that the intake must refuse
+  function automatic axi_request bad_request(logic [26:0] tile, int variant, bit write);
+    axi_request request;
+    logic [7:0] id = 8'(random.below(8));
+    request = write ? make_write(id, address_of(tile), random.tile_with(64)) : make_read(id, address_of(tile));
+    case (variant)
+      0: request.length = 8'd0;
+      1: request.length = 8'd2;
+      2: request.length = 8'd3;
+      3: request.size = 3'd5;
+      4: request.burst = 2'b00;
+      5: request.burst = 2'b10;
+      6: request.address = request.address + 34'd64;
+      7: request.address = request.address + 34'd8;
+      default: begin
+        if (write) begin
+          request.strobe[random.below(2)][random.below(64)] = 1'b0;
+        end else begin
+          request.address = WINDOW_BASE + 34'(random.below(32) * 128);
+        end
+      end
+    endcase
+    if (write) begin
+      fit_beats(request);
+    end
+    return request;
+  endfunction
+
+  task automatic write_config(logic [11:0] offset, logic [63:0] value, string what);
+    issue(config_request(offset, value));
+    wait_quiet(what);
+  endtask
+
+  task automatic set_base(logic [33:0] base);
+    write_config(OFFSET_BASE, 64'(base), "STATE_BASE write");
+    if (model.state_base != base) begin
+      fail($sformatf("STATE_BASE write of %h not taken", base));
+    end
+  endtask
+
+  task automatic flush(bit invalidate, string what);
+    write_config(OFFSET_CONTROL, {62'b0, invalidate, 1'b1}, what);
+  endtask
+
+  // ==========================================================================
+  // Tiles
+  // ==========================================================================
+
+  logic [26:0] pool [$];
+
+  function automatic void preload(logic [26:0] tile, tile_t data);
+    u_hbm.preload_tile(model.state_base, tile, data);
+    model.preload(tile, data);
+  endfunction
+
+  function automatic void preload_reserved(logic [26:0] tile);
+    u_hbm.write_state(model.state_base, tile, STATE_RESERVED);
+    model.preload(tile, '0, 1);
+  endfunction
+
+  function automatic void preload_pool(int percent);
+    foreach (pool[index]) begin
+      if (random.chance(percent)) begin
+        preload(pool[index], random.any_tile());
+      end
+    end
+  endfunction
+
+  function automatic void read_pool(int ids);
+    foreach (pool[index]) begin
+      void'(read_of(8'(index % ids), pool[index]));
+    end
+  endfunction
+
+  // the stored form of every settled tile, after a flush
+  function automatic void check_memory(string when);
+    logic [26:0] tiles [$];
+    int          checked = 0;
+    model.tiles(tiles);
+    foreach (tiles[index]) begin
+      logic [26:0] tile = tiles[index];
+      version_t    latest;
+      logic [1:0]  expected;
+      logic [1:0]  seen;
+      logic [27:0] block = {tile, 1'b0};
+      if (!model.settled(tile, latest) || latest.undefined) begin
+        continue;
+      end
+      expected = latest.error ? STATE_RESERVED : state_of(latest.data);
+      seen     = u_hbm.read_state(model.state_base, tile);
+      checked++;
+      if (seen != expected) begin
+        fail($sformatf("%s: tile %h has state %s in memory, expected %s", when, tile, state_name(seen),
+                       state_name(expected)));
+        continue;
+      end
+      if (expected == STATE_SPARSE && u_hbm.read_block(block) != compress(latest.data)) begin
+        fail($sformatf("%s: tile %h stored sparse form %s, expected %s", when, tile,
+                       beat_head(u_hbm.read_block(block)), beat_head(compress(latest.data))));
+      end
+      if (expected == STATE_DENSE
+          && {u_hbm.read_block(block + 28'd1), u_hbm.read_block(block)} != latest.data) begin
+        fail($sformatf("%s: tile %h stored dense data differs", when, tile));
+      end
+    end
+    note($sformatf("%s: %0d tiles checked in memory", when, checked));
+  endfunction
+
+  // rewrite every tile that a reset left undefined or reserved
+  task automatic restore_pool(string what);
+    foreach (pool[index]) begin
+      version_t latest;
+      if (model.settled(pool[index], latest) && (latest.undefined || latest.error)) begin
+        void'(write_of(8'(index % 4), pool[index], random.any_tile()));
+      end
+    end
+    wait_quiet(what);
+    flush(0, what);
+  endtask
+
+  task automatic random_traffic(int count, int error_percent, int config_percent, int max_gap);
+    for (int op = 0; op < count; op++) begin
+      logic [26:0] tile = pool[random.below(pool.size())];
+      int unsigned pick = random.below(100);
+      logic [7:0]  id   = 8'(random.below(8));
+      if (pick < error_percent) begin
+        issue(bad_request(tile, int'(random.below(9)), random.chance(50)));
+      end else if (pick < error_percent + config_percent) begin
+        case (random.below(3))
+          0:       issue(config_request(OFFSET_CONTROL, 64'd1));
+          1:       issue(config_request(OFFSET_BASE, 64'(model.state_base)));
+          default: issue(config_request(12'h100 + 12'(random.below(30) * 128), 64'd1));
+        endcase
+      end else if (pick < 58) begin
+        void'(read_of(id, tile));
+      end else begin
+        void'(write_of(id, tile, random.any_tile()));
+      end
+      cycles(int'(random.below(max_gap + 1)));
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets inside a run
+  // ==========================================================================
+
+  // assert away from the edges of both clocks
+  task automatic off_edge(real fraction);
+    real since_mc;
+    @(posedge clk_core);
+    #(core_period_ns * fraction);
+    since_mc = $realtime - last_mc_edge;
+    if (since_mc < 0.1 || since_mc > mc_period_ns - 0.1) begin
+      #0.15;
+    end
+  endtask
+
+  task automatic assert_resets(bit core, bit mc, real fraction = 0.3);
+    off_edge(fraction);
+    if (core) begin
+      rst_core_n = 1'b0;
+      model.core_reset();
+      u_axi.clear();
+    end
+    if (mc) begin
+      rst_mc_n = 1'b0;
+      model.mc_reset_begin();
+    end
+    u_hbm.wdata_hold   = 0;
+    u_hbm.split_writes = 0;
+  endtask
+
+  // release after the minimum length in each domain
+  task automatic release_resets(bit core, bit mc, int length = 4);
+    fork
+      if (core) begin
+        repeat (length) @(posedge clk_core);
+        #(core_period_ns * 0.3);
+        rst_core_n = 1'b1;
+      end
+      if (mc) begin
+        repeat (length) @(posedge clk_mc);
+        #(mc_period_ns * 0.3);
+        rst_mc_n = 1'b1;
+        model.mc_reset_end();
+      end
+    join
+  endtask
+
+  // A read is raised at the first edge after the release and must be taken
+  // as soon as AR is ready again. The recovery bound is checked only when no
+  // older read is left, because a read queue that is legally full also holds
+  // AR low.
+  task automatic reset_with_access(bit core, bit mc, logic [26:0] probe, string what, real fraction = 0.3);
+    longint handshakes;
+    int     bound;
+    int     waited = 0;
+    bit     clear_path;
+    assert_resets(core, mc, fraction);
+    release_resets(core, mc);
+    clear_path = model.read_count == 0 && u_axi.ar_queue.size() == 0;
+    handshakes = u_axi.ar_handshakes;
+    void'(read_of(8'd200, probe));
+    bound = 64 + (core ? int'($ceil(u_hbm.latency_ns / core_period_ns)) : 0);
+    while (u_axi.ar_handshakes == handshakes) begin
+      tick();
+      waited++;
+      if (waited > 4 * bound) begin
+        fail($sformatf("%s: AR not ready %0d cycles after the reset", what, waited));
+        finish_run();
+      end
+    end
+    if (clear_path && waited > bound) begin
+      fail($sformatf("%s: AR ready again %0d cycles after the release, bound %0d", what, waited, bound));
+    end
+    note($sformatf("%s: first read taken %0d cycles after the release%s", what, waited,
+                   clear_path ? "" : " (older reads pending, bound not applied)"));
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // smoke: each tile kind, configuration writes, read-back
+  // --------------------------------------------------------------------------
+
+  task automatic test_smoke();
+    set_base('0);
+
+    preload(tile_at(1, 1), random.tile_with(1));
+    preload(tile_at(1, 2), random.tile_with(SPARSE_LIMIT));
+    preload(tile_at(1, 3), random.tile_with(SPARSE_LIMIT + 1));
+    preload(tile_at(1, 4), random.tile_with(64));
+    preload(tile_at(1, 5), random.tile_with(12));
+    preload(tile_at(1, 7), random.tile_with(40));
+    for (int slot = 0; slot < 8; slot++) begin
+      pool.push_back(tile_at(1, slot));
+    end
+    read_pool(8);
+    wait_quiet("preloaded reads");
+
+    for (int slot = 0; slot < 5; slot++) begin
+      pool.push_back(tile_at(2, slot));
+    end
+    void'(write_of(8'd1, tile_at(2, 0), '0));
+    void'(write_of(8'd1, tile_at(2, 1), random.tile_with(1)));
+    void'(write_of(8'd2, tile_at(2, 2), random.tile_with(SPARSE_LIMIT)));
+    void'(write_of(8'd2, tile_at(2, 3), random.tile_with(SPARSE_LIMIT + 1)));
+    void'(write_of(8'd3, tile_at(2, 4), random.tile_with(64)));
+    void'(write_of(8'd3, tile_at(1, 4), random.tile_with(5)));
+    void'(write_of(8'd4, tile_at(1, 1), '0));
+    void'(write_of(8'd4, tile_at(1, 0), random.tile_with(50)));
+    wait_quiet("writes");
+    read_pool(4);
+    wait_quiet("read-back");
+
+    flush(1, "flush and invalidate");
+    check_memory("after flush");
+    read_pool(3);
+    wait_quiet("read-back after invalidate");
+
+    // move the state table and spoil the old copy
+    flush(1, "flush before the base change");
+    foreach (pool[index]) begin
+      u_hbm.write_state(MOVED_BASE, pool[index], u_hbm.read_state('0, pool[index]));
+      u_hbm.write_state('0, pool[index], STATE_DENSE);
+    end
+    set_base(MOVED_BASE);
+    read_pool(5);
+    wait_quiet("reads at the moved base");
+    void'(write_of(8'd5, tile_at(1, 6), random.tile_with(9)));
+    wait_quiet("write at the moved base");
+    flush(0, "flush at the moved base");
+    check_memory("moved base");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // workload: sequential all-sparse stream, 80 ns controller
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    localparam int LINES = 16;
+    localparam int FIRST = 64;
+    localparam int LAST  = 2 * 32 * LINES - 32;
+    longint start_cycle;
+    longint first_cycle;
+    longint last_cycle;
+    real    throughput;
+
+    u_hbm.latency_ns = 80.0;
+    set_base('0);
+    for (int line = 8; line < 8 + LINES; line++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        preload(tile_at(line, slot), random.tile_with(random.range(1, SPARSE_LIMIT)));
+      end
+    end
+
+    model.beat_cycles.delete();
+    model.record_beats = 1;
+    start_cycle = u_axi.cycle;
+    for (int line = 8; line < 8 + LINES; line++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        void'(read_of(8'(slot % 16), tile_at(line, slot)));
+      end
+    end
+    wait_quiet("sparse stream", 40000);
+    model.record_beats = 0;
+
+    // steady state: from the 32nd read to the last 16
+    first_cycle = model.beat_cycles[FIRST];
+    last_cycle  = model.beat_cycles[LAST];
+    throughput  = real'((LAST - FIRST) * 64) / real'(last_cycle - first_cycle);
+    $display("FIGURE sparse_read_bytes_per_cycle %0.2f", throughput);
+    $display("FIGURE engines %0d", ENGINES);
+    $display("FIGURE cycles %0d", model.beat_cycles[$] - start_cycle);
+    $display("FIGURE workload_window_start_ns %0.1f", real'(first_cycle) * core_period_ns);
+    $display("FIGURE workload_window_end_ns %0.1f", real'(last_cycle) * core_period_ns);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // latency: zero-tile hits beside dense reads, updates and fills
+  // --------------------------------------------------------------------------
+
+  task automatic test_latency();
+    u_hbm.latency_ns = 40.0;
+    set_base('0);
+    for (int line = 42; line < 44; line++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        preload(tile_at(line, slot), random.tile_with(random.range(SPARSE_LIMIT + 1, 64)));
+      end
+    end
+
+    // lines 40 and 41 hold zero tiles, 42 and 43 dense ones
+    for (int line = 40; line < 44; line++) begin
+      void'(read_of(8'd0, tile_at(line, 1)));
+    end
+    wait_quiet("warm-up");
+
+    for (int round = 0; round < 48; round++) begin
+      // updates: uncached lines need a fill first; line 296 shares set 40
+      if (round % 3 == 0) begin
+        void'(write_of(8'd4, tile_at(44 + round / 3, int'(random.below(32))), random.any_tile()));
+      end
+      if (round % 8 == 5) begin
+        void'(write_of(8'd5, tile_at(296, int'(random.below(32))), random.any_tile()));
+      end
+      void'(read_of(8'(1 + round % 3), tile_at(42 + round % 2, 2 + round % 30)));
+      cycles(4);
+      begin
+        axi_request probe = make_read(8'(32 + round), address_of(tile_at(40 + round % 2, int'(random.below(32)))));
+        probe.measure = 1;
+        issue(probe);
+      end
+      cycles(random.range(2, 12));
+    end
+    wait_quiet("latency rounds");
+
+    if (model.latency_samples < 40) begin
+      fail($sformatf("only %0d zero-tile hits measured", model.latency_samples));
+    end
+    note($sformatf("%0d zero-tile hits measured", model.latency_samples));
+    $display("FIGURE zero_hit_latency_cycles %0d", model.worst_latency);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // ordering: reads and write-backs of one tile, B order, commits under reads
+  // --------------------------------------------------------------------------
+
+  task automatic test_ordering();
+    logic [26:0] tile;
+    u_hbm.latency_ns = 30.0;
+    set_base('0);
+    for (int slot = 0; slot < 32; slot++) begin
+      preload(tile_at(60, slot), random.tile_with(random.range(SPARSE_LIMIT + 1, 64)));
+    end
+    for (int line = 61; line < 80; line++) begin
+      preload(tile_at(line, 5), random.tile_with(64));
+      preload(tile_at(line, 1), random.tile_with(6));
+    end
+    void'(read_of(8'd0, tile_at(60, 0)));
+    wait_quiet("cache line 60");
+
+    // read during a dense-to-sparse write-back (DR-1)
+    u_hbm.wdata_ready_percent = 50;
+    tile = tile_at(60, 3);
+    for (int round = 0; round < 12; round++) begin
+      void'(write_of(8'd1, tile, random.tile_with(round % 2 == 0 ? random.range(1, SPARSE_LIMIT) : 64)));
+      cycles(round);
+      void'(read_of(8'd2, tile));
+      cycles(round % 4);
+      void'(read_of(8'd3, tile));
+      wait_quiet("DR-1 round");
+    end
+    u_hbm.wdata_ready_percent = 100;
+
+    // read miss, then a younger write of its tile (DR-2)
+    for (int round = 0; round < 8; round++) begin
+      tile = tile_at(61 + round, 5);
+      void'(read_of(8'd4, tile));
+      cycles(round);
+      void'(write_of(8'd5, tile, random.tile_with(random.range(1, SPARSE_LIMIT))));
+      wait_quiet("DR-2 miss round");
+      void'(read_of(8'd4, tile));
+      wait_quiet("DR-2 read-back");
+    end
+
+    // hit waiting behind another read's miss, then a write of its tile (DR-2)
+    for (int round = 0; round < 8; round++) begin
+      tile = tile_at(60, 8 + round);
+      void'(read_of(8'd6, tile_at(70 + round, 1)));
+      void'(read_of(8'd7, tile));
+      cycles(round);
+      void'(write_of(8'd8, tile, random.tile_with(random.range(1, SPARSE_LIMIT))));
+      wait_quiet("DR-2 hit round");
+      void'(read_of(8'd7, tile));
+      wait_quiet("DR-2 hit read-back");
+    end
+
+    // a read between two writes of its tile (R2-1)
+    tile = tile_at(60, 20);
+    for (int round = 0; round < 8; round++) begin
+      void'(write_of(8'd9, tile, random.tile_with(random.range(1, SPARSE_LIMIT))));
+      cycles(round);
+      void'(read_of(8'd10, tile));
+      void'(write_of(8'd9, tile, random.tile_with(64)));
+      void'(read_of(8'd11, tile));
+      wait_quiet("R2-1 round");
+    end
+
+    // a read held by a stream of writes to its tile gets through (R2-1 guard)
+    tile = tile_at(60, 23);
+    begin
+      axi_request starved;
+      int         waited = 0;
+      void'(write_of(8'd14, tile, random.tile_with(64)));
+      cycles(4);
+      starved = read_of(8'd15, tile);
+      for (int op = 0; op < 40; op++) begin
+        void'(write_of(8'd14, tile, random.tile_with(op % 2 == 0 ? 64 : 7)));
+      end
+      while (!model.read_complete(starved.tag) && waited < 5000) begin
+        tick();
+        waited++;
+      end
+      if (model.writes.size() == 0 && u_axi.aw_queue.size() == 0) begin
+        fail("R2-1: a read of a tile under continuous writes finished only after the last write");
+      end
+      wait_quiet("R2-1 write stream");
+    end
+
+    // W of a write held until a read of its tile returns (R2-2)
+    tile = tile_at(60, 21);
+    for (int round = 0; round < 4; round++) begin
+      axi_request held  = make_write(8'd12, address_of(tile), random.any_tile());
+      axi_request older = make_read(8'd13, address_of(tile));
+      older.tag = model.new_tag();
+      held.hold_for_read = int'(older.tag);
+      issue(held);
+      cycles(2 + round);
+      u_axi.push(older);
+      wait_quiet("R2-2 round", 3000);
+    end
+
+    // collisions on one tile, one line, one set and one ID
+    pool.delete();
+    pool.push_back(tile_at(60, 22));
+    for (int slot = 0; slot < 4; slot++) begin
+      pool.push_back(tile_at(80, 4 * slot));
+    end
+    for (int way = 0; way < 6; way++) begin
+      pool.push_back(tile_at(90 + 256 * way, 3));
+    end
+    u_hbm.cmd_ready_percent   = 70;
+    u_hbm.wdata_ready_percent = 70;
+    for (int op = 0; op < 600; op++) begin
+      logic [26:0] target = pool[random.below(pool.size())];
+      logic [7:0]  id     = random.chance(50) ? 8'd0 : 8'(random.below(4));
+      if (random.chance(60)) begin
+        void'(read_of(id, target));
+      end else begin
+        void'(write_of(id, target, random.any_tile()));
+      end
+      cycles(int'(random.below(4)));
+    end
+    wait_quiet("collisions");
+    u_hbm.cmd_ready_percent   = 100;
+    u_hbm.wdata_ready_percent = 100;
+
+    // B in AW order while the write data channel is held (DR-3)
+    u_hbm.wdata_hold = 1;
+    void'(write_of(8'd0, tile_at(60, 24), random.tile_with(64)));
+    void'(write_of(8'd0, tile_at(60, 25), '0));
+    void'(write_of(8'd0, tile_at(60, 26), random.tile_with(3)));
+    void'(write_of(8'd1, tile_at(60, 27), '0));
+    void'(write_of(8'd1, tile_at(60, 28), random.tile_with(64)));
+    cycles(300);
+    u_hbm.wdata_hold = 0;
+    wait_quiet("DR-3 writes");
+
+    // writes commit under a continuous read stream (DR-5)
+    for (int round = 0; round < 8; round++) begin
+      void'(write_of(8'(round % 2), tile_at(round % 2 == 0 ? 60 : 100 + round, 28 + round % 4), random.any_tile()));
+    end
+    for (int op = 0; op < 400; op++) begin
+      void'(read_of(8'(op % 4), tile_at(60, op % 20)));
+    end
+    wait_writes("DR-5 writes under reads", 3000);
+    if (u_axi.ar_queue.size() == 0) begin
+      fail("DR-5: the writes committed only after the read stream ended");
+    end
+    wait_quiet("DR-5 reads");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // backpressure: random ready everywhere, RREADY held while writes complete
+  // --------------------------------------------------------------------------
+
+  task automatic test_backpressure();
+    u_hbm.latency_ns = 25.0;
+    set_base('0);
+    for (int line = 110; line < 116; line++) begin
+      for (int slot = 0; slot < 6; slot++) begin
+        pool.push_back(tile_at(line, slot * 5));
+      end
+    end
+    preload_pool(80);
+
+    u_axi.ar_gap_percent      = 30;
+    u_axi.aw_gap_percent      = 30;
+    u_axi.w_gap_percent       = 30;
+    u_axi.rready_percent      = 40;
+    u_axi.bready_percent      = 40;
+    u_hbm.cmd_ready_percent   = 50;
+    u_hbm.wdata_ready_percent = 50;
+    random_traffic(1200, 0, 0, 2);
+    wait_quiet("random ready traffic", 100000);
+
+    // RREADY low with the read FIFO full, writes that miss must still complete (DR-9)
+    u_axi.ar_gap_percent      = 0;
+    u_axi.aw_gap_percent      = 0;
+    u_axi.w_gap_percent       = 0;
+    u_axi.bready_percent      = 100;
+    u_hbm.cmd_ready_percent   = 100;
+    u_hbm.wdata_ready_percent = 100;
+    u_axi.rready_hold         = 1;
+    for (int slot = 0; slot < 32; slot++) begin
+      preload(tile_at(120, slot), random.tile_with(64));
+      preload(tile_at(121, slot), random.tile_with(64));
+    end
+    for (int op = 0; op < 48; op++) begin
+      void'(read_of(8'(op % 8), tile_at(120 + op % 2, op / 2)));
+    end
+    cycles(200);
+    for (int line = 130; line < 138; line++) begin
+      void'(write_of(8'(line % 4), tile_at(line, 7), random.any_tile()));
+    end
+    wait_writes("DR-9 writes with RREADY low", 4000);
+    u_axi.rready_hold    = 0;
+    u_axi.rready_percent = 100;
+    wait_quiet("DR-9 reads");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // errors: refused bursts, reserved state, configuration window
+  // --------------------------------------------------------------------------
+
+  task automatic test_errors();
+    logic [26:0] tile     = tile_at(140, 2);
+    logic [26:0] reserved = tile_at(140, 3);
+    axi_request  request;
+
+    u_hbm.latency_ns = 20.0;
+    set_base('0);
+    preload(tile, random.tile_with(9));
+    preload_reserved(reserved);
+    for (int slot = 8; slot < 24; slot++) begin
+      pool.push_back(tile_at(140, slot));
+      pool.push_back(tile_at(141 + slot % 3, slot));
+    end
+    preload_pool(70);
+
+    // bursts of every refused shape, both directions
+    for (int variant = 0; variant < 9; variant++) begin
+      issue(bad_request(tile, variant, 0));
+      issue(bad_request(tile, variant, 1));
+      void'(read_of(8'd1, tile));
+    end
+    wait_quiet("refused bursts");
+
+    // configuration window
+    for (int offset = 0; offset < 32; offset += 7) begin
+      void'(read_of(8'd2, 27'(WINDOW_BASE >> 7) + 27'(offset)));
+    end
+    issue(config_request(12'h100, 64'd1));
+    issue(config_request(12'hF80, 64'd3));
+    request = config_request(OFFSET_BASE, 64'h1_0000_0000);
+    request.strobe[1][7] = 1'b0;
+    issue(request);
+    request = config_request(OFFSET_CONTROL, 64'd3);
+    request.length = 8'd0;
+    fit_beats(request);
+    issue(request);
+    wait_quiet("configuration window");
+    void'(read_of(8'd3, tile));
+
+    // reserved state until rewritten
+    void'(read_of(8'd4, reserved));
+    wait_quiet("reserved read");
+    void'(write_of(8'd5, reserved, random.tile_with(20)));
+    wait_quiet("reserved rewrite");
+    void'(read_of(8'd4, reserved));
+    wait_quiet("reserved read-back");
+
+    // configuration writes in mid-traffic
+    u_hbm.cmd_ready_percent = 80;
+    random_traffic(800, 4, 6, 2);
+    wait_quiet("traffic with configuration writes", 60000);
+    flush(1, "final flush");
+    check_memory("errors");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // flush: flush and invalidate, dirty evictions, prefetch lead
+  // --------------------------------------------------------------------------
+
+  task automatic test_flush();
+    int longest;
+    int at_beat;
+
+    u_hbm.latency_ns = 80.0;
+    set_base('0);
+    for (int line = 150; line < 154; line++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        pool.push_back(tile_at(line, slot * 4));
+      end
+    end
+    for (int way = 0; way < 6; way++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        pool.push_back(tile_at(160 + 256 * way, slot * 3));
+      end
+    end
+    preload_pool(50);
+
+    // six dirty lines in one four-way set
+    foreach (pool[index]) begin
+      void'(write_of(8'(index % 4), pool[index], random.any_tile()));
+    end
+    wait_quiet("dirty writes");
+    read_pool(4);
+    wait_quiet("read-back");
+
+    flush(0, "flush");
+    check_memory("after flush");
+    for (int index = 0; index < pool.size(); index += 3) begin
+      void'(write_of(8'd2, pool[index], random.any_tile()));
+    end
+    wait_quiet("second writes");
+    flush(1, "flush and invalidate");
+    check_memory("after flush and invalidate");
+    read_pool(6);
+    wait_quiet("read-back after invalidate");
+    write_config(OFFSET_CONTROL, 64'd2, "invalidate alone");
+    read_pool(6);
+    wait_quiet("read-back after invalidate alone");
+
+    // zero-tile stream over eight lines: with the prefetch lead no line waits a round trip
+    flush(1, "invalidate before the stream");
+    model.beat_cycles.delete();
+    model.record_beats = 1;
+    for (int line = 170; line < 178; line++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        void'(read_of(8'(slot % 8), tile_at(line, slot)));
+      end
+    end
+    wait_quiet("zero stream", 20000);
+    model.record_beats = 0;
+    longest = 0;
+    at_beat = 0;
+    for (int beat = 64; beat < model.beat_cycles.size(); beat++) begin
+      int gap = int'(model.beat_cycles[beat] - model.beat_cycles[beat - 1]);
+      if (gap > longest) begin
+        longest = gap;
+        at_beat = beat;
+      end
+    end
+    note($sformatf("zero stream: longest R gap after the first line %0d cycles (beat %0d)", longest, at_beat));
+    if (longest > 32) begin
+      fail($sformatf("zero stream stalled %0d cycles at beat %0d (read %0d of line %0d): prefetch too late",
+                     longest, at_beat, at_beat / 2, 170 + at_beat / 64));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_core: rst_core_n alone in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic test_reset_core();
+    u_hbm.latency_ns = 60.0;
+    set_base('0);
+    for (int line = 180; line < 186; line++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        pool.push_back(tile_at(line, slot * 4 + line % 4));
+      end
+    end
+    preload_pool(80);
+    for (int slot = 0; slot < 32; slot++) begin
+      preload(tile_at(186, slot), random.any_tile());
+    end
+
+    for (int round = 0; round < 12; round++) begin
+      // reads outstanding at the controller, and a dense write half sent
+      random_traffic(40, 0, 0, 1);
+      for (int op = 0; op < 20; op++) begin
+        void'(read_of(8'(op % 8), pool[random.below(pool.size())]));
+      end
+      if (round % 2 == 1) begin
+        int waited = 0;
+        u_hbm.split_writes = 1;
+        void'(write_of(8'd9, pool[random.below(pool.size())], random.tile_with(64)));
+        while (!u_hbm.burst_half_sent() && waited < 2000) begin
+          cycles(1);
+          waited++;
+        end
+        if (!u_hbm.burst_half_sent()) begin
+          note("no write burst was caught half sent");
+        end
+      end else begin
+        cycles(random.range(10, 60));
+      end
+      reset_with_access(1, 0, tile_at(186, round), $sformatf("core reset %0d", round),
+                        0.1 + 0.07 * real'(round));
+      wait_quiet("after core reset");
+      restore_pool("restore after core reset");
+      read_pool(8);
+      wait_quiet("read-back after core reset");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_mc: rst_mc_n alone with writes queued and an eviction in flight
+  // --------------------------------------------------------------------------
+
+  task automatic test_reset_mc();
+    u_hbm.latency_ns = 40.0;
+    set_base('0);
+    for (int way = 0; way < 6; way++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        pool.push_back(tile_at(200 + 256 * way, slot * 7));
+      end
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      pool.push_back(tile_at(210, slot));
+    end
+    preload_pool(60);
+    foreach (pool[index]) begin
+      void'(write_of(8'(index % 4), pool[index], random.any_tile()));
+    end
+    wait_quiet("dirty lines");
+
+    // even rounds hold only writes and evictions, odd ones also reads of other tiles
+    for (int round = 0; round < 10; round++) begin
+      u_hbm.wdata_hold = 1;
+      for (int op = 0; op < 12; op++) begin
+        void'(write_of(8'(op % 4), pool[random.below(24)], random.any_tile()));
+        if (round % 2 == 1) begin
+          void'(read_of(8'(4 + op % 4), pool[24 + random.below(8)]));
+        end
+      end
+      cycles(random.range(30, 120));
+      reset_with_access(0, 1, tile_at(211, round), $sformatf("memory-side reset %0d", round),
+                        0.2 + 0.06 * real'(round));
+      wait_quiet("after memory-side reset");
+      read_pool(8);
+      wait_quiet("read-back after memory-side reset");
+      restore_pool("rewrite reserved tiles");
+      read_pool(8);
+      wait_quiet("read-back after rewrite");
+    end
+
+    flush(1, "flush and invalidate");
+    check_memory("after memory-side resets");
+    read_pool(8);
+    wait_quiet("read-back from memory");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_both: together at minimum length, and swept over a crossing
+  // --------------------------------------------------------------------------
+
+  task automatic test_reset_both();
+    u_hbm.latency_ns = 10.0;
+    set_base('0);
+    for (int slot = 0; slot < 32; slot++) begin
+      pool.push_back(tile_at(220, slot));
+    end
+    preload_pool(100);
+    for (int slot = 0; slot < 32; slot++) begin
+      preload(tile_at(221, slot), random.any_tile());
+    end
+
+    // both at once, in mid-traffic
+    random_traffic(30, 0, 0, 0);
+    cycles(20);
+    reset_with_access(1, 1, tile_at(221, 0), "both resets");
+    wait_quiet("after both resets");
+    restore_pool("restore after both resets");
+
+    // a reset at each cycle of a read and a write crossing the clocks, twice
+    // with other resets and phases
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int offset = 0; offset < 30; offset++) begin
+        bit core = (offset + pass) % 3 != 1;
+        bit mc   = (offset + pass) % 3 != 0;
+        void'(read_of(8'd1, pool[offset]));
+        void'(write_of(8'd2, pool[(offset + 7) % 32], random.tile_with(64)));
+        cycles(offset);
+        reset_with_access(core, mc, tile_at(221, 1 + offset),
+                          $sformatf("sweep %0d.%0d (core %0d, mc %0d)", pass, offset, core, mc),
+                          0.1 + 0.027 * real'(offset) + 0.4 * real'(pass));
+        wait_quiet("after sweep reset");
+        restore_pool("restore after sweep reset");
+        void'(read_of(8'd3, pool[offset]));
+        void'(read_of(8'd3, pool[(offset + 7) % 32]));
+        wait_quiet("sweep read-back");
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // random: mixed traffic against the model
+  // --------------------------------------------------------------------------
+
+  task automatic test_random();
+    u_hbm.latency_ns          = 10.0 + real'(random.below(71));
+    u_hbm.cmd_ready_percent   = 50 + random.below(51);
+    u_hbm.wdata_ready_percent = 50 + random.below(51);
+    u_axi.rready_percent      = 50 + random.below(51);
+    u_axi.bready_percent      = 50 + random.below(51);
+    u_axi.ar_gap_percent      = random.below(40);
+    u_axi.aw_gap_percent      = random.below(40);
+    u_axi.w_gap_percent       = random.below(40);
+    note($sformatf("controller latency %0.1f ns, cmd ready %0d%%, wdata ready %0d%%, rready %0d%%, bready %0d%%",
+                   u_hbm.latency_ns, u_hbm.cmd_ready_percent, u_hbm.wdata_ready_percent, u_axi.rready_percent,
+                   u_axi.bready_percent));
+    set_base('0);
+    for (int way = 0; way < 6; way++) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        pool.push_back(tile_at(230 + 256 * way, slot * 11));
+      end
+    end
+    for (int line = 240; line < 244; line++) begin
+      for (int slot = 0; slot < 6; slot++) begin
+        pool.push_back(tile_at(line, slot * 6));
+      end
+    end
+    for (int index = 0; index < 16; index++) begin
+      pool.push_back(tile_at(300 + random.range(0, 3000), int'(random.below(32))));
+    end
+    preload_pool(70);
+
+    random_traffic(2500, 3, 2, 3);
+    wait_quiet("random traffic", 100000);
+    flush(1, "flush and invalidate");
+    check_memory("random");
+    read_pool(8);
+    wait_quiet("read-back from memory");
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    static real watchdog_us = 150.0;
+
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    test_name = test;
+    random = new(longint'(seed) * 7919 + 17);
+    u_axi.random = new(longint'(seed) * 104729 + 3);
+    u_hbm.random = new(longint'(seed) * 15485863 + 5);
+    u_axi.model  = model;
+
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: run not finished after %0.1f us", watchdog_us));
+        finish_run();
+      end
+    join_none
+
+    // Both resets fall before the first edge, as an event, so that their
+    // asynchronous clear acts on whatever state the design starts in.
+    #0.05;
+    rst_core_n   = 1'b0;
+    rst_mc_n     = 1'b0;
+    core_started = 1;
+    mc_started   = 1;
+    model.core_reset();
+    model.mc_reset_begin();
+    release_resets(1, 1);
+    cycles(100);
+
+    case (test)
+      "smoke":        test_smoke();
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "ordering":     test_ordering();
+      "backpressure": test_backpressure();
+      "errors":       test_errors();
+      "flush":        test_flush();
+      "reset_core":   test_reset_core();
+      "reset_mc":     test_reset_mc();
+      "reset_both":   test_reset_both();
+      "random":       test_random();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+
+    wait_quiet("end of test");
+    note($sformatf("%0d reads and %0d writes checked, %0d R beats; controller took %0d reads and %0d writes, dropped %0d returns in resets",
+                   model.reads_completed, model.writes_completed, model.beats_seen, u_hbm.reads_taken, u_hbm.writes_done,
+                   u_hbm.dropped));
+    finish_run();
+  end
+
+endmodule
