@@ -1,0 +1,87 @@
+=========================
+Karst-SCR design review
+=========================
+
+The architecture plan was reviewed before any design work by readers who had
+only the requirements and the plan. They worked concrete cases through it and
+reported each fault with its failing case (DR-1 to DR-16). A later reading of
+the plan gave the second set (R2-1 to R2-6). The following table gives each
+case with its severity, its fix or the reason for none, and the test or run
+that covers it. Test names are those of the testbench runs.
+
+======  ==============================================  ========  ==========================================  ==============================
+Case    Failing case                                    Severity  Fix or reason for none                      Covered by
+======  ==============================================  ========  ==========================================  ==============================
+DR-1    A read held by a pending write of its tile was  high      A read takes its state when its command is  message model, ``ordering``
+        issued with the state of its lookup, so it                queued, and a held read takes the state
+        fetched the new bytes and decoded them with               after the commit.
+        the old state.
+DR-2    A younger write of a tile overtook an older     high      The tracker entry is taken at AW, reads     message model, ``ordering``
+        read that was still waiting for a fill, so the            take their state at dispatch and wait for
+        read decoded new bytes with the old state, or             entries, and write-backs never wait for
+        the two waited on each other.                             reads.
+DR-3    B of a zero-tile write left before B of an      high      B leaves in AW order for all IDs.           ``ordering``, B-order
+        older dense write of the same ID that waited                                                          assertion in every run
+        for the write-data FIFO.
+DR-4    A sequential sparse stream waited for a fill    high      Next-line prefetch, later moved to slot 0   ``workload``
+        at every 4-KB line and fell to 29 to 50 B a               (R2-3), and a stated controller round
+        cycle.                                                    trip.
+DR-5    With updates first, a zero-tile hit waited      medium    Separate read and write slots, a merge      pipeline model, ``latency``,
+        behind an update and a fill. With lookups                 register with bypass, one merge operation   ``ordering``
+        first, reads every other cycle left no two                let ahead of a lookup, valid and dirty
+        free cycles for an update, so AW stalled.                 bits in flip-flops.
+DR-6    A memory-side reset cleared from the FIFOs a    high      Commit and B only once the controller has   ``reset_mc``
+        write already answered OKAY, and a dirty                  taken command and last beat, a victim
+        victim.                                                   register kept until its eviction commits,
+                                                                  SLVERR for uncommitted writes.
+DR-7    After a core reset alone, returns of old reads  high      The memory side finishes started bursts,    ``reset_core``
+        were taken as data of new reads, and a                    discards old returns and drains, and AR
+        half-sent dense write lost its second beat.               and AW wait for the link.
+DR-8    Valid and dirty bits in the tag macro start as  high      Valid and dirty bits in flip-flops,         ``reset_core``, ``reset_both``
+        ones in gate simulation, so reads hit on                  cleared by reset.                           from a random start,
+        undefined tags and the first eviction                                                                 four-state simulation
+        overwrote 32 states.
+DR-9    With RREADY low the read FIFO filled, fills     medium    Data reads only against reserved FIFO       ``backpressure``
+        for writes that missed could not return, and B            space, fills steered into their own 8-line
+        stopped.                                                  buffer.
+DR-10   A reset asserted between edges left ready       high      Each handshake output is gated after its    handshake assertion in the
+        outputs high until the next edge, so a                    pin register by the asynchronously          three reset runs, resets off
+        handshake completed whose request was lost.               asserted reset.                             the edge
+DR-11   A zero-tile hit waited a whole controller       medium    R ordered per ID, with a zero lane at       ``latency``
+        round trip behind a dense read of another ID.             burst boundaries.
+DR-12   One row of 16 register files (166 um) and the   high      Two rows of eight in the north centre and   floorplan run, floorplan check
+        46-um metadata group filled the 212-um core               east, metadata macros at the west edge
+        width with no halo.                                       with a 13-um channel.
+DR-13   With derates, scan setup and wire across the    medium    Metadata macros clocked 50 ps early,        routing run, sign-off timing
+        macros, the compare stage needed 703 to 726 ps            listed in the skew schedule.                at SS
+        of 714.
+DR-14   The farthest sinks lie 353 um from the corner   medium    SLVT clock buffers, M5 clock-wire RC and a  clock tree run, routing run,
+        pin, and a stock RVT tree came to about 440 ps            trunk of about 100 ps.                      clock check
+        against 380.
+DR-15   About 1,600 macro inputs needed about 58 ps of  medium    Write masks tied off, the early metadata    routing run, hold-buffer check
+        padding each, 4 to 5% of cell area before any             clock, delay cells on macro inputs.
+        flip-flop hold.
+DR-16   The read-channel load was given as one beat     low       Corrected.                                  ``workload``
+        every 1.75 cycles, where 64 B a cycle needs
+        one every 2, 87.5%.
+R2-1    A read held by write W1 took W1's state at its  high      A held read takes its state only when no    message model, ``ordering``
+        commit but fetched the bytes of a second write            entry with data for its tile remains. AW
+        W2 of the tile, which does not wait for reads.            pauses after 16 commits while it waits.
+R2-2    A master that holds W until it has R for an     high      An entry blocks reads only once its W data  ``ordering``
+        earlier read of the same tile deadlocked,                 is in the block.
+        because the entry blocked that read from AW
+        on.
+R2-3    The prefetch in the middle of a line led by 23  medium    Prefetch of lines L+1 to L+3 on slot 0 and  ``flush`` with an 80-ns
+        ns, while a fill needs about 91 ns, so the                on every miss, with two miss registers      controller, ``workload``
+        stream still waited.                                      kept for demand.
+R2-4    A write cut off by a memory-side reset may      high      Such a write sets state 3 and gets SLVERR,  ``reset_mc``
+        already be in memory while its tile keeps the             and reads of the tile get SLVERR until it
+        old state, so reads decode new bytes with it.             is rewritten.
+R2-5    After its reset the memory side cannot tell     high      None in the block. The controller shares    ``reset_mc``
+        returns of earlier commands from those of new             rst_mc_n and discards pending returns and
+        ones.                                                     partial bursts, a stated requirement that
+                                                                  the testbench models.
+R2-6    A reset of one domain cleared its FIFO          high      Pointers are cleared only by the link       ``reset_both`` in each cycle
+        pointers while the other domain still read                handshake, after the other side has         of a crossing, ``reset_core``,
+        them, which then took stale entries.                      stopped reading them.                       ``reset_mc``
+======  ==============================================  ========  ==========================================  ==============================
