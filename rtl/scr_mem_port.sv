@@ -564,10 +564,12 @@ module scr_mem_port (
     end
   end
 
-  // The acknowledge holds through a memory-side reset, because it tells the
-  // core whether the pointers are in use, and only the handshake clears them
+  // The acknowledge reads 1 in reset, so the core never takes a reset value
+  // for a cleared pointer set; it falls only once the pointers are clean
   always_ff @(posedge clk_mc) begin
-    if (ack_raise) begin
+    if (!rst_mc_n) begin
+      clear_ack_q <= 1'b1;
+    end else if (ack_raise) begin
       clear_ack_q <= 1'b1;
     end else if (clean_q && !request_sync) begin
       clear_ack_q <= 1'b0;
