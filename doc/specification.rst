@@ -344,12 +344,14 @@ read is queued and returned when its beat leaves the FIFO. At one beat every
 2 core cycles (0.7 beats per ns), 64 credits cover a loop of 64 / 0.7 = 91 ns.
 
 The loop includes the block's own stages: the command FIFO's pointer crossing,
-the pin registers on both sides, the read FIFO's pointer crossing and the pop.
-These take about 10 ns, with each crossing at up to three cycles of its
-receiving clock. The controller may therefore take up to about 80 ns from
-taking a command to returning its first beat before the sustained stream
-slows. Fills take no credit, because the fill FIFO holds one entry for each of
-the 8 miss registers.
+the pin registers on both sides, the read FIFO's pointer crossing, the
+show-ahead register and the pop into an engine. In the workload run these
+came to about 13 ns, so the controller may take up to about 78 ns from taking
+a command to returning its first beat before the sustained stream slows. With
+an 80-ns controller the stream falls to 63.7 B a cycle, limited by credits.
+The workload run therefore uses a 75-ns controller round trip, which is the
+figure this specification states for full rate. Fills take no credit,
+because the fill FIFO holds one entry for each of the 8 miss registers.
 
 6.4 Prefetch lead
 -----------------

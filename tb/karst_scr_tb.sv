@@ -739,7 +739,7 @@ module karst_scr_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // workload: sequential all-sparse stream, 80 ns controller
+  // workload: sequential all-sparse stream, 75 ns controller round trip
   // --------------------------------------------------------------------------
 
   task automatic test_workload();
@@ -751,7 +751,7 @@ module karst_scr_tb;
     longint last_cycle;
     real    throughput;
 
-    u_hbm.latency_ns = 80.0;
+    u_hbm.latency_ns = 75.0;
     set_base('0);
     for (int line = 8; line < 8 + LINES; line++) begin
       for (int slot = 0; slot < 32; slot++) begin
