@@ -123,6 +123,7 @@ module karst_scr #(
   // writes, intake to tracker
   logic        aw_valid;
   logic        aw_ready;
+  logic        aw_full;
   logic [7:0]  aw_id;
   logic [26:0] aw_tile;
   logic [1:0]  aw_kind;
@@ -256,6 +257,7 @@ module karst_scr #(
     .rd_len      (rd_len),
     .aw_valid    (aw_valid),
     .aw_ready    (aw_ready),
+    .aw_full     (aw_full),
     .aw_id       (aw_id),
     .aw_tile     (aw_tile),
     .aw_kind     (aw_kind),
@@ -332,6 +334,7 @@ module karst_scr #(
     .link_lost     (link_lost),
     .aw_valid      (aw_valid),
     .aw_ready      (aw_ready),
+    .aw_full       (aw_full),
     .aw_id         (aw_id),
     .aw_tile       (aw_tile),
     .aw_kind       (aw_kind),

@@ -47,6 +47,7 @@ module scr_intake (
   // writes to the ordering tracker
   output logic          aw_valid,
   input  logic          aw_ready,
+  input  logic          aw_full,
   output logic [7:0]    aw_id,
   output logic [26:0]   aw_tile,
   output logic [1:0]    aw_kind,
@@ -211,7 +212,7 @@ module scr_intake (
       aw_held   <= 1'b0;
       aw_fresh  <= 1'b0;
     end else begin
-      awready_q <= link_run & ~aw_pause & ~aw_held_next & (burst_count_next != 3'(BURST_DEPTH));
+      awready_q <= link_run & ~aw_pause & ~aw_full & ~aw_held_next & (burst_count_next != 3'(BURST_DEPTH));
       aw_held   <= aw_held_next;
       aw_fresh  <= aw_take;
     end

@@ -15,6 +15,7 @@ module scr_order #(
   // writes from the intake
   input  logic                    aw_valid,
   output logic                    aw_ready,
+  output logic                    aw_full,
   input  logic [7:0]              aw_id,
   input  logic [26:0]             aw_tile,
   input  logic [1:0]              aw_kind,
@@ -98,6 +99,7 @@ module scr_order #(
   logic        tracker_alloc;
   logic [3:0]  tracker_alloc_slot;
   logic        tracker_full;
+  logic        tracker_full_next;
   logic        tracker_arm;
   logic        tracker_retire;
   logic [3:0]  write_slot;
@@ -133,6 +135,10 @@ module scr_order #(
   assign aw_fire   = aw_valid & aw_ready;
 
   assign tracker_alloc = aw_fire & aw_normal;
+
+  // The intake's AW register is loaded a cycle before its write reaches
+  // here, so AXI AW is held off one write early
+  assign aw_full = tracker_full_next | ((order_alloc_ptr + 4'(aw_fire) - order_collect_ptr) >= 4'(ORDER_DEPTH));
 
   always_ff @(posedge clk) begin
     if (aw_fire) begin
@@ -211,6 +217,7 @@ module scr_order #(
     .alloc_tile  (aw_tile),
     .alloc_slot  (tracker_alloc_slot),
     .full        (tracker_full),
+    .full_next   (tracker_full_next),
     .arm         (tracker_arm),
     .arm_slot    (pair_tag[3:0]),
     .retire      (tracker_retire),

@@ -13,6 +13,7 @@ module scr_order_tracker #(
   input  logic [26:0]                alloc_tile,
   output logic [$clog2(ENTRIES)-1:0] alloc_slot,
   output logic                       full,
+  output logic                       full_next,
 
   // good W data paired with the entry
   input  logic                       arm,
@@ -51,6 +52,18 @@ module scr_order_tracker #(
   end
 
   assign full = &entry_valid;
+
+  // Entries in use after this cycle's allocation, frees not counted
+  logic [$clog2(ENTRIES):0] used_count;
+
+  always_comb begin
+    used_count = ($clog2(ENTRIES) + 1)'(alloc);
+    for (int i = 0; i < ENTRIES; i++) begin
+      used_count = used_count + ($clog2(ENTRIES) + 1)'(entry_valid[i]);
+    end
+  end
+
+  assign full_next = used_count >= ($clog2(ENTRIES) + 1)'(ENTRIES);
 
   // entry state
   always_ff @(posedge clk) begin
