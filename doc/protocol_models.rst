@@ -1,0 +1,466 @@
+.. ----------------------------------------------------------------------------
+.. protocol_models.rst : model checking of ordering, fill and pipeline
+.. ----------------------------------------------------------------------------
+
+=======================================
+Karst-SCR protocol models
+=======================================
+
+The ordering, fill, eviction, bypass and reset rules of Karst-SCR are checked
+with two explicit-state Murphi models before the RTL of the metadata cache,
+the ordering tracker and the response builder is trusted. The message model
+(``protocol/scr_messages.m``) covers the transfers between the AXI master,
+the metadata cache, the tracker, the response builder, the memory side and
+the controller, including a reset of either domain. The pipeline model
+(``protocol/scr_meta_pipeline.m``) covers the metadata lookup pipeline cycle
+by cycle. The rules under test are those of the Karst-SCR micro-architecture
+contract, sections 2, 5.2, 5.3, 8 and 9, and the design review record (DR-1
+to DR-16).
+
+Both models are run by ``make model`` and the planted faults by ``make
+model-fault`` (section 8). The checker is Rumur 2025.02.02 (Debian package
+``rumur``). Its generated C is compiled with ``-O2 -mcx16`` and run on two
+threads.
+
+1. Message model
+================
+
+1.1 Contents
+------------
+
+The model holds two tiles (T0 and T1) and two AXI IDs. Each tile sits in its
+own metadata line (L0 and L1), and both lines map to the one set of a one-way
+cache, so that every fill of one line evicts the other. The state of a tile
+is zero, stored or reserved. Sparse and dense are one kind (stored) because
+they differ only in beat count. Every state and every stored tile carries a
+version number that the hardware does not have, so that a read can be
+checked against the data it returns.
+
+The model contains these agents:
+
+* the AXI master, which issues AR and AW, sends W in AW order and takes R and
+  B. For each write it chooses whether it holds W until every open read has
+  its R (R2-2).
+* the metadata cache, with its read queue, lookups, freshness broadcast, miss
+  registers, fill install, victim register and one prefetch that may target
+  either line at any time.
+* the ordering tracker, with entries taken at AW, the blocking rule, the
+  write-back stream with evictions interleaved, the commit queue and B in AW
+  order.
+* the response builder, with R ordered per ID and zero or error responses
+  passing at a burst boundary when their ID has no older read.
+* the memory side, with the shared command FIFO, the controller executing in
+  order, the return path, the read-data and fill FIFOs and the commit count.
+* both resets and the link handshake of contract section 8, with each
+  synchronizer as a copy that follows its source after any delay.
+
+1.2 Properties
+--------------
+
+The properties below are checked in every reachable state or at the message
+that they concern. A message that the receiving state does not expect fails
+an assertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Kind
+     - Property
+   * - Data
+     - A data read returns the version whose state it bound. A read bound to a
+       zero state returns that version without a fetch.
+   * - Order
+     - R of one ID in AR order. B in AW order (DR-3). A read accepted after the
+       B of a write returns that version or a later one.
+   * - Ownership
+     - A line is held by the cache or by the victim register, never both. A
+       clean cached line equals the state table in memory. A cached line is
+       never being filled.
+   * - Messages
+     - A fill, read return or commit arrives only when one is outstanding, and
+       no return issued before a link reset is taken after it (DR-7).
+   * - Deadlock
+     - From every reachable state, a state can be reached in which every read
+       has its R, every write its B, and the link runs (liveness). This covers
+       DR-2, DR-9 as far as fills are concerned, and R2-2.
+
+2. Pipeline model
+=================
+
+2.1 Contents
+------------
+
+One rule firing is one clk_core edge. The model holds two sets of one way,
+each with one tile. All registers below are modelled with their cycle
+timing:
+
+* the tag and data words of both sets, with the single macro port, read data
+  valid in the cycle after the read, and a write that lands at the edge.
+* the compare stage, which takes the macro word or, when the merge register
+  holds its set, the merge register.
+* the merge register (empty, loading, held, dirty). A held set stays
+  forwarded through the cycle in which it is written back.
+* the read queue of three entries, with dispatch from the head only, the
+  tracker check in the dispatch cycle, and the freshness broadcast one cycle
+  after a line lands.
+* a miss register per set, with fills that return after any delay.
+* three tracker entries (AW, W held, memory written, update presented), which
+  block their tile from W until the cycle after upd_done.
+* the slot arbiter, in which lookups come first and a merge operation that
+  has waited goes ahead of a waiting lookup once, never twice in a row.
+
+Reads, fills, AW, W and the memory write of each write arrive as inputs in
+any cycle.
+
+2.2 Properties
+--------------
+
+The pipeline model checks the three properties in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Property
+     - Check
+   * - No stale state
+     - A dispatched read carries the version that memory holds at dispatch,
+       which is the version its data read will fetch.
+   * - No lost update
+     - The state visible to a lookup (merge register if it holds the set,
+       else the macro) equals the last update that landed, for every valid
+       line.
+   * - Deadlock
+     - Every read dispatches and every update is done, from every reachable
+       state.
+
+3. Sizes and results
+====================
+
+Each model is run at the smallest size at which its requests collide. The
+message model exceeds five minutes with two reads, two writes and a reset
+together, so it is run in two configurations. The figures in the table below
+are from ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 14 14 12
+
+   * - Run
+     - Size
+     - States
+     - Rules fired
+     - Time (s)
+   * - messages_traffic
+     - 2 reads, 2 writes, 1 prefetch, no reset
+     - 3,922,175
+     - 15,286,184
+     - 87
+   * - messages_reset
+     - 1 read, 2 writes, 1 prefetch, 1 reset of either domain
+     - 7,693,031
+     - 24,109,733
+     - 170
+   * - pipeline
+     - 3 reads, 3 writes, 3 queue entries, 2 sets
+     - 393,700
+     - 1,528,859
+     - 32
+
+Every run reports no error. Most of the time is spent proving the liveness
+property, which the checker does on one thread.
+
+4. What the models leave out
+============================
+
+The following are left out, each for the reason given:
+
+* Two reads together with a reset. The run exceeds five minutes. Reset cases
+  are checked with one read and two writes, so a reset that meets two reads
+  of one ID is not covered.
+* Four ways, 256 sets and 32 tiles per line. One way and one tile per line
+  are the smallest sizes at which fills, evictions and updates collide. A
+  stale line therefore shows only through the one tile that it holds, so a
+  lost state of a neighbouring tile in the same line is not covered.
+* Sparse against dense, beat counts, the engines, the recompression and the
+  burst checks. They do not change the order of messages.
+* Read credits, the read-FIFO depth and a master that holds RREADY low. The
+  master always takes R, so DR-9 is covered only for fills.
+* Configuration writes, flush and invalidate, error bursts and the R2-1
+  starvation guard (16 commits), which needs more writes than the model has.
+* Prefetch is one free fill of either line instead of lines L+1 to L+3 on a
+  slot-0 lookup, and it does not hold back the last two miss registers.
+* The pipeline model has no eviction, no prefetch probe and no victim
+  register, and the valid bit travels with the data word.
+* Within a domain, started bursts complete in one step, so a reset never
+  meets a half-sent burst.
+
+5. Decisions made for the models
+================================
+
+The contract leaves these points open, and the models fix them as stated:
+
+* A reset of the memory side may not end until the core has left RUN. The
+  minimum length of rst_mc_n (4 clk_mc cycles, 5 ns) is longer than the core
+  needs to sample mc_up and drop core_req (3 clk_core cycles, 2.1 ns). The
+  model relies on this, so the minimum-length reset test must cover it.
+* A crossing FIFO is empty when either side clears its pointers, because its
+  content is the difference of the two pointers.
+* The wr_commit pulses are matched to commit-queue entries that wrote memory,
+  skipping entries marked lost by a link loss. Matching a new pulse to a lost
+  entry hangs the link recovery (C-5).
+* upd_done pulses in the cycle of the freshness broadcast, one cycle after
+  the update lands in the merge register. The tracker entry then stops
+  blocking in the next cycle. Any earlier pulse lets a stale read dispatch
+  (C-10).
+* The freshness broadcast drops every result that was written before the
+  broadcast cycle, including results written in the landing cycle (C-11).
+* A merge operation on a set that is wanted is never combined with the
+  write-back of that set, so an update is applied and written back in
+  different cycles.
+* The undefined tiles after a core reset are those of dirty lines, of lines in
+  the victim register, and of every write that has a tracker entry (C-4).
+
+6. Findings
+===========
+
+The models found the following faults in the contract. The first three are
+design faults. The fixes are in the models, and the contract must take them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - No.
+     - Fault
+     - Fix
+   * - F-1
+     - An eviction commits only at the head of the commit queue (section
+       5.3). A write at the head whose line is not cached waits for a fill,
+       and the fill install waits for the victim register, whose eviction is
+       behind that write. The block deadlocks (C-1).
+     - An eviction frees the victim register at its own wr_commit, wherever
+       it stands in the commit queue. It returns no B, so B order is kept.
+   * - F-2
+     - A miss does not look at the victim register (section 5.2). A fill of a
+       line that is still in the victim register can pass the eviction in the
+       command FIFO and read the old state table. The read then decodes new
+       data with the old state (C-2).
+     - A line held by the victim register is not requested until its
+       eviction commits. Demand misses, update misses and prefetches all wait.
+   * - F-3
+     - The reset value of the core-side synchronizer of mc_clr_ack is not
+       given (sections 4 and 8). With the default of 0, a core reset finds
+       the acknowledgement already low, raises the link again and runs it
+       before the memory side has drained (C-3).
+     - The synchronizer of mc_clr_ack resets to 1 (``RESET_VALUE = 1``). The
+       core then waits for the memory side to drop the acknowledgement.
+   * - F-4
+     - A core reset also leaves undefined every tile that has a write in
+       flight, whose memory write may have been executed without its state
+       update. The memory side also issues queued commands until it sees
+       core_req fall through its synchronizer, so a write that had not even
+       started at the reset can still reach memory. The plan names only dirty
+       lines (C-4).
+     - The specification must state it, and the reset test must not expect
+       the old data for such tiles.
+
+The models also confirm, with the fixes above, that the rules of DR-1, DR-2,
+DR-3, DR-6, DR-7, R2-1, R2-2, R2-4, R2-5 and R2-6 hold at these sizes.
+
+7. Counterexamples as directed tests
+====================================
+
+Each counterexample below is a sequence of events that a directed test can
+drive, and the outcome that the fixed design must give. C-1 to C-6 were found
+while the models were written, C-7 to C-12 come from the planted faults of
+section 8. Tiles T0 and T1 lie in lines L0 and L1 of one set. In the RTL the
+test must first fill the other three ways of that set, so that the second
+line evicts the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 13 52 28
+
+   * - No.
+     - Source
+     - Events
+     - Expected outcome
+   * - C-1
+     - F-1
+     - Zero-tile writes A and B to T0 are accepted, and the master holds A's
+       W until it has R. A read of T1 misses. Both W arrive, neither writes
+       memory. A's update misses, L0 and L1 are filled, L0 is installed and A
+       commits, so L0 is dirty. A read of T0 hits. L1 is installed and evicts
+       L0 into the victim register. The eviction write of L0 enters the
+       commit queue behind B, and B's update misses on L0.
+     - The eviction commits, L0 is filled again, B commits. Both B and both
+       R return.
+   * - C-2
+     - F-2
+     - A read of T1 misses and L0 is prefetched. A zero-tile write to T1
+       commits, so L1 is dirty. L0 is installed and evicts L1 into the victim
+       register, and before the eviction write is issued a lookup misses on
+       T1 and its fill of L1 is queued.
+     - The fill of L1 waits for the eviction commit, and the old line is
+       never installed beside the victim. The read may return either version,
+       because it was accepted before the write.
+   * - C-3
+     - F-3
+     - A read of T1 misses and its fill command is queued. rst_core_n pulses
+       for its minimum length while the memory side has the fill command and
+       has not yet seen core_req fall.
+     - AR stays low until the memory side has dropped the command and
+       mc_clr_ack. No fill of the old command is installed after the reset.
+   * - C-4
+     - F-4
+     - A write to T0 is issued to the memory side. rst_core_n is asserted
+       before the command leaves the command FIFO, and the memory side sends
+       it before it sees core_req fall. After the reset a read of T0 misses
+       and reads the old state table.
+     - The read returns some version of T0. The test accepts any data and
+       checks only that R completes.
+   * - C-5
+     - model
+     - A zero-tile write and a stored write to T1 are accepted. The zero write
+       commits and L1 is dirty. L0 is installed and evicts L1. The eviction
+       write and the stored write are executed, then rst_mc_n is asserted
+       before either wr_commit reaches the core.
+     - The stored write gets SLVERR and T1 reads SLVERR. The eviction is
+       queued again and commits once. Its wr_commit is not taken for the lost
+       write.
+   * - C-6
+     - model
+     - rst_mc_n is asserted. Before the core sees mc_up fall, a read miss
+       queues a fill command into the command FIFO, whose memory-side pointer
+       has already been cleared.
+     - The fill is requested again after the link runs, and exactly one fill
+       of the line is installed.
+   * - C-7
+     - fault 1
+     - A write to T0 has its W. A read of T0 misses, its fill is executed
+       before the write's memory write and returns the old line. The write
+       commits and its update is applied after the install, while the read
+       holds the old looked-up state.
+     - The read is looked up again after the update and returns the new
+       version (R2-1, DR-1).
+   * - C-8
+     - fault 3
+     - The master accepts a write to T0 with W held until it has R, then
+       reads T0.
+     - The read returns the old version, then W is sent and B returns (R2-2).
+   * - C-9
+     - fault 2
+     - A stored write W1 and a zero-tile write W2 are accepted in that order.
+       W2 needs no memory write and its line is cached, while W1 still waits
+       for its wr_commit.
+     - The B of W1 leaves before the B of W2 (DR-3).
+   * - C-10
+     - pipeline fault 2
+     - A read of T1 is compared in cycle n, while the update of a write to
+       T1 lands in the merge register at the edge that ends cycle n.
+     - The read is held in cycle n+1, when upd_done pulses, is looked up
+       again and dispatches with the new state.
+   * - C-11
+     - pipeline fault 3
+     - Two writes to T0 commit back to back. A read of T0 is compared in the
+       cycle in which the second update lands, and sees the first.
+     - The broadcast of the next cycle drops that result, and the read
+       dispatches with the second update's state.
+   * - C-12
+     - pipeline fault 4
+     - A fill of set 0 lands in the merge register, then a fill of set 1 is
+       wanted. Later an update of set 1 is in the merge register when the
+       second fill of set 0 arrives.
+     - Each dirty set is written back before the next set is read, and no
+       lookup sees an older state than the last update.
+
+8. Planted faults
+=================
+
+A check counts only once it has been seen to fail. ``make model-fault`` runs
+each model with the constant ``FAULT`` set to plant one bad rule, and passes
+only if the checker reports an error for every one. The table below lists the
+faults and the error that each gave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 6 46 36
+
+   * - Run
+     - FAULT
+     - Bad rule
+     - Reported error
+   * - messages_traffic
+     - 1
+     - A held read keeps its looked-up state (R2-1, DR-1)
+     - Read decodes bytes of another version than its state (3 s)
+   * - messages_traffic
+     - 2
+     - A zero-state write retires ahead of older writes (DR-3)
+     - B out of AW order (under 1 s)
+   * - messages_traffic
+     - 3
+     - A tracker entry blocks reads from its AW (R2-2)
+     - Liveness violated, read and write wait for each other (99 s)
+   * - messages_reset
+     - 4
+     - mc_clr_ack synchronizer resets to 0 (F-3)
+     - Fill return from before a link reset (under 1 s)
+   * - messages_traffic
+     - 5
+     - A fill does not wait for the victim register (F-2)
+     - Line owned by the cache and the victim register (1 s)
+   * - messages_reset
+     - 6
+     - A core reset marks only dirty lines undefined (F-4)
+     - Read decodes bytes of another version than its state (1 s)
+   * - messages_traffic
+     - 7
+     - An eviction commits only at the commit-queue head (F-1)
+     - Liveness violated, commit queue and victim register wait for each other (90 s)
+   * - pipeline
+     - 1
+     - No freshness broadcast on a state update
+     - PRead decodes bytes of another version than its state (3 s)
+   * - pipeline
+     - 2
+     - upd_done in the cycle the update lands
+     - PB out of AW order (under 1 s)
+   * - pipeline
+     - 3
+     - Broadcast in the landing cycle, sparing that cycle's results
+     - PLiveness violated, read and write wait for each other (99 s)
+   * - pipeline
+     - 4
+     - A dirty merge register is dropped when another set is wanted
+     - PFill return from before a link reset (under 1 s)
+
+Faults 5, 6 and 7 of the message model are the contract as written. Fault 7
+is run with the fill wait of F-2 in place. Without that wait the same cycle
+would close through the install of the refilled line, which must evict the
+other line and waits for the busy victim register. That path follows from the
+rules but was not run.
+
+9. Running the models
+=====================
+
+The targets below are defined in ``protocol/model.mk``, which the top
+Makefile includes. Products are written to ``build/model/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - Action
+   * - ``make model``
+     - Generates, compiles and runs the three runs. Fails on any error or on
+       a run that does not finish in 300 s.
+   * - ``make model-fault``
+     - Runs the eleven planted faults one at a time. Fails if any of them is
+       not reported.
+   * - ``make model-pipeline``
+     - Runs one configuration alone (also ``model-messages_traffic`` and
+       ``model-messages_reset``).
