@@ -14,17 +14,17 @@ module scr_meta_bits (
   input  logic [1:0] write_replace,
   input  logic       clear_all,
 
-  // lookup read, registered for the compare cycle
+  // lookup read, for the compare cycle
   input  logic [7:0] lookup_set,
   output logic [3:0] lookup_valid,
 
-  // merge register set, registered for the next cycle
+  // merge register set, for the next cycle
   input  logic [7:0] merge_set,
   output logic [3:0] merge_valid,
   output logic [3:0] merge_dirty,
   output logic [1:0] merge_replace,
 
-  // flush scan
+  // flush scan, registered
   input  logic [7:0] scan_set,
   output logic       scan_dirty
 );
@@ -58,52 +58,62 @@ module scr_meta_bits (
   // Read ports
   // --------------------------------------------------------------------------
 
-  // Both reads see this cycle's write, so the registered copies match the
-  // arrays in the cycle they are used.
-  logic [3:0] lookup_next;
-  logic [3:0] merge_valid_next;
-  logic [3:0] merge_dirty_next;
-  logic [1:0] merge_replace_next;
+  // The arrays are read into registers, and a write to the same set in the
+  // read cycle is applied to the registered copy one cycle later, to keep
+  // the set compare off the 256-way read.
+  logic [3:0] lookup_read;
+  logic       lookup_forward;
+  logic [3:0] lookup_forward_valid;
+  logic [3:0] merge_valid_read;
+  logic [3:0] merge_dirty_read;
+  logic [1:0] merge_replace_read;
+  logic       merge_forward;
+  logic       merge_clear;
+  logic [3:0] merge_forward_valid;
+  logic [3:0] merge_forward_dirty;
+  logic [1:0] merge_forward_replace;
 
-  always_comb begin
-    lookup_next = valid_q[lookup_set];
-    if (write_en && write_set == lookup_set) begin
-      lookup_next = write_valid;
-    end
-    if (clear_all) begin
-      lookup_next = '0;
-    end
-  end
-
-  always_comb begin
-    merge_valid_next   = valid_q[merge_set];
-    merge_dirty_next   = dirty_q[merge_set];
-    merge_replace_next = replace_q[merge_set];
-    if (write_en && write_set == merge_set) begin
-      merge_valid_next   = write_valid;
-      merge_dirty_next   = write_dirty;
-      merge_replace_next = write_replace;
-    end
-    if (clear_all) begin
-      merge_valid_next = '0;
-      merge_dirty_next = '0;
-    end
+  always_ff @(posedge clk) begin
+    lookup_read        <= valid_q[lookup_set];
+    merge_valid_read   <= valid_q[merge_set];
+    merge_dirty_read   <= dirty_q[merge_set];
+    merge_replace_read <= replace_q[merge_set];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lookup_valid  <= '0;
-      merge_valid   <= '0;
-      merge_dirty   <= '0;
-      merge_replace <= '0;
+      lookup_forward <= 1'b1;
+      merge_forward  <= 1'b1;
+      merge_clear    <= 1'b0;
     end else begin
-      lookup_valid  <= lookup_next;
-      merge_valid   <= merge_valid_next;
-      merge_dirty   <= merge_dirty_next;
-      merge_replace <= merge_replace_next;
+      lookup_forward <= clear_all || (write_en && write_set == lookup_set);
+      merge_forward  <= clear_all || (write_en && write_set == merge_set);
+      merge_clear    <= clear_all;
     end
   end
 
-  assign scan_dirty = |dirty_q[scan_set];
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_all) begin
+      lookup_forward_valid  <= '0;
+      merge_forward_valid   <= '0;
+      merge_forward_dirty   <= '0;
+      merge_forward_replace <= '0;
+    end else begin
+      lookup_forward_valid  <= write_valid;
+      merge_forward_valid   <= write_valid;
+      merge_forward_dirty   <= write_dirty;
+      merge_forward_replace <= write_replace;
+    end
+  end
+
+  // A clear keeps the replacement bits of the set.
+  assign lookup_valid  = lookup_forward ? lookup_forward_valid : lookup_read;
+  assign merge_valid   = merge_forward ? merge_forward_valid : merge_valid_read;
+  assign merge_dirty   = merge_forward ? merge_forward_dirty : merge_dirty_read;
+  assign merge_replace = merge_forward && !merge_clear ? merge_forward_replace : merge_replace_read;
+
+  always_ff @(posedge clk) begin
+    scan_dirty <= |dirty_q[scan_set];
+  end
 
 endmodule

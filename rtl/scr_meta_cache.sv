@@ -80,6 +80,7 @@ module scr_meta_cache (
   typedef enum logic [2:0] {
     SEQ_IDLE,
     SEQ_SCAN,
+    SEQ_CHECK,
     SEQ_MOVE,
     SEQ_COMMIT,
     SEQ_FINISH,
@@ -190,6 +191,9 @@ module scr_meta_cache (
   logic [21:0] probe_line;
 
   // operations on the merge register
+  logic        update_held;
+  logic [26:0] update_tile;
+  logic [1:0]  update_state;
   logic        install_valid;
   logic [21:0] install_line;
   logic [63:0] install_data;
@@ -230,6 +234,7 @@ module scr_meta_cache (
   logic        victim_sent;
   logic [21:0] victim_line;
   logic [63:0] victim_data;
+  logic [7:0]  victim_mask;
   logic        victim_capture;
   logic [1:0]  victim_way;
 
@@ -361,11 +366,13 @@ module scr_meta_cache (
   assign grant_background = !grant_merge && !lookup_demand && !probe_ready && merge_changed;
   assign grant_lookup     = grant_replay || grant_new || grant_probe;
 
+  // The lookup address does not wait for the merge decision: when a merge
+  // operation takes the slot, the lookup reads are simply not used.
   always_comb begin
     lookup_tile = {probe_line, 5'd0};
-    if (grant_replay) begin
+    if (replay_valid) begin
       lookup_tile = replay_tile;
-    end else if (grant_new) begin
+    end else if (new_lookup) begin
       lookup_tile = rd_tile;
     end
   end
@@ -397,7 +404,7 @@ module scr_meta_cache (
   always_ff @(posedge clk) begin
     if (grant_lookup) begin
       compare_probe  <= grant_probe;
-      compare_entry  <= grant_replay ? replay_entry : new_entry;
+      compare_entry  <= replay_valid ? replay_entry : new_entry;
       compare_tag    <= lookup_tile[26:13];
       compare_slot   <= lookup_tile[4:0];
       compare_line   <= lookup_tile[26:5];
@@ -465,7 +472,7 @@ module scr_meta_cache (
   assign waiting_fill  = query_lookup_hit || demand_alloc;
 
   assign alloc_valid = update_alloc || demand_alloc || probe_alloc;
-  assign alloc_line  = update_alloc ? upd_tile[26:5] : stage_line;
+  assign alloc_line  = update_alloc ? update_tile[26:5] : stage_line;
 
   scr_meta_miss u_miss (
     .clk               (clk),
@@ -478,7 +485,7 @@ module scr_meta_cache (
     .empty             (miss_empty),
     .query_lookup_line (stage_line),
     .query_lookup_hit  (query_lookup_hit),
-    .query_update_line (upd_tile[26:5]),
+    .query_update_line (update_tile[26:5]),
     .query_update_hit  (query_update_hit),
     .victim_busy       (victim_busy),
     .victim_line       (victim_line),
@@ -524,13 +531,14 @@ module scr_meta_cache (
   // Read commands
   // --------------------------------------------------------------------------
 
-  // Fills own the port whenever one is waiting, data reads otherwise.
-  assign rc_valid  = fill_request || read_valid;
+  // Fills own the port whenever one is waiting, data reads otherwise. The
+  // owner comes from a register, and link_run gates only the valid.
+  assign rc_valid  = fill_request && link_run || read_valid;
   assign rc_addr   = fill_request ? {state_base, fill_line[21:3]} : read_addr;
   assign rc_beats  = fill_request ? 2'd1 : read_beats;
   assign rc_fill   = fill_request;
   assign rc_qword  = fill_request ? fill_line[2:0] : 3'd0;
-  assign fill_sent = fill_request && rc_ready;
+  assign fill_sent = fill_request && link_run && rc_ready;
 
   // --------------------------------------------------------------------------
   // Fill returns
@@ -560,20 +568,58 @@ module scr_meta_cache (
   // Merge register operations
   // --------------------------------------------------------------------------
 
+  // Updates are taken into a register at once, so that upd_ready does not
+  // depend on the tile.
+  assign upd_ready = !update_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_held <= 1'b0;
+    end else if (upd_valid && upd_ready) begin
+      update_held <= 1'b1;
+    end else if (update_go) begin
+      update_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (upd_valid && upd_ready) begin
+      update_tile  <= upd_tile;
+      update_state <= upd_state;
+    end
+  end
+
   // One operation owns the merge register at a time: install, then update,
   // then a flush move. Each first brings its set into the register.
   assign op_install  = install_valid;
-  assign op_update   = !install_valid && upd_valid;
-  assign op_flush    = !install_valid && !upd_valid && seq_state == SEQ_MOVE;
+  assign op_update   = !install_valid && update_held;
+  assign op_flush    = !install_valid && !update_held && seq_state == SEQ_MOVE;
   assign op_active   = op_install || op_update || op_flush;
-  assign merge_ready = merge_held && merge_set == op_set;
+
+  // Each source is compared on its own, ahead of the operation select.
+  logic install_set_held;
+  logic update_set_held;
+  logic flush_set_held;
+
+  assign install_set_held = merge_held && merge_set == install_line[7:0];
+  assign update_set_held  = merge_held && merge_set == update_tile[12:5];
+  assign flush_set_held   = merge_held && merge_set == scan_set;
+
+  always_comb begin
+    merge_ready = flush_set_held;
+    if (op_install) begin
+      merge_ready = install_set_held;
+    end else if (op_update) begin
+      merge_ready = update_set_held;
+    end
+  end
 
   always_comb begin
     op_set = scan_set;
     if (op_install) begin
       op_set = install_line[7:0];
     end else if (op_update) begin
-      op_set = upd_tile[12:5];
+      op_set = update_tile[12:5];
     end
   end
 
@@ -596,7 +642,7 @@ module scr_meta_cache (
   always_comb begin
     update_way = 2'd0;
     for (int way = 0; way < 4; way++) begin
-      update_match[way] = set_valid[way] && merge_tag[way] == upd_tile[26:13];
+      update_match[way] = set_valid[way] && merge_tag[way] == update_tile[26:13];
       if (update_match[way]) begin
         update_way = 2'(way);
       end
@@ -606,7 +652,6 @@ module scr_meta_cache (
   assign update_hit   = |update_match;
   assign update_go    = op_update && merge_ready && update_hit;
   assign update_alloc = op_update && merge_ready && !update_hit && !query_update_hit && free_count != 4'd0 && !alloc_block;
-  assign upd_ready    = update_go;
 
   // flush: lowest dirty way of the set
   always_comb begin
@@ -683,7 +728,7 @@ module scr_meta_cache (
       merge_tag[install_way]  <= install_line[21:8];
       merge_line[install_way] <= install_data;
     end else if (update_go) begin
-      merge_line[update_way][2*upd_tile[4:0] +: 2] <= upd_state;
+      merge_line[update_way][2*update_tile[4:0] +: 2] <= update_state;
     end
   end
 
@@ -705,7 +750,7 @@ module scr_meta_cache (
     if (install_go) begin
       fresh_tile <= {install_line, 5'd0};
     end else if (update_go) begin
-      fresh_tile <= upd_tile;
+      fresh_tile <= update_tile;
     end
   end
 
@@ -739,13 +784,19 @@ module scr_meta_cache (
     if (victim_capture) begin
       victim_line <= {merge_tag[victim_way], merge_set};
       victim_data <= merge_line[victim_way];
+      victim_mask <= 8'd1 << merge_set[2:0];
     end
   end
 
   assign ev_valid = victim_busy && !victim_sent && link_run;
   assign ev_addr  = {state_base, victim_line[21:3]};
-  assign ev_mask  = 8'd1 << victim_line[2:0];
-  assign ev_data  = {448'd0, victim_data} << {victim_line[2:0], 6'd0};
+  assign ev_mask  = victim_mask;
+
+  always_comb begin
+    for (int qword = 0; qword < 8; qword++) begin
+      ev_data[64*qword +: 64] = victim_data & {64{victim_mask[qword]}};
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Configuration and flush sequencer
@@ -791,13 +842,19 @@ module scr_meta_cache (
           end
         end
 
+        // The dirty bits of the set are read into a register first.
         SEQ_SCAN: begin
+          seq_state <= SEQ_CHECK;
+        end
+
+        SEQ_CHECK: begin
           if (scan_dirty) begin
             seq_state <= SEQ_MOVE;
           end else if (scan_set == 8'hFF) begin
             seq_state <= SEQ_FINISH;
           end else begin
-            scan_set <= scan_set + 8'd1;
+            scan_set  <= scan_set + 8'd1;
+            seq_state <= SEQ_SCAN;
           end
         end
 

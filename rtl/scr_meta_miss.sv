@@ -72,9 +72,25 @@ module scr_meta_miss (
   // --------------------------------------------------------------------------
 
   // A fill of the line held in the victim register waits for the eviction to
-  // commit, so that the controller returns the written line.
-  assign fill_line      = miss_line[sent[2:0]];
-  assign fill_request   = sent != allocated && link_run && !(victim_busy && victim_line == fill_line);
+  // commit, so that the controller returns the written line. The request is
+  // registered, so fills leave at most every other cycle. A victim is never
+  // captured from a line that holds a miss register, so the one-cycle-old
+  // victim check is safe.
+  logic fill_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_lost) begin
+      fill_ready <= 1'b0;
+    end else begin
+      fill_ready <= sent != allocated && link_run && !fill_sent && !(victim_busy && victim_line == miss_line[sent[2:0]]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_line <= miss_line[sent[2:0]];
+  end
+
+  assign fill_request   = fill_ready;
   assign return_line    = miss_line[returned[2:0]];
   assign return_pending = returned != sent;
 

@@ -78,73 +78,27 @@ module scr_meta_queue (
   logic [3:0][7:0]  entry_len;
   logic [3:0][1:0]  entry_state;
   logic [3:0]       entry_fill;
+  logic [3:0]       entry_done;
+  logic [3:0]       entry_data;
 
   logic [1:0] head;
   logic [1:0] tail;
   logic [2:0] count;
 
-  // --------------------------------------------------------------------------
-  // Accept and replay selection
-  // --------------------------------------------------------------------------
-
   logic accept;
+  logic pop;
 
   assign rd_ready  = count != 3'd4;
   assign accept    = rd_valid && rd_ready;
   assign new_entry = tail;
 
-  always_comb begin
-    replay_valid = 1'b0;
-    replay_entry = head;
-    for (int age = 3; age >= 0; age--) begin
-      if (entry_valid[head + 2'(age)] && entry_status[head + 2'(age)] == NEED) begin
-        replay_valid = 1'b1;
-        replay_entry = head + 2'(age);
-      end
-    end
-  end
-
-  assign replay_tile = entry_tile[replay_entry];
-
-  // --------------------------------------------------------------------------
-  // Head and dispatch
-  // --------------------------------------------------------------------------
-
-  logic        head_valid;
-  logic        head_done;
-  logic        head_error;
-  logic [1:0]  head_kind;
-  logic        head_data;
-  logic        check_clear;
-  logic        pop;
-  logic        read_select;
-
-  assign head_valid  = entry_valid[head];
-  assign head_done   = head_valid && entry_status[head] == DONE;
-  assign head_error  = entry_error[head];
-  assign head_kind   = head_error ? KIND_ERROR : entry_state[head];
-  assign head_data   = head_kind == KIND_SPARSE || head_kind == KIND_DENSE;
-  assign check_clear = head_error || !chk_block;
-
-  assign chk_tile = entry_tile[head];
-
-  // The port owner is chosen from registers only, so that rc_ready (which
-  // depends on rc_fill and rc_beats) never loops back through disp_ready.
-  assign read_select = head_done && head_data && !fill_request;
-  assign read_valid  = read_select && check_clear && disp_ready && link_run;
-  assign read_addr   = {entry_tile[head], 1'b0};
-  assign read_beats  = head_kind == KIND_SPARSE ? 2'd1 : 2'd2;
-
-  assign disp_valid = head_done && check_clear && (!head_data || (read_select && rc_ready && link_run));
-  assign disp_id    = entry_id[head];
-  assign disp_kind  = head_kind;
-  assign disp_len   = entry_len[head];
-
-  assign pop = disp_valid && disp_ready;
-
   // --------------------------------------------------------------------------
   // Pointers
   // --------------------------------------------------------------------------
+
+  logic [1:0] head_next;
+
+  assign head_next = head + 2'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,18 +106,14 @@ module scr_meta_queue (
       tail  <= '0;
       count <= '0;
     end else begin
-      if (accept) begin
-        tail <= tail + 2'd1;
-      end
-      if (pop) begin
-        head <= head + 2'd1;
-      end
+      head  <= head_next;
+      tail  <= tail + 2'(accept);
       count <= count + 3'(accept) - 3'(pop);
     end
   end
 
   // --------------------------------------------------------------------------
-  // Entries
+  // Entry status
   // --------------------------------------------------------------------------
 
   // An update changes one tile, so only that tile's results go stale. An
@@ -187,48 +137,87 @@ module scr_meta_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [3:0]      valid_next;
+  logic [3:0][1:0] status_next;
+  logic [3:0][1:0] state_next;
+  logic [3:0]      fill_next;
+
+  always_comb begin
+    valid_next  = entry_valid;
+    status_next = entry_status;
+    state_next  = entry_state;
+    fill_next   = entry_fill;
     for (int index = 0; index < 4; index++) begin
-      if (!rst_n) begin
-        entry_valid[index]  <= 1'b0;
-        entry_status[index] <= NEED;
-        entry_fill[index]   <= 1'b0;
-      end else begin
-        // freshness, lowest priority
-        if (fresh_stale[index]) begin
-          entry_status[index] <= NEED;
-        end
+      if (fresh_stale[index]) begin
+        status_next[index] = NEED;
+      end
 
-        if (waiting_valid && waiting_entry == 2'(index)) begin
-          entry_fill[index] <= waiting_fill;
-        end
+      if (waiting_valid && waiting_entry == 2'(index)) begin
+        fill_next[index] = waiting_fill;
+      end
 
-        if (replay_granted && replay_entry == 2'(index)) begin
-          entry_status[index] <= FLIGHT;
-        end
+      if (replay_granted && replay_entry == 2'(index)) begin
+        status_next[index] = FLIGHT;
+      end
 
-        // A result written in the same cycle as a broadcast was compared
-        // against the merge register that already holds the change.
-        if (result_valid && result_entry == 2'(index)) begin
-          entry_status[index] <= result_hit ? DONE : MISS;
-          entry_fill[index]   <= 1'b0;
-        end
+      // A result written in the same cycle as a broadcast was compared
+      // against the merge register that already holds the change.
+      if (result_valid && result_entry == 2'(index)) begin
+        status_next[index] = result_hit ? DONE : MISS;
+        state_next[index]  = result_state;
+        fill_next[index]   = 1'b0;
+      end
 
-        if (pop && head == 2'(index)) begin
-          entry_valid[index] <= 1'b0;
-        end
+      if (pop && head == 2'(index)) begin
+        valid_next[index] = 1'b0;
+      end
 
-        if (accept && tail == 2'(index)) begin
-          entry_valid[index]  <= 1'b1;
-          entry_status[index] <= rd_error ? DONE : (new_granted ? FLIGHT : NEED);
-          entry_fill[index]   <= 1'b0;
-        end
+      if (accept && tail == 2'(index)) begin
+        valid_next[index]  = 1'b1;
+        status_next[index] = rd_error ? DONE : (new_granted ? FLIGHT : NEED);
+        fill_next[index]   = 1'b0;
       end
     end
   end
 
+  // Dispatch flags of each entry are kept decoded, so that the head select
+  // before disp_valid and rc_valid is a 4:1 mux of single bits.
+  logic [3:0] done_next;
+  logic [3:0] data_next;
+  logic [3:0] error_next;
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      error_next[index] = entry_error[index];
+      if (accept && tail == 2'(index)) begin
+        error_next[index] = rd_error;
+      end
+      done_next[index] = valid_next[index] && status_next[index] == DONE;
+      data_next[index] = !error_next[index] && (state_next[index] == KIND_SPARSE || state_next[index] == KIND_DENSE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid  <= '0;
+      entry_status <= '0;
+      entry_fill   <= '0;
+      entry_done   <= '0;
+    end else begin
+      entry_valid  <= valid_next;
+      entry_status <= status_next;
+      entry_fill   <= fill_next;
+      entry_done   <= done_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_data <= data_next;
+  end
+
   // payload, no reset needed
   always_ff @(posedge clk) begin
+    entry_state <= state_next;
     for (int index = 0; index < 4; index++) begin
       if (accept && tail == 2'(index)) begin
         entry_id[index]    <= rd_id;
@@ -236,11 +225,148 @@ module scr_meta_queue (
         entry_error[index] <= rd_error;
         entry_len[index]   <= rd_len;
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Replay selection
+  // --------------------------------------------------------------------------
+
+  // The oldest entry that needs a lookup is chosen a cycle ahead, so that the
+  // lookup address and the valid-bit read start from registers. The compare
+  // result and the pop are kept off this path. A finished head that goes
+  // stale may be popping in the same cycle, so it is chosen a cycle later,
+  // from its registered status.
+  logic [3:0]  need_next;
+  logic        replay_valid_next;
+  logic [1:0]  replay_entry_next;
+  logic [26:0] replay_tile_next;
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      need_next[index] = entry_valid[index] && entry_status[index] == NEED;
+      if (entry_valid[index] && fresh_stale[index] && !(head == 2'(index) && entry_status[index] == DONE)) begin
+        need_next[index] = 1'b1;
+      end
+      if (replay_granted && replay_entry == 2'(index)) begin
+        need_next[index] = 1'b0;
+      end
       if (result_valid && result_entry == 2'(index)) begin
-        entry_state[index] <= result_state;
+        need_next[index] = 1'b0;
+      end
+      if (accept && tail == 2'(index)) begin
+        need_next[index] = !rd_error && !new_granted;
       end
     end
   end
+
+  // one-hot choice: no older entry needs a lookup
+  logic [3:0]       replay_pick;
+  logic [3:0][26:0] candidate_tile;
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      replay_pick[index] = need_next[index];
+      for (int other = 0; other < 4; other++) begin
+        if (2'(other - int'(head)) < 2'(index - int'(head)) && need_next[other]) begin
+          replay_pick[index] = 1'b0;
+        end
+      end
+      candidate_tile[index] = entry_tile[index];
+      if (accept && tail == 2'(index)) begin
+        candidate_tile[index] = rd_tile;
+      end
+    end
+  end
+
+  always_comb begin
+    replay_valid_next = |need_next;
+    replay_entry_next = 2'd0;
+    replay_tile_next  = '0;
+    for (int index = 0; index < 4; index++) begin
+      if (replay_pick[index]) begin
+        replay_entry_next = replay_entry_next | 2'(index);
+        replay_tile_next  = replay_tile_next | candidate_tile[index];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_valid <= 1'b0;
+    end else begin
+      replay_valid <= replay_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    replay_entry <= replay_entry_next;
+    replay_tile  <= replay_tile_next;
+  end
+
+  // --------------------------------------------------------------------------
+  // Head entry
+  // --------------------------------------------------------------------------
+
+  // The head payload is kept in its own registers, so that the tracker check
+  // and the dispatch outputs leave from flip-flops. Its status comes from the
+  // entry, to keep the compare result off this path.
+  logic        front_valid;
+  logic        front_done;
+  logic        front_data;
+  logic        front_error;
+  logic [1:0]  front_state;
+  logic [26:0] front_tile;
+  logic [7:0]  front_id;
+  logic [7:0]  front_len;
+  logic        front_load;
+
+  assign front_load  = accept && tail == head_next;
+  assign front_valid = entry_valid[head];
+  assign front_done  = entry_done[head];
+  assign front_data  = entry_data[head];
+  assign front_state = entry_state[head];
+
+  always_ff @(posedge clk) begin
+    if (front_load) begin
+      front_error <= rd_error;
+      front_tile  <= rd_tile;
+      front_id    <= rd_id;
+      front_len   <= rd_len;
+    end else begin
+      front_error <= entry_error[head_next];
+      front_tile  <= entry_tile[head_next];
+      front_id    <= entry_id[head_next];
+      front_len   <= entry_len[head_next];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Dispatch
+  // --------------------------------------------------------------------------
+
+  logic [1:0] front_kind;
+  logic       check_clear;
+  logic       read_select;
+
+  assign front_kind  = front_error ? KIND_ERROR : front_state;
+  assign check_clear = front_error || !chk_block;
+
+  assign chk_tile = front_tile;
+
+  // The port owner is chosen from registers only, so that rc_ready (which
+  // depends on rc_fill and rc_beats) never loops back through disp_ready.
+  assign read_select = front_done && front_data && !fill_request;
+  assign read_valid  = read_select && check_clear && disp_ready && link_run;
+  assign read_addr   = {front_tile, 1'b0};
+  assign read_beats  = front_kind == KIND_SPARSE ? 2'd1 : 2'd2;
+
+  assign disp_valid = front_done && check_clear && (!front_data || (read_select && rc_ready && link_run));
+  assign disp_id    = front_id;
+  assign disp_kind  = front_kind;
+  assign disp_len   = front_len;
+
+  assign pop = disp_valid && disp_ready;
 
   // --------------------------------------------------------------------------
   // Starvation guard
@@ -249,7 +375,7 @@ module scr_meta_queue (
   logic [4:0] held_commits;
   logic       head_blocked;
 
-  assign head_blocked = head_valid && !head_error && chk_block;
+  assign head_blocked = front_valid && !front_error && chk_block;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -267,10 +393,22 @@ module scr_meta_queue (
   // Assertions
   // --------------------------------------------------------------------------
 
+  a_front_matches : assert property (@(posedge clk) disable iff (!rst_n)
+    front_valid |-> front_tile == entry_tile[head] && front_id == entry_id[head] && front_error == entry_error[head] && front_len == entry_len[head]);
+
+  a_flags_match : assert property (@(posedge clk) disable iff (!rst_n)
+    entry_done == (entry_valid & {entry_status[3] == DONE, entry_status[2] == DONE, entry_status[1] == DONE, entry_status[0] == DONE}));
+
+  a_data_matches : assert property (@(posedge clk) disable iff (!rst_n)
+    front_done |-> front_data == (front_kind == KIND_SPARSE || front_kind == KIND_DENSE));
+
   a_result_in_flight : assert property (@(posedge clk) disable iff (!rst_n)
     result_valid |-> entry_valid[result_entry] && entry_status[result_entry] == FLIGHT);
 
   a_replay_needs : assert property (@(posedge clk) disable iff (!rst_n)
+    replay_valid |-> entry_valid[replay_entry] && entry_status[replay_entry] == NEED);
+
+  a_replay_granted : assert property (@(posedge clk) disable iff (!rst_n)
     replay_granted |-> replay_valid);
 
   a_new_not_error : assert property (@(posedge clk) disable iff (!rst_n)
