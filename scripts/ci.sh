@@ -43,7 +43,7 @@ step signoff_early signoff run signoff/karst_scr.toml -j "${threads}" \
 step flow_reports make check-flow-reports
 
 # Equivalence of the last netlist
-step equivalence make THREADS="${threads}" eqcheck
+step equivalence make THREADS="${threads}" equivalence
 
 echo
 if [ "${failed}" -gt 0 ]; then

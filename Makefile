@@ -1,0 +1,181 @@
+# -----------------------------------------------------------------------------
+# Makefile : karst_scr build from RTL through placement
+# -----------------------------------------------------------------------------
+
+BUILD    ?= build
+ENGINES  ?= 4
+THREADS  ?= 6
+RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SETTINGS := flow/settings.tcl
+STAGE_SETTINGS = $(SETTINGS) $(addprefix flow/settings/,platform.tcl $(1))
+SDC      := constraints/func.sdc
+OPENROAD ?= openroad
+
+# The included files may add targets, so the default goal is named here.
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+-include protocol/model.mk
+
+.PHONY: all synth floorplan pdn scan_insert place scan_stitch place_detail picture
+.PHONY: check-floorplan check-floorplan-bad ci-flow print-ci-def clean-layout FORCE
+
+all: place_detail picture check-floorplan
+
+# The flow that CI runs, and the database that its early sign-off reads
+ci-flow: place_detail
+
+print-ci-def:
+	@echo $(BUILD)/place_detail/karst_scr.def
+
+# =============================================================================
+# Stage records
+# =============================================================================
+
+# A stage runs again only when the content of its inputs changes. Its input
+# record holds their checksums and is rewritten only when they differ. Its
+# done file holds the checksums of its checkpoint, which the next stage reads.
+define record_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo "engines $(ENGINES) tools $(TOOL_VERSIONS)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# $(1) stage, $(2) input netlist or database
+define run_layout
+	@echo "layout: $(1)"
+	@rm -f $(BUILD)/$(1)/done
+	STAGE_IN=$(2) STAGE_OUT=$(BUILD)/$(1) FLOW_SETTINGS=$(SETTINGS) FLOW_SDC=$(SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_THREADS=$(THREADS) \
+	  $(LAYOUT) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/$(1).log; exit 1)
+	@cd $(BUILD)/$(1) && sha256sum karst_scr.odb karst_scr.def > done
+endef
+
+LAYOUT_COMMON  = flow/load.tcl $(SDC) tools/tools.mk $(wildcard $(LAYOUT_HOOKS)/$(notdir $(@D)).tcl)
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+synth: $(BUILD)/synth/done
+
+$(BUILD)/synth/inputs: FORCE
+	$(call record_inputs,$(RTL) $(SYNTH_SCRIPT) $(call STAGE_SETTINGS,synthesis.tcl) $(SDC) tools/tools.mk)
+
+$(BUILD)/synth/done: $(BUILD)/synth/inputs
+	@echo "synthesis: ENGINES=$(ENGINES)"
+	@rm -rf $@ $(BUILD)/synth/stages
+	FLOW_THREADS=$(THREADS) $(SYNTH) $(SETTINGS) $(SDC) $(BUILD)/synth $(ENGINES) $(RTL) > $(BUILD)/synth/synth.log 2>&1 \
+	  || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	@grep -E "^(cells|registers|area)" $(BUILD)/synth/results.rpt
+	@cd $(BUILD)/synth && sha256sum karst_scr.v > done
+
+# =============================================================================
+# Floorplan, power grid and scan flops
+# =============================================================================
+
+floorplan: $(BUILD)/floorplan/done
+
+$(BUILD)/floorplan/inputs: $(BUILD)/synth/done FORCE
+	$(call record_inputs,$< flow/floorplan.tcl flow/query.tcl $(call STAGE_SETTINGS,floorplan.tcl) $(LAYOUT_COMMON))
+
+$(BUILD)/floorplan/done: $(BUILD)/floorplan/inputs
+	$(call run_layout,floorplan,$(BUILD)/synth/karst_scr.v)
+	@cat $(BUILD)/floorplan/floorplan.rpt
+
+pdn: $(BUILD)/pdn/done
+
+$(BUILD)/pdn/inputs: $(BUILD)/floorplan/done FORCE
+	$(call record_inputs,$< flow/pdn.tcl $(call STAGE_SETTINGS,floorplan.tcl pdn.tcl) $(LAYOUT_COMMON))
+
+$(BUILD)/pdn/done: $(BUILD)/pdn/inputs
+	$(call run_layout,pdn,$(BUILD)/floorplan/karst_scr.odb)
+
+scan_insert: $(BUILD)/scan_insert/done
+
+$(BUILD)/scan_insert/inputs: $(BUILD)/pdn/done FORCE
+	$(call record_inputs,$< flow/scan_insert.tcl $(call STAGE_SETTINGS,scan.tcl) $(LAYOUT_COMMON))
+
+$(BUILD)/scan_insert/done: $(BUILD)/scan_insert/inputs
+	$(call run_layout,scan_insert,$(BUILD)/pdn/karst_scr.odb)
+
+# =============================================================================
+# Placement and scan chains
+# =============================================================================
+
+place: $(BUILD)/place/done
+
+$(BUILD)/place/inputs: $(BUILD)/scan_insert/done FORCE
+	$(call record_inputs,$< flow/place.tcl $(call STAGE_SETTINGS,synthesis.tcl place.tcl) $(LAYOUT_COMMON))
+
+$(BUILD)/place/done: $(BUILD)/place/inputs
+	$(call run_layout,place,$(BUILD)/scan_insert/karst_scr.odb)
+
+scan_stitch: $(BUILD)/scan_stitch/done
+
+$(BUILD)/scan_stitch/inputs: $(BUILD)/place/done FORCE
+	$(call record_inputs,$< flow/scan_stitch.tcl flow/query.tcl $(call STAGE_SETTINGS,scan.tcl) $(LAYOUT_COMMON))
+
+$(BUILD)/scan_stitch/done: $(BUILD)/scan_stitch/inputs
+	$(call run_layout,scan_stitch,$(BUILD)/place/karst_scr.odb)
+
+place_detail: $(BUILD)/place_detail/done
+
+$(BUILD)/place_detail/inputs: $(BUILD)/scan_stitch/done FORCE
+	$(call record_inputs,$< flow/place_detail.tcl flow/query.tcl $(call STAGE_SETTINGS,synthesis.tcl place.tcl) $(LAYOUT_COMMON))
+
+$(BUILD)/place_detail/done: $(BUILD)/place_detail/inputs
+	$(call run_layout,place_detail,$(BUILD)/scan_stitch/karst_scr.odb)
+	@cat $(BUILD)/place_detail/summary.rpt
+
+# =============================================================================
+# Picture
+# =============================================================================
+
+picture: $(BUILD)/place_detail/karst_scr.png
+
+# The drawing needs about 4 pixels a micron to show the cells. Where
+# ImageMagick is installed the picture is then shrunk to a small one.
+$(BUILD)/place_detail/karst_scr.png: $(BUILD)/place_detail/done flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_SETTINGS=$(SETTINGS) PICTURE_DEF=$(BUILD)/place_detail/karst_scr.def \
+	  PICTURE_PNG=$(BUILD)/place_detail/karst_scr_full.png $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
+	  > $(BUILD)/place_detail/picture.log 2>&1 || (tail -20 $(BUILD)/place_detail/picture.log; exit 1)
+	@if convert -version 2>/dev/null | grep -q ImageMagick; then \
+	  convert $(BUILD)/place_detail/karst_scr_full.png -resize 640x -colors 32 $@; \
+	else \
+	  cp $(BUILD)/place_detail/karst_scr_full.png $@; \
+	fi
+
+# =============================================================================
+# Floorplan and scan check
+# =============================================================================
+
+check-floorplan: $(BUILD)/place_detail/done
+	FLOW_SETTINGS=$(SETTINGS) FLOORPLAN_DEF=$(BUILD)/floorplan/karst_scr.def \
+	  PLACED_DEF=$(BUILD)/place_detail/karst_scr.def \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# A copy of the placed design with one FIFO macro turned R180 must fail.
+check-floorplan-bad: $(BUILD)/place_detail/done
+	@mkdir -p $(BUILD)/check_bad
+	awk '!planted && / fakeregfile_64x64 / { planted = sub(/\) F?N ;/, ") S ;") } { print }' \
+	  $(BUILD)/place_detail/karst_scr.def > $(BUILD)/check_bad/karst_scr.def
+	@grep -q "fakeregfile_64x64 .*) S ;" $(BUILD)/check_bad/karst_scr.def
+	@if FLOW_SETTINGS=$(SETTINGS) FLOORPLAN_DEF=$(BUILD)/floorplan/karst_scr.def \
+	  PLACED_DEF=$(BUILD)/check_bad/karst_scr.def \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_bad/check.log 2>&1; then \
+	  echo "floorplan check passed a flipped macro"; exit 1; \
+	else \
+	  grep -E "^FAIL" $(BUILD)/check_bad/check.log; echo "floorplan check failed on the flipped macro, as it must"; \
+	fi
+
+# =============================================================================
+# Housekeeping
+# =============================================================================
+
+clean-layout:
+	rm -rf $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan_insert $(BUILD)/place \
+	  $(BUILD)/scan_stitch $(BUILD)/place_detail $(BUILD)/check_bad
+
+FORCE:

@@ -1,0 +1,93 @@
+# -----------------------------------------------------------------------------
+# shift.sdc : scan shift mode constraints, picoseconds and femtofarads
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+# The test controller drives its shift clock on both pins. The two trees are
+# not balanced against each other, so each pin keeps its own clock.
+create_clock -name clk_shift_core -period 10000 [get_ports clk_core]
+create_clock -name clk_shift_mc   -period 10000 [get_ports clk_mc]
+
+set_clock_uncertainty -setup 35 [get_clocks {clk_shift_core clk_shift_mc}]
+set_clock_uncertainty -hold  8  [get_clocks {clk_shift_core clk_shift_mc}]
+
+# =============================================================================
+# Derates
+# =============================================================================
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The macros are timed by a typical view alone, so they carry 10% both ways.
+set typical_only_macros [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $typical_only_macros
+set_timing_derate -late  -cell_delay 1.10 $typical_only_macros
+
+# =============================================================================
+# Mode
+# =============================================================================
+
+# Scan enable is held high while the chains shift.
+set_case_analysis 1 [get_ports scan_en]
+
+# =============================================================================
+# Drivers and loads
+# =============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_mc}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 4.0 [all_outputs]
+
+# =============================================================================
+# Scan ports
+# =============================================================================
+
+# The specification gives the tester's timing no budget, so the scan inputs
+# and outputs are bounded to one core period, far inside the shift period,
+# and have no hold requirement.
+set scan_inputs  [get_ports {scan_in_core* scan_in_mc*}]
+set scan_outputs [get_ports {scan_out_core* scan_out_mc*}]
+set_max_delay 714 -ignore_clock_latency -from $scan_inputs
+set_false_path -hold -from $scan_inputs
+set_max_delay 714 -ignore_clock_latency -to $scan_outputs
+set_false_path -hold -to $scan_outputs
+
+# =============================================================================
+# AXI4 and memory-side ports
+# =============================================================================
+
+# The tester holds the functional pins while the chains shift, and the pin
+# registers load through their scan inputs. These paths keep the functional
+# bound of one core period and have no hold requirement.
+set functional_inputs  [get_ports -filter "direction == input"  {axi_* mc_*}]
+set functional_outputs [get_ports -filter "direction == output" {axi_* mc_*}]
+set_max_delay 714 -ignore_clock_latency -from $functional_inputs
+set_false_path -hold -from $functional_inputs
+set_max_delay 714 -ignore_clock_latency -to $functional_outputs
+set_false_path -hold -to $functional_outputs
+
+# =============================================================================
+# Resets
+# =============================================================================
+
+# Both resets assert asynchronously and are released through a reset
+# synchronizer in their own domain, so assertion is bounded to one core period
+# and has no hold requirement.
+set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_core_n rst_mc_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_mc_n}]
+
+# =============================================================================
+# Crossings between the two shift clocks
+# =============================================================================
+
+# No chain crosses between the domains. The functional crossings keep the
+# bound of the functional mode and have no hold relation.
+set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_shift_core] -to [get_clocks clk_shift_mc]
+set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_shift_mc]   -to [get_clocks clk_shift_core]
+set_false_path -hold -from [get_clocks clk_shift_core] -to [get_clocks clk_shift_mc]
+set_false_path -hold -from [get_clocks clk_shift_mc]   -to [get_clocks clk_shift_core]

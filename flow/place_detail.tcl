@@ -1,0 +1,83 @@
+# -----------------------------------------------------------------------------
+# place_detail.tcl : electrical repair, legal placement and timing
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/query.tcl
+
+set_dont_use $dont_use
+
+# =============================================================================
+# Repair and legalize
+# =============================================================================
+
+# Scan enable and the stitched chains are new nets here, so slew, load and
+# fan-out are repaired before the cells are made legal. Sign-off wants a buffer
+# at every port that switches.
+buffer_ports
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 2 [lindex $tie_cells 0]/H
+repair_tie_fanout -separation 2 [lindex $tie_cells 1]/L
+
+if {$place_repair_setup} {
+  repair_timing -setup -setup_margin $place_setup_margin
+}
+
+detailed_placement -max_displacement $detail_max_disp
+improve_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# =============================================================================
+# Timing at the slow corner
+# =============================================================================
+
+estimate_parasitics -placement
+
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap input_pins fanout} -digits 1     > $stage_out/setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 \
+  -fields {slew cap input_pins fanout} -digits 1     > $stage_out/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_out/electrical.rpt
+report_clock_min_period                              > $stage_out/period.rpt
+
+# =============================================================================
+# Summary
+# =============================================================================
+
+set cell_area  0.0
+set macro_area 0.0
+set cells      0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+
+set summary [open $stage_out/summary.rpt w]
+puts $summary [format "%-28s %10.2f x %.2f um" die [microns [$die dx]] [microns [$die dy]]]
+puts $summary [format "%-28s %10.2f x %.2f um" core [microns [$core dx]] [microns [$core dy]]]
+puts $summary [format "%-28s %10d" "cells, taps included" $cells]
+puts $summary [format "%-28s %10.1f um2" "cell area" $cell_area]
+puts $summary [format "%-28s %10.1f um2" "macro area" $macro_area]
+puts $summary [format "%-28s %10.1f %%" utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary [format "%-28s %10.1f ps" "setup WNS" [worst_slack -max]]
+puts $summary [format "%-28s %10.1f ps" "setup TNS" [total_negative_slack -max]]
+puts $summary [format "%-28s %10.1f ps" "hold WNS" [worst_slack -min]]
+puts $summary [format "%-28s %10.1f ps" "hold TNS" [total_negative_slack -min]]
+close $summary
+
+run_hook place_detail
+
+write_db  $stage_out/karst_scr.odb
+write_def $stage_out/karst_scr.def

@@ -1,0 +1,8 @@
+# -----------------------------------------------------------------------------
+# settings.tcl : flow settings, one file per stage
+# -----------------------------------------------------------------------------
+
+set settings_dir [file join [file dirname [info script]] settings]
+foreach stage {platform synthesis floorplan pdn place scan} {
+  source [file join $settings_dir $stage.tcl]
+}

@@ -1,0 +1,35 @@
+# -----------------------------------------------------------------------------
+# floorplan.tcl : outline, macro and pin placement
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# The core is sized from the utilization target until the outline is frozen,
+# and then given as {width height} in um.
+set core_utilization 0.62
+set core_aspect      1.5
+set core_size        {}
+set core_margin      2.16
+
+# Two-clock FIFO rows, north centre and east. The block stands just east of
+# the centre line, since the read queue in the metadata channel drives the
+# read ports across the die.
+set fifo_pin_channel    4.0
+set fifo_north_gap      16.2
+set fifo_east_gap       60.0
+set fifo_row_gap        0.0
+
+# FIFO rows from north to south. The write row lies nearer the memory-side
+# pins, and the read row below it, over the engines.
+set fifo_row_order      {write read}
+
+# metadata columns, west edge
+set metadata_channel    13.0
+set metadata_west_gap   0.0
+
+set macro_halo          1.0
+set tap_distance        25
+set pin_corner_span     4.0
+set pin_mid_span        6.0
