@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 BUILD    ?= build
-ENGINES  ?= 4
+ENGINES  ?= 3
 THREADS  ?= 6
 RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SETTINGS := flow/settings.tcl

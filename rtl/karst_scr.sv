@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module karst_scr #(
-  parameter int ENGINES          = 4,
+  parameter int ENGINES          = 3,
   parameter int SCAN_CORE_CHAINS = 8,
   parameter int SCAN_MC_CHAINS   = 2
 ) (

@@ -12,7 +12,7 @@ module karst_scr_tb;
 
   // The engine count is not visible at the ports, so the bench states the
   // planned value and prints it with the workload figures.
-  localparam int ENGINES = 4;
+  localparam int ENGINES = 3;
 
   // Test tiles start at 1 GB, clear of a state table at base 0
   localparam logic [26:0] TILE_BASE  = 27'h080_0000;
@@ -745,7 +745,10 @@ module karst_scr_tb;
   task automatic test_workload();
     localparam int LINES = 16;
     localparam int FIRST = 64;
-    localparam int LAST  = 2 * 32 * LINES - 32;
+    // The window spans whole rounds of the engines, so that the phase of the
+    // round at its ends does not bias the rate
+    localparam int ROUND = 2 * ENGINES;
+    localparam int LAST  = FIRST + (2 * 32 * LINES - 32 - FIRST) / ROUND * ROUND;
     longint start_cycle;
     longint first_cycle;
     longint last_cycle;
