@@ -23,3 +23,31 @@ LAYOUT_HOOKS  := tools/hooks
 # =============================================================================
 
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1) $(shell $(LAYOUT_TOOL) --version 2>/dev/null | head -1)
+
+# =============================================================================
+# Simulation
+# =============================================================================
+
+SIM_TOOL  ?= poppy
+SIM_MODELS = models/fakeram_256x128.v models/fakeram_256x64.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_R.v
+BENCH     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# Every run of design.json in four states; SIM_OPTIONS can ask for two states
+# from a random start (--two-state=random:N --two-state-module karst_scr).
+sim:
+	@mkdir -p $(BUILD)/sim
+	@printf '%s\n' $(SIM_MODELS) $(RTL) $(BENCH) > $(BUILD)/sim/files.f
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  | sed 's/+verilator+[^ ]*//g' > $(BUILD)/sim/runs.txt
+	@failed=0; index=0; \
+	while read -r run; do \
+	  index=$$((index + 1)); \
+	  $(SIM_TOOL) sim -f $(BUILD)/sim/files.f --top karst_scr_tb --timescale 1ns/1ps --threads 1 \
+	    $(SIM_OPTIONS) $$run +period_ns=0.714 > $(BUILD)/sim/run$$index.log 2>&1; \
+	  if [ $$? -eq 0 ] && tail -1 $(BUILD)/sim/run$$index.log | grep -q "BENCH PASS"; then \
+	    echo "pass $$run"; \
+	  else \
+	    echo "FAIL $$run (see $(BUILD)/sim/run$$index.log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(BUILD)/sim/runs.txt; \
+	echo "simulation: $$failed failed"; [ $$failed -eq 0 ]
