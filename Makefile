@@ -19,6 +19,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan pdn scan_insert place scan_stitch place_detail picture
 .PHONY: check-floorplan check-floorplan-bad ci-flow print-ci-def clean-layout FORCE
+.PHONY: ci check-flow-reports check-flow-reports-bad sim equivalence
 
 all: place_detail picture check-floorplan
 
@@ -107,7 +108,7 @@ $(BUILD)/scan_insert/done: $(BUILD)/scan_insert/inputs
 place: $(BUILD)/place/done
 
 $(BUILD)/place/inputs: $(BUILD)/scan_insert/done FORCE
-	$(call record_inputs,$< flow/place.tcl $(call STAGE_SETTINGS,synthesis.tcl place.tcl) $(LAYOUT_COMMON))
+	$(call record_inputs,$< flow/place.tcl flow/query.tcl $(call STAGE_SETTINGS,synthesis.tcl place.tcl) $(LAYOUT_COMMON))
 
 $(BUILD)/place/done: $(BUILD)/place/inputs
 	$(call run_layout,place,$(BUILD)/scan_insert/karst_scr.odb)
@@ -169,6 +170,35 @@ check-floorplan-bad: $(BUILD)/place_detail/done
 	else \
 	  grep -E "^FAIL" $(BUILD)/check_bad/check.log; echo "floorplan check failed on the flipped macro, as it must"; \
 	fi
+
+# =============================================================================
+# Landing bars on the flow's reports
+# =============================================================================
+
+check-flow-reports: $(BUILD)/place_detail/done
+	python3 scripts/check_flow_reports.py --stage $(BUILD)/place_detail --pending signoff/pending
+
+# A copy of the reports with negative slack and a supply pin off the grid,
+# and no pending list, must fail.
+check-flow-reports-bad: $(BUILD)/place_detail/done
+	@rm -rf $(BUILD)/check_flow_bad && mkdir -p $(BUILD)/check_flow_bad
+	cp $(BUILD)/place_detail/check_setup.rpt $(BUILD)/check_flow_bad/
+	sed -e 's/^\(setup WNS  *\).*/\1    -500.0 ps/' -e 's/^\(open supply pins  *\).*/\1         3/' \
+	  $(BUILD)/place_detail/summary.rpt > $(BUILD)/check_flow_bad/summary.rpt
+	@: > $(BUILD)/check_flow_bad/pending
+	@if python3 scripts/check_flow_reports.py --stage $(BUILD)/check_flow_bad \
+	  --pending $(BUILD)/check_flow_bad/pending > $(BUILD)/check_flow_bad/check.log 2>&1; then \
+	  cat $(BUILD)/check_flow_bad/check.log; echo "flow report check passed a bad layout"; exit 1; \
+	else \
+	  grep FAIL $(BUILD)/check_flow_bad/check.log; echo "flow report check failed on the bad reports, as it must"; \
+	fi
+
+# =============================================================================
+# Landing checks
+# =============================================================================
+
+ci:
+	bash scripts/ci.sh
 
 # =============================================================================
 # Housekeeping

@@ -42,6 +42,17 @@ report_checks -path_delay min -group_path_count 5 \
   -fields {slew cap input_pins fanout} -digits 1     > $stage_out/hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_out/electrical.rpt
 report_clock_min_period                              > $stage_out/period.rpt
+check_setup -verbose                                 > $stage_out/check_setup.rpt
+
+# Supply pins left off the grid
+set open_supply 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[lsearch -exact {POWER GROUND} [$iterm getSigType]] >= 0 && [$iterm getNet] eq "NULL"} {
+      incr open_supply
+    }
+  }
+}
 
 # =============================================================================
 # Summary
@@ -75,6 +86,7 @@ puts $summary [format "%-28s %10.1f ps" "setup WNS" [worst_slack -max]]
 puts $summary [format "%-28s %10.1f ps" "setup TNS" [total_negative_slack -max]]
 puts $summary [format "%-28s %10.1f ps" "hold WNS" [worst_slack -min]]
 puts $summary [format "%-28s %10.1f ps" "hold TNS" [total_negative_slack -min]]
+puts $summary [format "%-28s %10d" "open supply pins" $open_supply]
 close $summary
 
 run_hook place_detail

@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------------
+// ICGx1_ASAP7_75t_R.v : clock gate cell model for simulation
+// ----------------------------------------------------------------------------
+
+module ICGx1_ASAP7_75t_R (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg enable_latch;
+
+  // Transparent while the clock is low
+  always @(*) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
