@@ -1,0 +1,54 @@
+==============
+Karst-SCR runs
+==============
+
+1. Run table
+============
+
+Each run that decided something is listed below, with its record. Slack is
+at SS with 5% derates and the clocks' uncertainty. Figures from synthesis
+use ideal clocks and no wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 01
+     - 283d123
+     - synthesis, ENGINES 4 and 3
+     - -433 / -411
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,494 / 13,541
+     - `r01 <r01_first_synthesis.rst>`_
+   * - 02
+     - 79eed88+
+     - detailed placement, ENGINES 4
+     - -44.3
+     - -13.6
+     - +20.6 (ideal clocks)
+     - n/a
+     - n/a
+     - not recorded
+     - `r02 <r02_first_placement.rst>`_
+   * - 03
+     - 15cbebe
+     - detailed placement, ENGINES 3
+     - -169.3
+     - -87.6
+     - +20.4 (ideal clocks)
+     - n/a
+     - n/a
+     - 16,696
+     - `r03 <r03_engines3_placement.rst>`_
