@@ -41,35 +41,48 @@ module scr_compress (
   // Control
   // --------------------------------------------------------------------------
 
+  // The tile register is free for the next tile as soon as its last chunk
+  // has been scanned and the tile has been copied into the result register.
+  // The pack step and the result then finish from the copy, so a tile can
+  // be taken every 8 cycles while the previous result waits.
   logic       busy_q;
   logic       scan_active_q;
   logic [2:0] scan_chunk_q;
   logic       pack_active_q;
   logic [2:0] pack_chunk_q;
-  logic       done_q;
+  logic       copied_q;
+  logic       finish_q;
+  logic       result_valid_q;
 
+  logic scan_through;
+  logic result_busy;
+  logic copy;
   logic accept;
-  logic hand_off;
 
-  assign cmp_out_valid = done_q;
-  assign hand_off      = done_q && cmp_out_ready;
-  assign cmp_in_ready  = !busy_q || hand_off;
-  assign accept        = cmp_in_valid && cmp_in_ready;
+  assign scan_through = !scan_active_q || (scan_chunk_q == 3'd7);
+  assign result_busy  = copied_q || finish_q || result_valid_q;
+  assign copy         = busy_q && scan_through && !result_busy;
+  assign cmp_in_ready = !busy_q || copy;
+  assign accept       = cmp_in_valid && cmp_in_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy_q        <= 1'b0;
-      scan_active_q <= 1'b0;
-      scan_chunk_q  <= 3'd0;
-      pack_active_q <= 1'b0;
-      pack_chunk_q  <= 3'd0;
-      done_q        <= 1'b0;
+      busy_q         <= 1'b0;
+      scan_active_q  <= 1'b0;
+      scan_chunk_q   <= 3'd0;
+      pack_active_q  <= 1'b0;
+      pack_chunk_q   <= 3'd0;
+      copied_q       <= 1'b0;
+      finish_q       <= 1'b0;
+      result_valid_q <= 1'b0;
     end else begin
-      busy_q        <= accept || (busy_q && !hand_off);
-      scan_active_q <= accept || (scan_active_q && (scan_chunk_q != 3'd7));
-      pack_active_q <= scan_active_q;
-      pack_chunk_q  <= scan_chunk_q;
-      done_q        <= (pack_active_q && (pack_chunk_q == 3'd7)) || (done_q && !cmp_out_ready);
+      busy_q         <= accept || (busy_q && !copy);
+      scan_active_q  <= accept || (scan_active_q && (scan_chunk_q != 3'd7));
+      pack_active_q  <= scan_active_q;
+      pack_chunk_q   <= scan_chunk_q;
+      copied_q       <= copy;
+      finish_q       <= copied_q;
+      result_valid_q <= finish_q || (result_valid_q && !cmp_out_ready);
 
       if (scan_active_q) begin
         scan_chunk_q <= scan_chunk_q + 3'd1;
@@ -103,6 +116,7 @@ module scr_compress (
   // --------------------------------------------------------------------------
 
   logic [1023:0] tile_q;
+  logic [1023:0] result_q;
   logic [63:0]   nonzero;
 
   always_ff @(posedge load_clk) begin
@@ -209,8 +223,13 @@ module scr_compress (
   logic [15:0]  window_value [8];
   logic [447:0] packed_values;
 
+  // The last chunk of a tile copied in the cycle before comes from the copy
   always_comb begin
-    pack_values = tile_q[128 * pack_chunk_q +: 128];
+    if (copied_q) begin
+      pack_values = result_q[1023:896];
+    end else begin
+      pack_values = tile_q[128 * pack_chunk_q +: 128];
+    end
 
     for (int window = 0; window < 8; window++) begin
       window_value[window] = 16'h0000;
@@ -246,17 +265,53 @@ module scr_compress (
   // Result
   // --------------------------------------------------------------------------
 
+  // The copy holds the whole tile, which is the result of a dense tile. Two
+  // cycles later the last chunk has been packed, and a zero or sparse tile
+  // replaces the copy by its stored form before the next tile's pack step
+  // overwrites the value slots.
+  logic         result_load;
+  logic         result_clk;
+  logic [63:0]  result_nonzero;
+  logic [1:0]   result_state_q;
+
+  assign result_load = copy || (finish_q && !dense_q);
+
+  scr_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
   always_comb begin
-    if (empty_q) begin
-      cmp_out_state = STATE_ZERO;
-    end else if (dense_q) begin
-      cmp_out_state = STATE_DENSE;
-    end else begin
-      cmp_out_state = STATE_SPARSE;
+    for (int p = 0; p < 64; p++) begin
+      result_nonzero[p] = |result_q[16 * p +: 16];
     end
   end
 
-  assign cmp_out_data = dense_q ? tile_q : {512'd0, packed_values, nonzero};
+  always_ff @(posedge result_clk) begin
+    if (finish_q) begin
+      result_q <= {512'd0, packed_values, result_nonzero};
+    end else begin
+      result_q <= tile_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish_q) begin
+      if (empty_q) begin
+        result_state_q <= STATE_ZERO;
+      end else if (dense_q) begin
+        result_state_q <= STATE_DENSE;
+      end else begin
+        result_state_q <= STATE_SPARSE;
+      end
+    end
+  end
+
+  assign cmp_out_valid = result_valid_q;
+  assign cmp_out_state = result_state_q;
+  assign cmp_out_data  = result_q;
 
   // --------------------------------------------------------------------------
   // Checks
