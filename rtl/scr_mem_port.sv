@@ -206,24 +206,8 @@ module scr_mem_port (
   // Core pointer decode
   // --------------------------------------------------------------------------
 
-  logic [3:0] cmd_read_sync_binary;
-  logic [6:0] wdata_read_sync_binary;
   logic [6:0] rdata_write_sync_binary;
   logic [6:0] commit_sync_binary;
-
-  scr_gray_decode #(
-    .WIDTH (4)
-  ) u_cmd_read_decode (
-    .gray   (cmd_read_gray_sync),
-    .binary (cmd_read_sync_binary)
-  );
-
-  scr_gray_decode #(
-    .WIDTH (7)
-  ) u_wdata_read_decode (
-    .gray   (wdata_read_gray_sync),
-    .binary (wdata_read_sync_binary)
-  );
 
   scr_gray_decode #(
     .WIDTH (7)
@@ -254,34 +238,56 @@ module scr_mem_port (
   logic          beat_write;
   logic          beat_final;
   logic          stage_done;
+  logic          stage_free;
   logic          write_push;
   logic          read_turn_q;
   logic          wc_push;
 
-  logic [6:0]    wdata_write_ptr_q;
-  logic [6:0]    wdata_write_next;
-  logic [6:0]    wdata_used_next;
-  logic          wdata_room;
+  logic [5:0]    wdata_write_ptr_q;
+  logic [6:0]    wdata_write_step_q;
+  logic [6:0]    wdata_write_step_gray;
+  logic [6:0]    wdata_full_gray;
+  logic          wdata_room_q;
 
-  logic [3:0]    cmd_write_ptr_q;
-  logic [3:0]    cmd_write_next;
-  logic          cmd_room;
+  logic [2:0]    cmd_write_ptr_q;
+  logic [3:0]    cmd_write_step_q;
+  logic [3:0]    cmd_write_step_gray;
+  logic [3:0]    cmd_full_gray;
+  logic          cmd_room_q;
+  logic          cmd_push;
 
-  assign beat_write = stage_valid_q && !stage_written_q && link_run_q && rst_core_n;
+  // Both room flags are registered and count this cycle's write, so every
+  // enable of the stage below comes from registers of this unit only. A
+  // FIFO is full when the write pointer's Gray code equals the read
+  // pointer's with its two top bits inverted, so no pointer is decoded.
+  assign wdata_write_step_gray = wdata_write_step_q ^ (wdata_write_step_q >> 1);
+  assign cmd_write_step_gray   = cmd_write_step_q ^ (cmd_write_step_q >> 1);
+  assign wdata_full_gray       = {~wdata_read_gray_sync[6:5], wdata_read_gray_sync[4:0]};
+  assign cmd_full_gray         = {~cmd_read_gray_sync[3:2], cmd_read_gray_sync[1:0]};
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      wdata_room_q <= 1'b0;
+      cmd_room_q   <= 1'b0;
+    end else begin
+      wdata_room_q <= beat_write ? (wdata_write_step_gray != wdata_full_gray) : (wdata_write_gray_q != wdata_full_gray);
+      cmd_room_q   <= cmd_push ? (cmd_write_step_gray != cmd_full_gray) : (cmd_write_gray_q != cmd_full_gray);
+    end
+  end
+
+  assign beat_write = stage_valid_q && !stage_written_q && wdata_room_q && link_run_q && rst_core_n;
   assign beat_final = !stage_two_q || stage_second_q;
   assign stage_done = stage_valid_q && (stage_written_q || (beat_write && beat_final));
 
   // A write command enters the command FIFO with or after its last beat
-  assign write_push = stage_done && cmd_room && !read_turn_q && link_run_q && rst_core_n;
+  assign write_push = stage_done && cmd_room_q && !read_turn_q && link_run_q && rst_core_n;
 
-  assign wdata_write_next = wdata_write_ptr_q + 7'(beat_write);
-  assign wdata_used_next  = wdata_write_next - wdata_read_sync_binary;
-  assign wdata_room       = wdata_used_next <= 7'd62;
+  // The stage takes wc_data whenever it is free, and wc_valid only sets its
+  // valid bit, so the wide enable does not wait for the tracker
+  assign stage_free = link_run_q && (!stage_valid_q || write_push);
 
-  assign cmd_room = (cmd_write_ptr_q - cmd_read_sync_binary) != 4'd8;
-
-  assign wc_ready = link_run_q && wdata_room && (!stage_valid_q || write_push);
-  assign wc_push  = wc_valid && wc_ready && rst_core_n;
+  assign wc_ready = stage_free;
+  assign wc_push  = wc_valid && stage_free && rst_core_n;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n || !link_run_q) begin
@@ -308,7 +314,7 @@ module scr_mem_port (
   end
 
   always_ff @(posedge clk_core) begin
-    if (wc_push) begin
+    if (stage_free) begin
       stage_addr_q <= wc_addr;
       stage_mask_q <= wc_mask;
       stage_data_q <= wc_data;
@@ -326,11 +332,13 @@ module scr_mem_port (
   // Pointers are cleared by the link handshake only
   always_ff @(posedge clk_core) begin
     if (core_clear) begin
-      wdata_write_ptr_q  <= 7'd0;
+      wdata_write_ptr_q  <= 6'd0;
+      wdata_write_step_q <= 7'd1;
       wdata_write_gray_q <= 7'd0;
-    end else begin
-      wdata_write_ptr_q  <= wdata_write_next;
-      wdata_write_gray_q <= wdata_write_next ^ (wdata_write_next >> 1);
+    end else if (beat_write) begin
+      wdata_write_ptr_q  <= wdata_write_step_q[5:0];
+      wdata_write_step_q <= wdata_write_step_q + 7'd1;
+      wdata_write_gray_q <= wdata_write_step_gray;
     end
   end
 
@@ -341,15 +349,14 @@ module scr_mem_port (
   command_t   cmd_store [8];
   command_t   cmd_entry;
   logic       rc_push;
-  logic       cmd_push;
   logic       credit_ok;
   logic [6:0] credits_q;
 
   // Fills take no credit, because the miss registers hold their space
-  assign credit_ok = rc_fill || (credits_q >= 7'(rc_beats));
+  assign credit_ok = rc_fill || ((rc_beats == 2'd2) ? (credits_q >= 7'd2) : (credits_q != 7'd0));
 
   // Reads and writes alternate when both wait
-  assign rc_ready = link_run_q && cmd_room && credit_ok && (read_turn_q || !stage_done);
+  assign rc_ready = link_run_q && cmd_room_q && credit_ok && (read_turn_q || !stage_done);
   assign rc_push  = rc_valid && rc_ready && rst_core_n;
   assign cmd_push = rc_push || write_push;
 
@@ -369,21 +376,28 @@ module scr_mem_port (
     end
   end
 
-  assign cmd_write_next = cmd_write_ptr_q + 4'(cmd_push);
+  // The free entry at the write pointer is written whenever a command may
+  // be pushed, so that the late rc_ready stays off the store's enables. The
+  // memory side reads no entry beyond the pointer.
+  logic cmd_store_write;
+
+  assign cmd_store_write = cmd_room_q && (rc_valid || write_push);
 
   always_ff @(posedge clk_core) begin
-    if (cmd_push) begin
-      cmd_store[cmd_write_ptr_q[2:0]] <= cmd_entry;
+    if (cmd_store_write) begin
+      cmd_store[cmd_write_ptr_q] <= cmd_entry;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (core_clear) begin
-      cmd_write_ptr_q  <= 4'd0;
+      cmd_write_ptr_q  <= 3'd0;
+      cmd_write_step_q <= 4'd1;
       cmd_write_gray_q <= 4'd0;
-    end else begin
-      cmd_write_ptr_q  <= cmd_write_next;
-      cmd_write_gray_q <= cmd_write_next ^ (cmd_write_next >> 1);
+    end else if (cmd_push) begin
+      cmd_write_ptr_q  <= cmd_write_step_q[2:0];
+      cmd_write_step_q <= cmd_write_step_q + 4'd1;
+      cmd_write_gray_q <= cmd_write_step_gray;
     end
   end
 
@@ -793,7 +807,7 @@ module scr_mem_port (
   scr_async_fifo_ram u_write_ram (
     .write_clk    (clk_core),
     .write_enable (beat_write),
-    .write_addr   (wdata_write_ptr_q[5:0]),
+    .write_addr   (wdata_write_ptr_q),
     .write_data   (stage_beat),
     .read_clk     (clk_mc),
     .read_enable  (wdata_ram_enable),
