@@ -51,19 +51,20 @@ module scr_order_tracker #(
     end
   end
 
-  assign full = &entry_valid;
+  // Entries in use, counted rather than summed so that full_next stays short
+  logic [SLOT_BITS:0] used_q;
 
-  // Entries in use after this cycle's allocation, frees not counted
-  logic [$clog2(ENTRIES):0] used_count;
-
-  always_comb begin
-    used_count = ($clog2(ENTRIES) + 1)'(alloc);
-    for (int i = 0; i < ENTRIES; i++) begin
-      used_count = used_count + ($clog2(ENTRIES) + 1)'(entry_valid[i]);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used_q <= '0;
+    end else begin
+      used_q <= used_q + (SLOT_BITS + 1)'(alloc) - (SLOT_BITS + 1)'(retire);
     end
   end
 
-  assign full_next = used_count >= ($clog2(ENTRIES) + 1)'(ENTRIES);
+  // full_next counts this cycle's allocation but not its free
+  assign full      = used_q == (SLOT_BITS + 1)'(ENTRIES);
+  assign full_next = full || (alloc && used_q == (SLOT_BITS + 1)'(ENTRIES - 1));
 
   // entry state
   always_ff @(posedge clk) begin
@@ -116,6 +117,9 @@ module scr_order_tracker #(
 
   arm_once : assert property (@(posedge clk) disable iff (!rst_n)
     arm |-> entry_valid[arm_slot] & ~entry_block[arm_slot]);
+
+  used_counted : assert property (@(posedge clk) disable iff (!rst_n)
+    used_q == (SLOT_BITS + 1)'($countones(entry_valid)));
 
   arm_not_retire : assert property (@(posedge clk) disable iff (!rst_n)
     arm & retire |-> arm_slot != retire_slot);
