@@ -405,14 +405,20 @@ module scr_mem_port (
   // Read FIFO, core side
   // --------------------------------------------------------------------------
 
-  // The register file is read again every cycle until its word moves into
-  // the head register, so the macro output serves as the second stage
+  // The register file is read again every cycle until its word moves on, so
+  // the macro output serves as the first stage. Two output registers take
+  // turns as the head, and a word moves only into one that was already
+  // empty, so rf_ready steers the head select alone and no wide enable.
   logic [6:0]   rdata_read_ptr_q;
-  logic [6:0]   rdata_read_step;
+  logic [6:0]   rdata_read_step_q;
+  logic [6:0]   rdata_read_gray;
+  logic [6:0]   rdata_read_step_gray;
   logic         ram_valid_q;
-  logic         head_valid_q;
-  logic [511:0] head_data_q;
-  logic         head_load;
+  logic [1:0]   out_valid_q;
+  logic [511:0] out_data_q [2];
+  logic         out_read_q;
+  logic         out_write_q;
+  logic         word_move;
   logic         rdata_ram_enable;
   logic [5:0]   rdata_ram_addr;
   logic [511:0] rdata_ram_data;
@@ -420,43 +426,53 @@ module scr_mem_port (
   logic         rdata_ready_step;
   logic         rf_pop;
 
-  assign rdata_read_step  = rdata_read_ptr_q + 7'd1;
-  assign rdata_ready_now  = rdata_read_ptr_q != rdata_write_sync_binary;
-  assign rdata_ready_step = rdata_read_step != rdata_write_sync_binary;
+  // Words present are found by comparing Gray codes, which needs no decode
+  // of the memory side's pointer
+  assign rdata_read_gray      = rdata_read_ptr_q ^ (rdata_read_ptr_q >> 1);
+  assign rdata_read_step_gray = rdata_read_step_q ^ (rdata_read_step_q >> 1);
+  assign rdata_ready_now      = rdata_read_gray != rdata_write_gray_sync;
+  assign rdata_ready_step     = rdata_read_step_gray != rdata_write_gray_sync;
 
-  assign rf_valid = head_valid_q && link_run_q;
-  assign rf_data  = head_data_q;
+  assign rf_valid = out_valid_q[out_read_q] && link_run_q;
+  assign rf_data  = out_data_q[out_read_q];
   assign rf_pop   = rf_valid && rf_ready;
 
-  assign head_load        = ram_valid_q && (!head_valid_q || rf_ready);
-  assign rdata_ram_enable = link_run_q && (head_load ? rdata_ready_step : rdata_ready_now);
-  assign rdata_ram_addr   = head_load ? rdata_read_step[5:0] : rdata_read_ptr_q[5:0];
+  assign word_move        = ram_valid_q && !out_valid_q[out_write_q];
+  assign rdata_ram_enable = link_run_q && (word_move ? rdata_ready_step : rdata_ready_now);
+  assign rdata_ram_addr   = word_move ? rdata_read_step_q[5:0] : rdata_read_ptr_q[5:0];
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n || !link_run_q) begin
-      ram_valid_q  <= 1'b0;
-      head_valid_q <= 1'b0;
+      ram_valid_q <= 1'b0;
+      out_valid_q <= 2'b00;
+      out_read_q  <= 1'b0;
+      out_write_q <= 1'b0;
     end else begin
       ram_valid_q <= rdata_ram_enable;
-      if (head_load) begin
-        head_valid_q <= 1'b1;
-      end else if (rf_ready) begin
-        head_valid_q <= 1'b0;
+      if (word_move) begin
+        out_valid_q[out_write_q] <= 1'b1;
+        out_write_q              <= !out_write_q;
+      end
+      if (rf_pop) begin
+        out_valid_q[out_read_q] <= 1'b0;
+        out_read_q              <= !out_read_q;
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (head_load) begin
-      head_data_q <= rdata_ram_data;
+    if (word_move) begin
+      out_data_q[out_write_q] <= rdata_ram_data;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (core_clear) begin
-      rdata_read_ptr_q <= 7'd0;
-    end else if (head_load) begin
-      rdata_read_ptr_q <= rdata_read_step;
+      rdata_read_ptr_q  <= 7'd0;
+      rdata_read_step_q <= 7'd1;
+    end else if (word_move) begin
+      rdata_read_ptr_q  <= rdata_read_step_q;
+      rdata_read_step_q <= rdata_read_step_q + 7'd1;
     end
   end
 
@@ -464,15 +480,44 @@ module scr_mem_port (
   // Read credits
   // --------------------------------------------------------------------------
 
-  logic [6:0] credits_taken;
+  // A popped beat returns its credit a cycle later, because rf_ready comes
+  // late from the response builder. The sums are formed ahead, and the late
+  // rc_push only selects.
+  logic       credit_return_q;
+  logic [1:0] credits_taken;
+  logic [6:0] credits_less_two;
+  logic [6:0] credits_less_one;
+  logic [6:0] credits_more_one;
+  logic [6:0] credits_next;
 
-  assign credits_taken = (rc_push && !rc_fill) ? 7'(rc_beats) : 7'd0;
+  assign credits_taken    = (rc_push && !rc_fill) ? rc_beats : 2'd0;
+  assign credits_less_two = credits_q - 7'd2;
+  assign credits_less_one = credits_q - 7'd1;
+  assign credits_more_one = credits_q + 7'd1;
+
+  always_comb begin
+    case ({credits_taken, credit_return_q})
+      3'b001:  credits_next = credits_more_one;
+      3'b010:  credits_next = credits_less_one;
+      3'b100:  credits_next = credits_less_two;
+      3'b101:  credits_next = credits_less_one;
+      default: credits_next = credits_q;
+    endcase
+  end
 
   always_ff @(posedge clk_core) begin
     if (core_clear) begin
       credits_q <= 7'd64;
     end else begin
-      credits_q <= credits_q - credits_taken + 7'(rf_pop);
+      credits_q <= credits_next;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_clear) begin
+      credit_return_q <= 1'b0;
+    end else begin
+      credit_return_q <= rf_pop;
     end
   end
 
@@ -731,7 +776,7 @@ module scr_mem_port (
   assign beat_load        = wdata_ram_valid_q && (!wdata_valid_q || mc_wdata_ready) && rst_mc_n;
   assign claimed_left     = claimed_q - 4'(beat_load);
   assign wdata_read_step  = wdata_read_ptr_q + 7'(beat_load);
-  assign wdata_ram_enable = claimed_left != 4'd0;
+  assign wdata_ram_enable = beat_load ? (claimed_q > 4'd1) : (claimed_q != 4'd0);
   assign wdata_ram_addr   = wdata_read_step[5:0];
 
   always_ff @(posedge clk_mc) begin
