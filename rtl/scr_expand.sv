@@ -63,6 +63,14 @@ module scr_expand (
   assign tile_gone     = hand_off && read_beat_q[0];
   assign write_beat    = {write_slot_q, chunk_q[2]};
 
+  // accept and tile_gone arrive late from the response builder, so they
+  // only select between counts formed ahead
+  logic [1:0] held_more;
+  logic [1:0] held_less;
+
+  assign held_more = held_q + 2'd1;
+  assign held_less = held_q - 2'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q       <= 1'b0;
@@ -78,7 +86,11 @@ module scr_expand (
         chunk_q <= chunk_q + 3'd1;
       end
 
-      held_q <= held_q + 2'(accept) - 2'(tile_gone);
+      case ({accept, tile_gone})
+        2'b10:   held_q <= held_more;
+        2'b01:   held_q <= held_less;
+        default: held_q <= held_q;
+      endcase
 
       if (last_chunk) begin
         write_slot_q <= !write_slot_q;
@@ -112,9 +124,15 @@ module scr_expand (
     .gated_clk   (load_clk)
   );
 
+  // The index registers also take the first chunk's values from the input
+  // while a tile may be accepted
+  logic index_load;
+
+  assign index_load = busy_q || exp_in_ready;
+
   scr_clock_gate u_index_gate (
     .clk         (clk),
-    .enable      (busy_q),
+    .enable      (index_load),
     .test_enable (scan_en),
     .gated_clk   (index_clk)
   );
@@ -136,65 +154,63 @@ module scr_expand (
   // --------------------------------------------------------------------------
 
   // While chunk c is selected, the value index of every lane of chunk c + 1
-  // is formed from the running count, so no cycle holds both the popcount
-  // prefix and the 28:1 value select. The bitmap bytes of chunks c and c + 1
-  // are held in registers one step ahead, to keep the chunk select off this
-  // path.
-  logic [4:0] base_q;
+  // is formed from the count of chunks 0 to c, so no cycle holds both the
+  // popcount prefix and the 28:1 value select. The count and the bitmap byte
+  // of chunk c + 1 are held in registers, and the first chunk's indices are
+  // taken straight from the input when the tile is accepted.
+  logic [4:0] sum_q;
+  logic [7:0] upcoming_q;
   logic [7:0] hit_q;
   logic [4:0] index_q [8];
-  logic [7:0] current_q;
-  logic [7:0] upcoming_q;
 
-  logic       first_chunk;
+  logic       index_step;
   logic [2:0] ahead_chunk;
-  logic [7:0] current_bits;
-  logic [7:0] upcoming_bits;
-  logic [4:0] current_base;
-  logic [5:0] base_sum;
-  logic [4:0] next_base;
+  logic [5:0] sum_more;
+  logic [4:0] next_sum;
   logic [5:0] position [8];
   logic [7:0] next_hit;
   logic [4:0] next_index [8];
+  logic [7:0] first_bits;
 
-  assign first_chunk   = chunk_q == 3'd0;
-  assign ahead_chunk   = chunk_q + 3'd2;
-  assign current_bits  = first_chunk ? bitmap_q[7:0] : current_q;
-  assign upcoming_bits = first_chunk ? bitmap_q[15:8] : upcoming_q;
-  assign current_base  = first_chunk ? 5'd0 : base_q;
+  assign index_step  = busy_q && !last_chunk;
+  assign ahead_chunk = chunk_q + 3'd2;
+  assign first_bits  = exp_in_data[7:0];
 
   always_comb begin
-    base_sum  = 6'(current_base) + 6'(count_ones(current_bits));
-    next_base = (base_sum > 6'(VALUES)) ? 5'(VALUES) : base_sum[4:0];
+    sum_more = 6'(sum_q) + 6'(count_ones(upcoming_q));
+    next_sum = (sum_more > 6'(VALUES)) ? 5'(VALUES) : sum_more[4:0];
 
     for (int lane = 0; lane < 8; lane++) begin
-      position[lane]   = base_sum + 6'(ones_below(upcoming_bits, lane));
-      next_hit[lane]   = upcoming_bits[lane] && (position[lane] < 6'(VALUES));
+      position[lane]   = 6'(sum_q) + 6'(ones_below(upcoming_q, lane));
+      next_hit[lane]   = upcoming_q[lane] && (position[lane] < 6'(VALUES));
       next_index[lane] = position[lane][4:0];
     end
   end
 
   always_ff @(posedge index_clk) begin
-    base_q     <= next_base;
-    hit_q      <= next_hit;
-    index_q    <= next_index;
-    current_q  <= upcoming_bits;
-    upcoming_q <= bitmap_q[8 * ahead_chunk +: 8];
+    if (index_step) begin
+      sum_q      <= next_sum;
+      hit_q      <= next_hit;
+      index_q    <= next_index;
+      upcoming_q <= bitmap_q[8 * ahead_chunk +: 8];
+    end else begin
+      sum_q      <= 5'(count_ones(first_bits));
+      hit_q      <= first_bits;
+      upcoming_q <= exp_in_data[15:8];
+      for (int lane = 0; lane < 8; lane++) begin
+        index_q[lane] <= 5'(ones_below(first_bits, lane));
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
   // Value select
   // --------------------------------------------------------------------------
 
-  // Chunk 0 starts from a count of zero, so its lanes take the short prefix
-  // of bitmap bits 6:0 in place of a registered index. The select is split
-  // into a group of eight words on index bits 4:3, which are early, then a
-  // word on bits 2:0, so the late prefix drives only the last three levels.
+  // The select is split into a group of eight words on index bits 4:3, then
+  // a word on bits 2:0.
   logic [15:0]  value_word [32];
   logic [15:0]  group_word [8][8];
-  logic [7:0]   lane_hit;
-  logic [1:0]   lane_group [8];
-  logic [2:0]   lane_word [8];
   logic [127:0] chunk_data;
 
   always_comb begin
@@ -207,21 +223,11 @@ module scr_expand (
     end
 
     for (int lane = 0; lane < 8; lane++) begin
-      if (first_chunk) begin
-        lane_hit[lane]   = bitmap_q[lane];
-        lane_group[lane] = 2'd0;
-        lane_word[lane]  = 3'(ones_below(bitmap_q[7:0], lane));
-      end else begin
-        lane_hit[lane]   = hit_q[lane];
-        lane_group[lane] = index_q[lane][4:3];
-        lane_word[lane]  = index_q[lane][2:0];
-      end
-
       for (int word = 0; word < 8; word++) begin
-        group_word[lane][word] = value_word[{lane_group[lane], 3'(word)}];
+        group_word[lane][word] = value_word[{index_q[lane][4:3], 3'(word)}];
       end
 
-      chunk_data[16 * lane +: 16] = lane_hit[lane] ? group_word[lane][lane_word[lane]] : 16'h0000;
+      chunk_data[16 * lane +: 16] = hit_q[lane] ? group_word[lane][index_q[lane][2:0]] : 16'h0000;
     end
   end
 
