@@ -235,10 +235,13 @@ module scr_mem_port (
   logic [7:0]    stage_mask_q;
   logic [1023:0] stage_data_q;
 
+  logic          beat_go_q;
   logic          beat_write;
   logic          beat_final;
   logic          stage_done;
   logic          stage_free;
+  logic          stage_valid_next;
+  logic          stage_written_next;
   logic          write_push;
   logic          read_turn_q;
   logic          wc_push;
@@ -247,6 +250,7 @@ module scr_mem_port (
   logic [6:0]    wdata_write_step_q;
   logic [6:0]    wdata_write_step_gray;
   logic [6:0]    wdata_full_gray;
+  logic          wdata_room_next;
   logic          wdata_room_q;
 
   logic [2:0]    cmd_write_ptr_q;
@@ -270,12 +274,14 @@ module scr_mem_port (
       wdata_room_q <= 1'b0;
       cmd_room_q   <= 1'b0;
     end else begin
-      wdata_room_q <= beat_write ? (wdata_write_step_gray != wdata_full_gray) : (wdata_write_gray_q != wdata_full_gray);
+      wdata_room_q <= wdata_room_next;
       cmd_room_q   <= cmd_push ? (cmd_write_step_gray != cmd_full_gray) : (cmd_write_gray_q != cmd_full_gray);
     end
   end
 
-  assign beat_write = stage_valid_q && !stage_written_q && wdata_room_q && link_run_q && rst_core_n;
+  // beat_go_q is stage_valid_q && !stage_written_q && wdata_room_q, formed a
+  // cycle ahead because beat_write enables the pointers and the macros
+  assign beat_write = beat_go_q && link_run_q && rst_core_n;
   assign beat_final = !stage_two_q || stage_second_q;
   assign stage_done = stage_valid_q && (stage_written_q || (beat_write && beat_final));
 
@@ -288,6 +294,18 @@ module scr_mem_port (
 
   assign wc_ready = stage_free;
   assign wc_push  = wc_valid && stage_free && rst_core_n;
+
+  assign wdata_room_next    = beat_write ? (wdata_write_step_gray != wdata_full_gray) : (wdata_write_gray_q != wdata_full_gray);
+  assign stage_valid_next   = wc_push || (stage_valid_q && !write_push);
+  assign stage_written_next = !wc_push && (beat_write ? beat_final : stage_written_q);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n || !link_run_q) begin
+      beat_go_q <= 1'b0;
+    end else begin
+      beat_go_q <= stage_valid_next && !stage_written_next && wdata_room_next;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n || !link_run_q) begin
@@ -376,15 +394,11 @@ module scr_mem_port (
     end
   end
 
-  // The free entry at the write pointer is written whenever a command may
-  // be pushed, so that the late rc_ready stays off the store's enables. The
-  // memory side reads no entry beyond the pointer.
-  logic cmd_store_write;
-
-  assign cmd_store_write = cmd_room_q && (rc_valid || write_push);
-
+  // The free entry at the write pointer is written in every cycle that has
+  // room, so that the late rc_valid and rc_ready stay off the store's
+  // enables. The memory side reads no entry beyond the pointer.
   always_ff @(posedge clk_core) begin
-    if (cmd_store_write) begin
+    if (cmd_room_q) begin
       cmd_store[cmd_write_ptr_q] <= cmd_entry;
     end
   end
@@ -759,7 +773,8 @@ module scr_mem_port (
   logic         wdata_ram_valid_q;
   logic         beat_load;
   logic [3:0]   claimed_left;
-  logic [6:0]   wdata_read_step;
+  logic [6:0]   wdata_read_step_q;
+  logic [6:0]   wdata_read_step_gray;
   logic         wdata_ram_enable;
   logic [5:0]   wdata_ram_addr;
   logic [511:0] wdata_ram_data;
@@ -775,9 +790,9 @@ module scr_mem_port (
   // Beats of a started burst are sent whether or not the link is in use
   assign beat_load        = wdata_ram_valid_q && (!wdata_valid_q || mc_wdata_ready) && rst_mc_n;
   assign claimed_left     = claimed_q - 4'(beat_load);
-  assign wdata_read_step  = wdata_read_ptr_q + 7'(beat_load);
+  assign wdata_read_step_gray = wdata_read_step_q ^ (wdata_read_step_q >> 1);
   assign wdata_ram_enable = beat_load ? (claimed_q > 4'd1) : (claimed_q != 4'd0);
-  assign wdata_ram_addr   = wdata_read_step[5:0];
+  assign wdata_ram_addr   = beat_load ? wdata_read_step_q[5:0] : wdata_read_ptr_q[5:0];
 
   always_ff @(posedge clk_mc) begin
     if (!rst_mc_n) begin
@@ -812,10 +827,14 @@ module scr_mem_port (
   always_ff @(posedge clk_mc) begin
     if (mc_clear) begin
       wdata_read_ptr_q  <= 7'd0;
+      wdata_read_step_q <= 7'd1;
       wdata_read_gray_q <= 7'd0;
     end else begin
-      wdata_read_ptr_q  <= wdata_read_step;
-      wdata_read_gray_q <= wdata_read_step ^ (wdata_read_step >> 1);
+      if (beat_load) begin
+        wdata_read_ptr_q  <= wdata_read_step_q;
+        wdata_read_step_q <= wdata_read_step_q + 7'd1;
+        wdata_read_gray_q <= wdata_read_step_gray;
+      end
     end
   end
 
@@ -1104,6 +1123,9 @@ module scr_mem_port (
   // The acknowledge stays up while the link runs
   ack_held_in_run : assert property (@(posedge clk_core) disable iff (!rst_core_n)
     link_run_q |-> clear_ack_sync);
+
+  beat_go_formed : assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    link_run_q |-> beat_go_q == (stage_valid_q && !stage_written_q && wdata_room_q));
 
   write_push_complete : assert property (@(posedge clk_core) disable iff (!rst_core_n)
     write_push |-> stage_written_q || (beat_write && beat_final));
