@@ -40,44 +40,40 @@ module scr_expand (
 
   logic       busy_q;
   logic [2:0] chunk_q;
-  logic [1:0] held_q;
+  logic [1:0] accepted_q;
   logic       write_slot_q;
+  logic [2:0] read_count_q;
   logic [1:0] read_beat_q;
+  logic [1:0] held;
   logic [3:0] beat_full_q;
 
   logic       last_chunk;
   logic       accept;
   logic       hand_off;
-  logic       tile_gone;
   logic [1:0] write_beat;
 
   // The output holds two tiles, so a new tile is taken only while at most
-  // one other tile is still held, and expansion never stalls.
+  // one other tile is still held, and expansion never stalls. The tiles
+  // held are counted as accepted tiles less tiles read out, modulo 4, so
+  // that each late handshake of the response builder steps one counter.
+  assign read_beat_q  = read_count_q[1:0];
+  assign held         = accepted_q - read_count_q[2:1];
   assign last_chunk   = busy_q && (chunk_q == 3'd7);
-  assign exp_in_ready = (held_q != 2'd2) && (!busy_q || last_chunk);
+  assign exp_in_ready = (held != 2'd2) && (!busy_q || last_chunk);
   assign accept       = exp_in_valid && exp_in_ready;
 
   assign exp_out_valid = beat_full_q[read_beat_q];
   assign exp_out_last  = read_beat_q[0];
   assign hand_off      = exp_out_valid && exp_out_ready;
-  assign tile_gone     = hand_off && read_beat_q[0];
   assign write_beat    = {write_slot_q, chunk_q[2]};
-
-  // accept and tile_gone arrive late from the response builder, so they
-  // only select between counts formed ahead
-  logic [1:0] held_more;
-  logic [1:0] held_less;
-
-  assign held_more = held_q + 2'd1;
-  assign held_less = held_q - 2'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q       <= 1'b0;
       chunk_q      <= 3'd0;
-      held_q       <= 2'd0;
+      accepted_q   <= 2'd0;
       write_slot_q <= 1'b0;
-      read_beat_q  <= 2'd0;
+      read_count_q <= 3'd0;
       beat_full_q  <= 4'b0000;
     end else begin
       busy_q <= accept || (busy_q && !last_chunk);
@@ -86,18 +82,16 @@ module scr_expand (
         chunk_q <= chunk_q + 3'd1;
       end
 
-      case ({accept, tile_gone})
-        2'b10:   held_q <= held_more;
-        2'b01:   held_q <= held_less;
-        default: held_q <= held_q;
-      endcase
+      if (accept) begin
+        accepted_q <= accepted_q + 2'd1;
+      end
 
       if (last_chunk) begin
         write_slot_q <= !write_slot_q;
       end
 
       if (hand_off) begin
-        read_beat_q <= read_beat_q + 2'd1;
+        read_count_q <= read_count_q + 3'd1;
       end
 
       for (int beat = 0; beat < 4; beat++) begin
@@ -266,7 +260,7 @@ module scr_expand (
   // Checks
   // --------------------------------------------------------------------------
 
-  held_bound : assert property (@(posedge clk) disable iff (!rst_n) held_q <= 2'd2);
+  held_bound : assert property (@(posedge clk) disable iff (!rst_n) held <= 2'd2);
 
   no_overwrite : assert property (@(posedge clk) disable iff (!rst_n)
     busy_q |-> !beat_full_q[write_beat]);
