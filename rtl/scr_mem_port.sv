@@ -451,7 +451,8 @@ module scr_mem_port (
   assign rf_data  = out_data_q[out_read_q];
   assign rf_pop   = rf_valid && rf_ready;
 
-  assign word_move        = ram_valid_q && !out_valid_q[out_write_q];
+  // The register in turn for the next word is empty unless both are full
+  assign word_move        = ram_valid_q && !(&out_valid_q);
   assign rdata_ram_enable = link_run_q && (word_move ? rdata_ready_step : rdata_ready_now);
   assign rdata_ram_addr   = word_move ? rdata_read_step_q[5:0] : rdata_read_ptr_q[5:0];
 
@@ -1126,6 +1127,9 @@ module scr_mem_port (
 
   beat_go_formed : assert property (@(posedge clk_core) disable iff (!rst_core_n)
     link_run_q |-> beat_go_q == (stage_valid_q && !stage_written_q && wdata_room_q));
+
+  word_into_empty : assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    word_move |-> !out_valid_q[out_write_q]);
 
   write_push_complete : assert property (@(posedge clk_core) disable iff (!rst_core_n)
     write_push |-> stage_written_q || (beat_write && beat_final));
