@@ -206,24 +206,8 @@ module scr_mem_port (
   // Core pointer decode
   // --------------------------------------------------------------------------
 
-  logic [3:0] cmd_read_sync_binary;
-  logic [6:0] wdata_read_sync_binary;
   logic [6:0] rdata_write_sync_binary;
   logic [6:0] commit_sync_binary;
-
-  scr_gray_decode #(
-    .WIDTH (4)
-  ) u_cmd_read_decode (
-    .gray   (cmd_read_gray_sync),
-    .binary (cmd_read_sync_binary)
-  );
-
-  scr_gray_decode #(
-    .WIDTH (7)
-  ) u_wdata_read_decode (
-    .gray   (wdata_read_gray_sync),
-    .binary (wdata_read_sync_binary)
-  );
 
   scr_gray_decode #(
     .WIDTH (7)
@@ -251,37 +235,77 @@ module scr_mem_port (
   logic [7:0]    stage_mask_q;
   logic [1023:0] stage_data_q;
 
+  logic          beat_go_q;
   logic          beat_write;
   logic          beat_final;
   logic          stage_done;
+  logic          stage_free;
+  logic          stage_valid_next;
+  logic          stage_written_next;
   logic          write_push;
   logic          read_turn_q;
   logic          wc_push;
 
-  logic [6:0]    wdata_write_ptr_q;
-  logic [6:0]    wdata_write_next;
-  logic [6:0]    wdata_used_next;
-  logic          wdata_room;
+  logic [5:0]    wdata_write_ptr_q;
+  logic [6:0]    wdata_write_step_q;
+  logic [6:0]    wdata_write_step_gray;
+  logic [6:0]    wdata_full_gray;
+  logic          wdata_room_next;
+  logic          wdata_room_q;
 
-  logic [3:0]    cmd_write_ptr_q;
-  logic [3:0]    cmd_write_next;
-  logic          cmd_room;
+  logic [2:0]    cmd_write_ptr_q;
+  logic [3:0]    cmd_write_step_q;
+  logic [3:0]    cmd_write_step_gray;
+  logic [3:0]    cmd_full_gray;
+  logic          cmd_room_q;
+  logic          cmd_push;
 
-  assign beat_write = stage_valid_q && !stage_written_q && link_run_q && rst_core_n;
+  // Both room flags are registered and count this cycle's write, so every
+  // enable of the stage below comes from registers of this unit only. A
+  // FIFO is full when the write pointer's Gray code equals the read
+  // pointer's with its two top bits inverted, so no pointer is decoded.
+  assign wdata_write_step_gray = wdata_write_step_q ^ (wdata_write_step_q >> 1);
+  assign cmd_write_step_gray   = cmd_write_step_q ^ (cmd_write_step_q >> 1);
+  assign wdata_full_gray       = {~wdata_read_gray_sync[6:5], wdata_read_gray_sync[4:0]};
+  assign cmd_full_gray         = {~cmd_read_gray_sync[3:2], cmd_read_gray_sync[1:0]};
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      wdata_room_q <= 1'b0;
+      cmd_room_q   <= 1'b0;
+    end else begin
+      wdata_room_q <= wdata_room_next;
+      cmd_room_q   <= cmd_push ? (cmd_write_step_gray != cmd_full_gray) : (cmd_write_gray_q != cmd_full_gray);
+    end
+  end
+
+  // beat_go_q is stage_valid_q && !stage_written_q && wdata_room_q, formed a
+  // cycle ahead because beat_write enables the pointers and the macros
+  assign beat_write = beat_go_q && link_run_q && rst_core_n;
   assign beat_final = !stage_two_q || stage_second_q;
   assign stage_done = stage_valid_q && (stage_written_q || (beat_write && beat_final));
 
   // A write command enters the command FIFO with or after its last beat
-  assign write_push = stage_done && cmd_room && !read_turn_q && link_run_q && rst_core_n;
+  assign write_push = stage_done && cmd_room_q && !read_turn_q && link_run_q && rst_core_n;
 
-  assign wdata_write_next = wdata_write_ptr_q + 7'(beat_write);
-  assign wdata_used_next  = wdata_write_next - wdata_read_sync_binary;
-  assign wdata_room       = wdata_used_next <= 7'd62;
+  // The stage takes wc_data whenever it is free, and wc_valid only sets its
+  // valid bit, so the wide enable does not wait for the tracker
+  assign stage_free = link_run_q && (!stage_valid_q || write_push);
 
-  assign cmd_room = (cmd_write_ptr_q - cmd_read_sync_binary) != 4'd8;
+  assign wc_ready = stage_free;
+  assign wc_push  = wc_valid && stage_free && rst_core_n;
 
-  assign wc_ready = link_run_q && wdata_room && (!stage_valid_q || write_push);
-  assign wc_push  = wc_valid && wc_ready && rst_core_n;
+  assign wdata_room_next    = beat_write ? (wdata_write_step_gray != wdata_full_gray) : (wdata_write_gray_q != wdata_full_gray);
+  assign stage_valid_next   = wc_push || (stage_valid_q && !write_push);
+  assign stage_written_next = !wc_push && (beat_write ? beat_final : stage_written_q);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n || !link_run_q) begin
+      beat_go_q <= 1'b0;
+    end else begin
+      beat_go_q <= stage_valid_next && !stage_written_next && wdata_room_next;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n || !link_run_q) begin
@@ -308,7 +332,7 @@ module scr_mem_port (
   end
 
   always_ff @(posedge clk_core) begin
-    if (wc_push) begin
+    if (stage_free) begin
       stage_addr_q <= wc_addr;
       stage_mask_q <= wc_mask;
       stage_data_q <= wc_data;
@@ -326,11 +350,13 @@ module scr_mem_port (
   // Pointers are cleared by the link handshake only
   always_ff @(posedge clk_core) begin
     if (core_clear) begin
-      wdata_write_ptr_q  <= 7'd0;
+      wdata_write_ptr_q  <= 6'd0;
+      wdata_write_step_q <= 7'd1;
       wdata_write_gray_q <= 7'd0;
-    end else begin
-      wdata_write_ptr_q  <= wdata_write_next;
-      wdata_write_gray_q <= wdata_write_next ^ (wdata_write_next >> 1);
+    end else if (beat_write) begin
+      wdata_write_ptr_q  <= wdata_write_step_q[5:0];
+      wdata_write_step_q <= wdata_write_step_q + 7'd1;
+      wdata_write_gray_q <= wdata_write_step_gray;
     end
   end
 
@@ -341,15 +367,14 @@ module scr_mem_port (
   command_t   cmd_store [8];
   command_t   cmd_entry;
   logic       rc_push;
-  logic       cmd_push;
   logic       credit_ok;
   logic [6:0] credits_q;
 
   // Fills take no credit, because the miss registers hold their space
-  assign credit_ok = rc_fill || (credits_q >= 7'(rc_beats));
+  assign credit_ok = rc_fill || ((rc_beats == 2'd2) ? (credits_q >= 7'd2) : (credits_q != 7'd0));
 
   // Reads and writes alternate when both wait
-  assign rc_ready = link_run_q && cmd_room && credit_ok && (read_turn_q || !stage_done);
+  assign rc_ready = link_run_q && cmd_room_q && credit_ok && (read_turn_q || !stage_done);
   assign rc_push  = rc_valid && rc_ready && rst_core_n;
   assign cmd_push = rc_push || write_push;
 
@@ -369,21 +394,24 @@ module scr_mem_port (
     end
   end
 
-  assign cmd_write_next = cmd_write_ptr_q + 4'(cmd_push);
-
+  // The free entry at the write pointer is written in every cycle that has
+  // room, so that the late rc_valid and rc_ready stay off the store's
+  // enables. The memory side reads no entry beyond the pointer.
   always_ff @(posedge clk_core) begin
-    if (cmd_push) begin
-      cmd_store[cmd_write_ptr_q[2:0]] <= cmd_entry;
+    if (cmd_room_q) begin
+      cmd_store[cmd_write_ptr_q] <= cmd_entry;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (core_clear) begin
-      cmd_write_ptr_q  <= 4'd0;
+      cmd_write_ptr_q  <= 3'd0;
+      cmd_write_step_q <= 4'd1;
       cmd_write_gray_q <= 4'd0;
-    end else begin
-      cmd_write_ptr_q  <= cmd_write_next;
-      cmd_write_gray_q <= cmd_write_next ^ (cmd_write_next >> 1);
+    end else if (cmd_push) begin
+      cmd_write_ptr_q  <= cmd_write_step_q[2:0];
+      cmd_write_step_q <= cmd_write_step_q + 4'd1;
+      cmd_write_gray_q <= cmd_write_step_gray;
     end
   end
 
@@ -391,14 +419,20 @@ module scr_mem_port (
   // Read FIFO, core side
   // --------------------------------------------------------------------------
 
-  // The register file is read again every cycle until its word moves into
-  // the head register, so the macro output serves as the second stage
+  // The register file is read again every cycle until its word moves on, so
+  // the macro output serves as the first stage. Two output registers take
+  // turns as the head, and a word moves only into one that was already
+  // empty, so rf_ready steers the head select alone and no wide enable.
   logic [6:0]   rdata_read_ptr_q;
-  logic [6:0]   rdata_read_step;
+  logic [6:0]   rdata_read_step_q;
+  logic [6:0]   rdata_read_gray;
+  logic [6:0]   rdata_read_step_gray;
   logic         ram_valid_q;
-  logic         head_valid_q;
-  logic [511:0] head_data_q;
-  logic         head_load;
+  logic [1:0]   out_valid_q;
+  logic [511:0] out_data_q [2];
+  logic         out_read_q;
+  logic         out_write_q;
+  logic         word_move;
   logic         rdata_ram_enable;
   logic [5:0]   rdata_ram_addr;
   logic [511:0] rdata_ram_data;
@@ -406,43 +440,54 @@ module scr_mem_port (
   logic         rdata_ready_step;
   logic         rf_pop;
 
-  assign rdata_read_step  = rdata_read_ptr_q + 7'd1;
-  assign rdata_ready_now  = rdata_read_ptr_q != rdata_write_sync_binary;
-  assign rdata_ready_step = rdata_read_step != rdata_write_sync_binary;
+  // Words present are found by comparing Gray codes, which needs no decode
+  // of the memory side's pointer
+  assign rdata_read_gray      = rdata_read_ptr_q ^ (rdata_read_ptr_q >> 1);
+  assign rdata_read_step_gray = rdata_read_step_q ^ (rdata_read_step_q >> 1);
+  assign rdata_ready_now      = rdata_read_gray != rdata_write_gray_sync;
+  assign rdata_ready_step     = rdata_read_step_gray != rdata_write_gray_sync;
 
-  assign rf_valid = head_valid_q && link_run_q;
-  assign rf_data  = head_data_q;
+  assign rf_valid = out_valid_q[out_read_q] && link_run_q;
+  assign rf_data  = out_data_q[out_read_q];
   assign rf_pop   = rf_valid && rf_ready;
 
-  assign head_load        = ram_valid_q && (!head_valid_q || rf_ready);
-  assign rdata_ram_enable = link_run_q && (head_load ? rdata_ready_step : rdata_ready_now);
-  assign rdata_ram_addr   = head_load ? rdata_read_step[5:0] : rdata_read_ptr_q[5:0];
+  // The register in turn for the next word is empty unless both are full
+  assign word_move        = ram_valid_q && !(&out_valid_q);
+  assign rdata_ram_enable = link_run_q && (word_move ? rdata_ready_step : rdata_ready_now);
+  assign rdata_ram_addr   = word_move ? rdata_read_step_q[5:0] : rdata_read_ptr_q[5:0];
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n || !link_run_q) begin
-      ram_valid_q  <= 1'b0;
-      head_valid_q <= 1'b0;
+      ram_valid_q <= 1'b0;
+      out_valid_q <= 2'b00;
+      out_read_q  <= 1'b0;
+      out_write_q <= 1'b0;
     end else begin
       ram_valid_q <= rdata_ram_enable;
-      if (head_load) begin
-        head_valid_q <= 1'b1;
-      end else if (rf_ready) begin
-        head_valid_q <= 1'b0;
+      if (word_move) begin
+        out_valid_q[out_write_q] <= 1'b1;
+        out_write_q              <= !out_write_q;
+      end
+      if (rf_pop) begin
+        out_valid_q[out_read_q] <= 1'b0;
+        out_read_q              <= !out_read_q;
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (head_load) begin
-      head_data_q <= rdata_ram_data;
+    if (word_move) begin
+      out_data_q[out_write_q] <= rdata_ram_data;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (core_clear) begin
-      rdata_read_ptr_q <= 7'd0;
-    end else if (head_load) begin
-      rdata_read_ptr_q <= rdata_read_step;
+      rdata_read_ptr_q  <= 7'd0;
+      rdata_read_step_q <= 7'd1;
+    end else if (word_move) begin
+      rdata_read_ptr_q  <= rdata_read_step_q;
+      rdata_read_step_q <= rdata_read_step_q + 7'd1;
     end
   end
 
@@ -450,15 +495,44 @@ module scr_mem_port (
   // Read credits
   // --------------------------------------------------------------------------
 
-  logic [6:0] credits_taken;
+  // A popped beat returns its credit a cycle later, because rf_ready comes
+  // late from the response builder. The sums are formed ahead, and the late
+  // rc_push only selects.
+  logic       credit_return_q;
+  logic [1:0] credits_taken;
+  logic [6:0] credits_less_two;
+  logic [6:0] credits_less_one;
+  logic [6:0] credits_more_one;
+  logic [6:0] credits_next;
 
-  assign credits_taken = (rc_push && !rc_fill) ? 7'(rc_beats) : 7'd0;
+  assign credits_taken    = (rc_push && !rc_fill) ? rc_beats : 2'd0;
+  assign credits_less_two = credits_q - 7'd2;
+  assign credits_less_one = credits_q - 7'd1;
+  assign credits_more_one = credits_q + 7'd1;
+
+  always_comb begin
+    case ({credits_taken, credit_return_q})
+      3'b001:  credits_next = credits_more_one;
+      3'b010:  credits_next = credits_less_one;
+      3'b100:  credits_next = credits_less_two;
+      3'b101:  credits_next = credits_less_one;
+      default: credits_next = credits_q;
+    endcase
+  end
 
   always_ff @(posedge clk_core) begin
     if (core_clear) begin
       credits_q <= 7'd64;
     end else begin
-      credits_q <= credits_q - credits_taken + 7'(rf_pop);
+      credits_q <= credits_next;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_clear) begin
+      credit_return_q <= 1'b0;
+    end else begin
+      credit_return_q <= rf_pop;
     end
   end
 
@@ -700,7 +774,8 @@ module scr_mem_port (
   logic         wdata_ram_valid_q;
   logic         beat_load;
   logic [3:0]   claimed_left;
-  logic [6:0]   wdata_read_step;
+  logic [6:0]   wdata_read_step_q;
+  logic [6:0]   wdata_read_step_gray;
   logic         wdata_ram_enable;
   logic [5:0]   wdata_ram_addr;
   logic [511:0] wdata_ram_data;
@@ -716,9 +791,9 @@ module scr_mem_port (
   // Beats of a started burst are sent whether or not the link is in use
   assign beat_load        = wdata_ram_valid_q && (!wdata_valid_q || mc_wdata_ready) && rst_mc_n;
   assign claimed_left     = claimed_q - 4'(beat_load);
-  assign wdata_read_step  = wdata_read_ptr_q + 7'(beat_load);
-  assign wdata_ram_enable = claimed_left != 4'd0;
-  assign wdata_ram_addr   = wdata_read_step[5:0];
+  assign wdata_read_step_gray = wdata_read_step_q ^ (wdata_read_step_q >> 1);
+  assign wdata_ram_enable = beat_load ? (claimed_q > 4'd1) : (claimed_q != 4'd0);
+  assign wdata_ram_addr   = beat_load ? wdata_read_step_q[5:0] : wdata_read_ptr_q[5:0];
 
   always_ff @(posedge clk_mc) begin
     if (!rst_mc_n) begin
@@ -753,10 +828,14 @@ module scr_mem_port (
   always_ff @(posedge clk_mc) begin
     if (mc_clear) begin
       wdata_read_ptr_q  <= 7'd0;
+      wdata_read_step_q <= 7'd1;
       wdata_read_gray_q <= 7'd0;
     end else begin
-      wdata_read_ptr_q  <= wdata_read_step;
-      wdata_read_gray_q <= wdata_read_step ^ (wdata_read_step >> 1);
+      if (beat_load) begin
+        wdata_read_ptr_q  <= wdata_read_step_q;
+        wdata_read_step_q <= wdata_read_step_q + 7'd1;
+        wdata_read_gray_q <= wdata_read_step_gray;
+      end
     end
   end
 
@@ -793,7 +872,7 @@ module scr_mem_port (
   scr_async_fifo_ram u_write_ram (
     .write_clk    (clk_core),
     .write_enable (beat_write),
-    .write_addr   (wdata_write_ptr_q[5:0]),
+    .write_addr   (wdata_write_ptr_q),
     .write_data   (stage_beat),
     .read_clk     (clk_mc),
     .read_enable  (wdata_ram_enable),
@@ -1045,6 +1124,12 @@ module scr_mem_port (
   // The acknowledge stays up while the link runs
   ack_held_in_run : assert property (@(posedge clk_core) disable iff (!rst_core_n)
     link_run_q |-> clear_ack_sync);
+
+  beat_go_formed : assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    link_run_q |-> beat_go_q == (stage_valid_q && !stage_written_q && wdata_room_q));
+
+  word_into_empty : assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    word_move |-> !out_valid_q[out_write_q]);
 
   write_push_complete : assert property (@(posedge clk_core) disable iff (!rst_core_n)
     write_push |-> stage_written_q || (beat_write && beat_final));
