@@ -51,3 +51,13 @@ sim:
 	  fi; \
 	done < $(BUILD)/sim/runs.txt; \
 	echo "simulation: $$failed failed"; [ $$failed -eq 0 ]
+
+# =============================================================================
+# Tools present
+# =============================================================================
+
+tools-present:
+	@for command in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) eqcheck signoff openroad verilator; do \
+	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	  echo "found $$command"; \
+	done
