@@ -31,6 +31,8 @@ step() {
   fi
 }
 
+step tools make tools-present
+
 # Sources, bench and mutants
 step signoff_function signoff run signoff/karst_scr.toml -j "${threads}" \
   --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" --out build/signoff/ci_function
