@@ -728,7 +728,11 @@ module scr_meta_cache (
       merge_tag[install_way]  <= install_line[21:8];
       merge_line[install_way] <= install_data;
     end else if (update_go) begin
-      merge_line[update_way][2*update_tile[4:0] +: 2] <= update_state;
+      for (int slot = 0; slot < 32; slot++) begin
+        if (update_tile[4:0] == 5'(slot)) begin
+          merge_line[update_way][2*slot +: 2] <= update_state;
+        end
+      end
     end
   end
 
