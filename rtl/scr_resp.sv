@@ -54,7 +54,6 @@ module scr_resp #(
   localparam int         QUEUE_DEPTH = 80;
   localparam int         LANE_DEPTH  = 4;
   localparam int         LONG_DEPTH  = 4;
-  localparam int         ENGINE_BITS = (ENGINES > 1) ? $clog2(ENGINES) : 1;
   localparam logic [1:0] KIND_ZERO   = 2'd0;
   localparam logic [1:0] KIND_SPARSE = 2'd1;
   localparam logic [1:0] KIND_DENSE  = 2'd2;
@@ -74,12 +73,10 @@ module scr_resp #(
     return result;
   endfunction
 
-  function automatic logic [ENGINE_BITS-1:0] next_engine(input logic [ENGINE_BITS-1:0] engine);
-    logic [ENGINE_BITS-1:0] result;
-    if (32'(engine) == ENGINES - 1) begin
-      result = '0;
-    end else begin
-      result = engine + 1'b1;
+  function automatic logic [ENGINES-1:0] rotate(input logic [ENGINES-1:0] turn);
+    logic [ENGINES-1:0] result;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      result[(engine + 1) % ENGINES] = turn[engine];
     end
     return result;
   endfunction
@@ -97,6 +94,18 @@ module scr_resp #(
   logic [7:0]             tail_q;
   logic [7:0]             feed_q;
 
+  // The head and feed entries are copied into flip-flops a cycle ahead, so
+  // that the read-FIFO pop, the engine handshakes and the data selects
+  // start from registers instead of 80-way multiplexers.
+  logic                   head_valid_q;
+  logic [7:0]             head_id_q;
+  logic [1:0]             head_kind_q;
+  logic                   head_long_q;
+  logic                   feed_unfed_q;
+  logic [ENGINES-1:0]     feed_engine_q;
+  logic [ENGINES-1:0]     feed_turn_q;
+  logic [ENGINES-1:0]     emit_turn_q;
+
   logic [7:0] lane_id_q    [LANE_DEPTH];
   logic       lane_error_q [LANE_DEPTH];
   logic [7:0] lane_len_q   [LANE_DEPTH];
@@ -111,11 +120,12 @@ module scr_resp #(
   logic [1:0] long_tail_q;
   logic [2:0] long_count_q;
 
-  logic                   burst_active_q;
-  logic                   burst_from_lane_q;
-  logic [7:0]             burst_beat_q;
-  logic [ENGINE_BITS-1:0] feed_engine_q;
-  logic [ENGINE_BITS-1:0] emit_engine_q;
+  // lane_turn_q is set while the lane owns the next beat: a lane burst is
+  // under way, or the lane holds an entry at a burst boundary.
+  logic       burst_active_q;
+  logic       burst_from_lane_q;
+  logic [7:0] burst_beat_q;
+  logic       lane_turn_q;
 
   // --------------------------------------------------------------------------
   // Dispatch
@@ -132,15 +142,17 @@ module scr_resp #(
   logic                   to_lane;
   logic                   to_queue;
   logic [7:0]             disp_beats;
+  logic [1:0]             disp_entry_kind;
 
-  assign queue_full = (head_q[6:0] == tail_q[6:0]) && (head_q[7] != tail_q[7]);
-  assign lane_full  = lane_count_q == 3'(LANE_DEPTH);
-  assign long_full  = long_count_q == 3'(LONG_DEPTH);
-  assign disp_ready = !queue_full && !lane_full && !long_full;
-  assign disp_fire  = disp_valid && disp_ready;
-  assign disp_quick = (disp_kind == KIND_ZERO) || (disp_kind == KIND_ERROR);
-  assign disp_data  = !disp_quick;
-  assign disp_beats = (disp_kind == KIND_ERROR) ? disp_len : 8'd1;
+  assign queue_full      = (head_q[6:0] == tail_q[6:0]) && (head_q[7] != tail_q[7]);
+  assign lane_full       = lane_count_q == 3'(LANE_DEPTH);
+  assign long_full       = long_count_q == 3'(LONG_DEPTH);
+  assign disp_ready      = !queue_full && !lane_full && !long_full;
+  assign disp_fire       = disp_valid && disp_ready;
+  assign disp_quick      = (disp_kind == KIND_ZERO) || (disp_kind == KIND_ERROR);
+  assign disp_data       = !disp_quick;
+  assign disp_beats      = (disp_kind == KIND_ERROR) ? disp_len : 8'd1;
+  assign disp_entry_kind = (disp_data && link_lost) ? KIND_ERROR : disp_kind;
 
   always_comb begin
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
@@ -156,117 +168,117 @@ module scr_resp #(
   // Beat selection
   // --------------------------------------------------------------------------
 
-  logic                   push_room;
-  logic                   rf_usable;
-  logic                   lane_busy;
-  logic                   direct;
-  logic                   source_lane;
-  logic [6:0]             head_index;
-  logic                   head_valid;
-  logic [7:0]             beat_id;
-  logic [1:0]             beat_kind;
-  logic [7:0]             beat_len;
-  logic [7:0]             beat_index;
-  logic                   beat_available;
-  logic                   beat_last;
-  logic                   push;
-  logic [511:0]           push_data;
-  logic [511:0]           engine_data;
-  logic                   engine_last;
-  logic                   lane_pop;
-  logic                   queue_pop;
-  logic                   dense_pop;
-  logic                   dense_done;
-  logic                   long_push;
-  logic                   long_pop;
-
   // The R stage is two deep (pin register and skid), so nothing upstream
-  // waits on RREADY within the cycle.
+  // waits on RREADY within the cycle. The skid is only ever full while the
+  // pin register is, so a free skid means room for a beat.
   logic r_valid_q;
   logic skid_valid_q;
 
-  assign push_room  = !(r_valid_q && skid_valid_q);
-  assign rf_usable  = rf_valid && !link_lost;
-  assign lane_busy  = lane_count_q != 3'd0;
-  assign head_index = head_q[6:0];
-  assign head_valid = queue_valid_q[head_index];
+  // The first beat of a dense read is parked here until its second beat
+  // is at the read-FIFO head, so that a dense burst leaves in two
+  // consecutive cycles and a zero response queued behind it waits no more.
+  logic         hold_valid_q;
+  logic [511:0] hold_data_q;
 
-  // A zero or error dispatch bound for an empty lane starts at once when
-  // the R stage is at a burst boundary, so that a zero hit reaches R in the
-  // cycle after its dispatch.
-  assign direct      = to_lane && !lane_busy;
-  assign source_lane = burst_active_q ? burst_from_lane_q : (lane_busy || direct);
+  logic         push_room;
+  logic         rf_usable;
+  logic         queue_burst;
+  logic         head_sparse;
+  logic         head_dense;
+  logic         head_quick;
+  logic         park;
+  logic         hold_push;
+  logic         second_push;
+  logic         engine_valid;
+  logic         engine_last;
+  logic         head_available;
+  logic         direct_ok;
+  logic         direct;
+  logic         source_lane;
+  logic         lane_push;
+  logic         queue_push;
+  logic         push;
+  logic [7:0]   beat_index;
+  logic [7:0]   head_len;
+  logic [7:0]   beat_id;
+  logic         beat_error;
+  logic         beat_last;
+  logic         lane_pop;
+  logic         queue_pop;
+  logic         dense_push;
+  logic         dense_done;
+  logic         long_push;
+  logic         long_pop;
+
+  assign push_room   = !skid_valid_q;
+  assign rf_usable   = rf_valid && !link_lost;
+  assign head_sparse = head_valid_q && (head_kind_q == KIND_SPARSE);
+  assign head_dense  = head_valid_q && (head_kind_q == KIND_DENSE);
+  assign head_quick  = head_valid_q && !head_sparse && !head_dense && !hold_valid_q;
+  assign queue_burst = burst_active_q && !burst_from_lane_q;
   assign beat_index  = burst_active_q ? burst_beat_q : 8'd0;
-
-  assign engine_data = exp_out_data[512 * emit_engine_q +: 512];
-  assign engine_last = exp_out_last[emit_engine_q];
-
-  always_comb begin
-    if (source_lane && lane_busy) begin
-      beat_id   = lane_id_q[lane_head_q];
-      beat_kind = lane_error_q[lane_head_q] ? KIND_ERROR : KIND_ZERO;
-      beat_len  = lane_len_q[lane_head_q];
-    end else if (source_lane) begin
-      beat_id   = disp_id;
-      beat_kind = disp_kind;
-      beat_len  = disp_beats;
-    end else begin
-      beat_id   = queue_id_q[head_index];
-      beat_kind = queue_kind_q[head_index];
-      beat_len  = queue_long_q[head_index] ? long_len_q[long_head_q] : 8'd1;
-    end
-
-    if (source_lane) begin
-      beat_available = 1'b1;
-    end else if (!head_valid) begin
-      beat_available = 1'b0;
-    end else if (beat_kind == KIND_SPARSE) begin
-      beat_available = exp_out_valid[emit_engine_q];
-    end else if (beat_kind == KIND_DENSE) begin
-      beat_available = rf_usable;
-    end else begin
-      beat_available = 1'b1;
-    end
-
-    if (beat_kind == KIND_SPARSE) begin
-      beat_last = engine_last;
-    end else begin
-      beat_last = beat_index == beat_len;
-    end
-  end
-
-  // Data comes only from the queue head; a lane beat masks it with one gate,
-  // as late as possible, because a direct dispatch decides the lane.
-  logic [1:0]   head_kind;
-  logic [511:0] head_data;
-  logic         data_from_queue;
-
-  assign head_kind       = queue_kind_q[head_index];
-  assign data_from_queue = !source_lane;
-
-  always_comb begin
-    if (head_kind == KIND_DENSE) begin
-      head_data = rf_data;
-    end else if (head_kind == KIND_SPARSE) begin
-      head_data = engine_data;
-    end else begin
-      head_data = 512'd0;
-    end
-  end
-
-  assign push_data = head_data & {512{data_from_queue}};
-
-  assign push       = push_room && beat_available;
-  assign lane_pop   = push && beat_last && source_lane;
-  assign queue_pop  = push && beat_last && !source_lane;
-  assign dense_pop  = push && !source_lane && (beat_kind == KIND_DENSE);
-  assign dense_done = dense_pop && beat_last;
-  assign long_push  = to_queue && (disp_kind == KIND_ERROR);
-  assign long_pop   = queue_pop && queue_long_q[head_index];
+  assign head_len    = head_long_q ? long_len_q[long_head_q] : 8'd1;
 
   always_comb begin
     for (int engine = 0; engine < ENGINES; engine++) begin
-      exp_out_ready[engine] = push && !source_lane && (beat_kind == KIND_SPARSE) && (32'(emit_engine_q) == engine);
+      exp_out_ready[engine] = head_sparse && emit_turn_q[engine] && !lane_turn_q && push_room;
+    end
+  end
+
+  assign engine_valid   = |(emit_turn_q & exp_out_valid);
+  assign engine_last    = |(emit_turn_q & exp_out_last);
+  assign head_available = head_quick
+                          || (head_sparse && engine_valid)
+                          || (hold_valid_q && (rf_usable || (head_kind_q == KIND_ERROR)))
+                          || (head_dense && queue_burst && rf_usable);
+
+  // A queued beat, when one is ready, goes ahead of a zero or error
+  // dispatch at a burst boundary. The late dispatch then reaches only the
+  // control half of the R stage, never the data selects.
+  assign lane_push  = push_room && lane_turn_q;
+  assign queue_push = push_room && !lane_turn_q && head_available;
+  assign direct_ok  = push_room && !lane_turn_q && !burst_active_q && !head_available;
+  assign direct     = to_lane && direct_ok;
+  assign push       = lane_push || queue_push || direct;
+  assign park        = head_dense && !hold_valid_q && !queue_burst && rf_usable;
+  assign hold_push   = queue_push && hold_valid_q;
+  assign second_push = queue_push && head_dense && queue_burst;
+  assign dense_push  = second_push;
+
+  always_comb begin
+    if (lane_turn_q) begin
+      beat_id    = lane_id_q[lane_head_q];
+      beat_error = lane_error_q[lane_head_q];
+      beat_last  = beat_index == lane_len_q[lane_head_q];
+    end else if (head_available) begin
+      beat_id    = head_id_q;
+      beat_error = (head_kind_q == KIND_ERROR) && !hold_valid_q;
+      beat_last  = head_sparse ? engine_last : (beat_index == head_len);
+    end else begin
+      beat_id    = disp_id;
+      beat_error = disp_kind == KIND_ERROR;
+      beat_last  = disp_beats == 8'd0;
+    end
+  end
+
+  assign source_lane = lane_turn_q || direct;
+  assign lane_pop    = (lane_push || direct) && beat_last;
+  assign queue_pop   = queue_push && beat_last;
+  assign dense_done  = dense_push && beat_last;
+  assign long_push   = to_queue && (disp_kind == KIND_ERROR);
+  assign long_pop    = queue_pop && head_long_q;
+
+  // Data beats only. Every other beat, and every cycle without a push,
+  // gives zeros, which is what a zero or error response carries.
+  logic [ENGINES-1:0] engine_take;
+  logic [511:0]       push_data;
+
+  assign engine_take = exp_out_ready & exp_out_valid;
+
+  always_comb begin
+    push_data = (hold_data_q & {512{hold_push}}) | (rf_data & {512{second_push}});
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      push_data = push_data | (exp_out_data[512 * engine +: 512] & {512{engine_take[engine]}});
     end
   end
 
@@ -279,31 +291,120 @@ module scr_resp #(
   // to the engines in turn, and dense beats leave through the R stage.
   logic [6:0] feed_index;
   logic       feed_sparse;
+  logic       engine_accept;
   logic       sparse_feed;
   logic       feed_walk;
   logic       feed_step;
 
-  assign feed_index  = feed_q[6:0];
-  assign feed_sparse = queue_unfed_q[feed_index] && (queue_kind_q[feed_index] == KIND_SPARSE);
-  assign sparse_feed = feed_sparse && rf_usable && exp_in_ready[feed_engine_q];
-  assign feed_walk   = (feed_q != tail_q) && !queue_unfed_q[feed_index];
-  assign feed_step   = feed_walk || sparse_feed || dense_done;
+  assign feed_index    = feed_q[6:0];
+  assign feed_sparse   = |feed_engine_q;
+  assign engine_accept = |(feed_engine_q & exp_in_ready);
+  assign sparse_feed   = engine_accept && rf_usable;
+  assign feed_walk     = (feed_q != tail_q) && !feed_unfed_q;
+  assign feed_step     = feed_walk || sparse_feed || dense_done;
 
   assign exp_in_data = rf_data;
-  assign rf_ready    = (feed_sparse && !link_lost && exp_in_ready[feed_engine_q]) || dense_pop;
+  assign exp_in_valid = feed_engine_q & {ENGINES{rf_usable}};
+  assign rf_ready     = (engine_accept || (head_dense && (queue_burst ? push_room : !hold_valid_q))) && !link_lost;
 
-  always_comb begin
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      exp_in_valid[engine] = feed_sparse && rf_usable && (32'(feed_engine_q) == engine);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid_q <= 1'b0;
+    end else if (park) begin
+      hold_valid_q <= 1'b1;
+    end else if (hold_push) begin
+      hold_valid_q <= 1'b0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (park) begin
+      hold_data_q <= rf_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Head and feed copies
+  // --------------------------------------------------------------------------
+
+  logic [7:0]         head_plus;
+  logic [6:0]         head_plus_index;
+  logic               head_unfed;
+  logic               head_valid_next;
+  logic [7:0]         head_id_next;
+  logic [1:0]         head_kind_next;
+  logic               head_long_next;
+  logic [7:0]         feed_plus;
+  logic [6:0]         feed_plus_index;
+  logic               feed_unfed_next;
+  logic               feed_sparse_next;
+  logic [ENGINES-1:0] feed_turn_next;
+
+  assign head_plus       = next_pointer(head_q);
+  assign head_plus_index = head_plus[6:0];
+  assign feed_plus       = next_pointer(feed_q);
+  assign feed_plus_index = feed_plus[6:0];
+
+  // A sparse head is unfed only while the feed pointer still rests on it.
+  assign head_unfed = head_dense || (head_sparse && feed_unfed_q && (feed_q == head_q));
+
+  always_comb begin
+    head_valid_next = head_valid_q;
+    head_id_next    = head_id_q;
+    head_kind_next  = head_kind_q;
+    head_long_next  = head_long_q;
+    if (link_lost && head_unfed) begin
+      head_kind_next = KIND_ERROR;
+    end
+
+    if (queue_pop) begin
+      head_valid_next = head_plus != tail_q;
+      head_id_next    = queue_id_q[head_plus_index];
+      head_kind_next  = queue_kind_q[head_plus_index];
+      head_long_next  = queue_long_q[head_plus_index];
+      if (link_lost && queue_unfed_q[head_plus_index]) begin
+        head_kind_next = KIND_ERROR;
+      end
+    end
+
+    if (to_queue && (queue_pop ? (head_plus == tail_q) : !head_valid_q)) begin
+      head_valid_next = 1'b1;
+      head_id_next    = disp_id;
+      head_kind_next  = disp_entry_kind;
+      head_long_next  = disp_kind == KIND_ERROR;
+    end
+  end
+
+  always_comb begin
+    feed_unfed_next  = feed_unfed_q;
+    feed_sparse_next = feed_sparse;
+
+    if (feed_step) begin
+      feed_unfed_next  = (feed_plus != tail_q) && queue_unfed_q[feed_plus_index];
+      feed_sparse_next = feed_unfed_next && (queue_kind_q[feed_plus_index] == KIND_SPARSE);
+    end
+
+    if (to_queue && (feed_step ? (feed_plus == tail_q) : (feed_q == tail_q))) begin
+      feed_unfed_next  = disp_data;
+      feed_sparse_next = disp_kind == KIND_SPARSE;
+    end
+
+    if (link_lost) begin
+      feed_unfed_next  = 1'b0;
+      feed_sparse_next = 1'b0;
+    end
+  end
+
+  assign feed_turn_next = sparse_feed ? rotate(feed_turn_q) : feed_turn_q;
 
   // --------------------------------------------------------------------------
   // Ordered queue
   // --------------------------------------------------------------------------
 
+  logic [6:0] head_index;
   logic [6:0] tail_index;
 
+  assign head_index = head_q[6:0];
   assign tail_index = tail_q[6:0];
 
   always_ff @(posedge clk) begin
@@ -313,8 +414,11 @@ module scr_resp #(
       head_q        <= 8'd0;
       tail_q        <= 8'd0;
       feed_q        <= 8'd0;
+      head_valid_q  <= 1'b0;
+      feed_unfed_q  <= 1'b0;
       feed_engine_q <= '0;
-      emit_engine_q <= '0;
+      feed_turn_q   <= ENGINES'(1);
+      emit_turn_q   <= ENGINES'(1);
     end else begin
       if (link_lost) begin
         queue_unfed_q <= '0;
@@ -325,11 +429,7 @@ module scr_resp #(
       end
 
       if (feed_step) begin
-        feed_q <= next_pointer(feed_q);
-      end
-
-      if (sparse_feed) begin
-        feed_engine_q <= next_engine(feed_engine_q);
+        feed_q <= feed_plus;
       end
 
       if (to_queue) begin
@@ -340,13 +440,24 @@ module scr_resp #(
 
       if (queue_pop) begin
         queue_valid_q[head_index] <= 1'b0;
-        head_q                    <= next_pointer(head_q);
+        head_q                    <= head_plus;
       end
 
-      if (queue_pop && (beat_kind == KIND_SPARSE)) begin
-        emit_engine_q <= next_engine(emit_engine_q);
+      if (queue_pop && head_sparse) begin
+        emit_turn_q <= rotate(emit_turn_q);
       end
+
+      head_valid_q  <= head_valid_next;
+      feed_unfed_q  <= feed_unfed_next;
+      feed_turn_q   <= feed_turn_next;
+      feed_engine_q <= feed_turn_next & {ENGINES{feed_sparse_next}};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    head_id_q   <= head_id_next;
+    head_kind_q <= head_kind_next;
+    head_long_q <= head_long_next;
   end
 
   // Link loss: reads whose data is not all out of the read FIFO finish
@@ -362,7 +473,7 @@ module scr_resp #(
 
     if (disp_fire) begin
       queue_id_q[tail_index]   <= disp_id;
-      queue_kind_q[tail_index] <= (disp_data && link_lost) ? KIND_ERROR : disp_kind;
+      queue_kind_q[tail_index] <= disp_entry_kind;
       queue_long_q[tail_index] <= disp_kind == KIND_ERROR;
     end
   end
@@ -370,6 +481,14 @@ module scr_resp #(
   // --------------------------------------------------------------------------
   // Zero lane and burst state
   // --------------------------------------------------------------------------
+
+  logic       burst_active_next;
+  logic       burst_from_lane_next;
+  logic [2:0] lane_count_next;
+
+  assign burst_active_next    = push ? !beat_last : burst_active_q;
+  assign burst_from_lane_next = push ? source_lane : burst_from_lane_q;
+  assign lane_count_next      = lane_count_q + 3'(to_lane) - 3'(lane_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -382,6 +501,7 @@ module scr_resp #(
       burst_active_q    <= 1'b0;
       burst_from_lane_q <= 1'b0;
       burst_beat_q      <= 8'd0;
+      lane_turn_q       <= 1'b0;
     end else begin
       if (to_lane) begin
         lane_tail_q <= lane_tail_q + 2'd1;
@@ -391,7 +511,7 @@ module scr_resp #(
         lane_head_q <= lane_head_q + 2'd1;
       end
 
-      lane_count_q <= lane_count_q + 3'(to_lane) - 3'(lane_pop);
+      lane_count_q <= lane_count_next;
 
       if (long_push) begin
         long_tail_q <= long_tail_q + 2'd1;
@@ -404,10 +524,12 @@ module scr_resp #(
       long_count_q <= long_count_q + 3'(long_push) - 3'(long_pop);
 
       if (push) begin
-        burst_active_q    <= !beat_last;
-        burst_from_lane_q <= source_lane;
-        burst_beat_q      <= beat_index + 8'd1;
+        burst_beat_q <= beat_index + 8'd1;
       end
+
+      burst_active_q    <= burst_active_next;
+      burst_from_lane_q <= burst_from_lane_next;
+      lane_turn_q       <= burst_active_next ? burst_from_lane_next : (lane_count_next != 3'd0);
     end
   end
 
@@ -441,7 +563,7 @@ module scr_resp #(
   logic         skid_from_push;
 
   assign r_take         = r_valid_q && axi_rready;
-  assign push_resp      = (beat_kind == KIND_ERROR) ? RESP_SLVERR : RESP_OKAY;
+  assign push_resp      = beat_error ? RESP_SLVERR : RESP_OKAY;
   assign r_from_skid    = skid_valid_q && r_take;
   assign r_from_push    = push && (!r_valid_q || r_take);
   assign skid_from_push = push && r_valid_q && !r_take;
@@ -479,12 +601,16 @@ module scr_resp #(
   end
 
   // The data registers load whenever they are free, pushed beat or not, so
-  // that the late push decision does not reach their 512 enables. A beat
-  // loaded without a push is never marked valid.
+  // that no push decision reaches their enables. RREADY alone selects
+  // between the two next values of the pin register.
+  logic [511:0] r_data_taken;
+  logic [511:0] r_data_held;
+
+  assign r_data_taken = skid_valid_q ? skid_data_q : push_data;
+  assign r_data_held  = r_valid_q ? r_data_q : push_data;
+
   always_ff @(posedge clk) begin
-    if (!r_valid_q || axi_rready) begin
-      r_data_q <= skid_valid_q ? skid_data_q : push_data;
-    end
+    r_data_q <= axi_rready ? r_data_taken : r_data_held;
 
     if (!skid_valid_q) begin
       skid_id_q   <= beat_id;
@@ -558,18 +684,31 @@ module scr_resp #(
   // Checks
   // --------------------------------------------------------------------------
 
-  engine_beat_present : assert property (@(posedge clk) disable iff (!rst_n)
-    (exp_out_ready & ~exp_out_valid) == '0);
-
   sparse_two_beats : assert property (@(posedge clk) disable iff (!rst_n)
-    push && !source_lane && (beat_kind == KIND_SPARSE) |-> engine_last == (beat_index == 8'd1));
+    queue_push && head_sparse |-> engine_last == (beat_index == 8'd1));
 
   // A dense head is always the oldest read still owed read-FIFO data, so
   // the read-FIFO head belongs to it.
   dense_at_feed : assert property (@(posedge clk) disable iff (!rst_n)
-    head_valid && (queue_kind_q[head_index] == KIND_DENSE) |-> feed_q == head_q);
+    head_dense |-> feed_q == head_q);
+
+  hold_of_head : assert property (@(posedge clk) disable iff (!rst_n)
+    hold_valid_q |-> head_valid_q && !queue_burst && ((head_kind_q == KIND_DENSE) || (head_kind_q == KIND_ERROR)));
 
   feed_behind_tail : assert property (@(posedge clk) disable iff (!rst_n)
     sparse_feed |-> feed_q != tail_q);
+
+  head_copy : assert property (@(posedge clk) disable iff (!rst_n)
+    (head_valid_q == queue_valid_q[head_index])
+    && (!head_valid_q || ((head_id_q == queue_id_q[head_index])
+                          && (head_kind_q == queue_kind_q[head_index])
+                          && (head_long_q == queue_long_q[head_index]))));
+
+  feed_copy : assert property (@(posedge clk) disable iff (!rst_n)
+    (feed_unfed_q == ((feed_q != tail_q) && queue_unfed_q[feed_index]))
+    && (feed_sparse == (feed_unfed_q && (queue_kind_q[feed_index] == KIND_SPARSE))));
+
+  lane_turn_copy : assert property (@(posedge clk) disable iff (!rst_n)
+    lane_turn_q == (burst_active_q ? burst_from_lane_q : (lane_count_q != 3'd0)));
 
 endmodule
