@@ -102,7 +102,8 @@ module scr_resp #(
   logic [1:0]             head_kind_q;
   logic                   head_long_q;
   logic                   feed_unfed_q;
-  logic [ENGINES-1:0]     feed_engine_q;
+  logic                   feed_sparse_q;
+  logic                   feed_second_q;
   logic [ENGINES-1:0]     feed_turn_q;
   logic [ENGINES-1:0]     emit_turn_q;
 
@@ -154,9 +155,12 @@ module scr_resp #(
   assign disp_beats      = (disp_kind == KIND_ERROR) ? disp_len : 8'd1;
   assign disp_entry_kind = (disp_data && link_lost) ? KIND_ERROR : disp_kind;
 
+  // Every dispatch marks the tail entry valid, lane-bound or not, so that
+  // the valid bits never wait for the match. The tail entry is therefore
+  // left out of the match.
   always_comb begin
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      id_hit[entry] = queue_valid_q[entry] && (queue_id_q[entry] == disp_id);
+      id_hit[entry] = queue_valid_q[entry] && (7'(entry) != tail_q[6:0]) && (queue_id_q[entry] == disp_id);
     end
   end
 
@@ -174,11 +178,22 @@ module scr_resp #(
   logic r_valid_q;
   logic skid_valid_q;
 
-  // The first beat of a dense read is parked here until its second beat
-  // is at the read-FIFO head, so that a dense burst leaves in two
-  // consecutive cycles and a zero response queued behind it waits no more.
-  logic         hold_valid_q;
-  logic [511:0] hold_data_q;
+  // The read-FIFO head beat is taken into this stage whenever it is
+  // empty, so the pop never waits on an engine. A sparse beat waits here
+  // for its engine (one-hot in stage_engine_q). The first beat of a dense
+  // read waits here until its second beat is at the read-FIFO head, so
+  // that a dense burst leaves in two consecutive cycles and a zero
+  // response held behind it waits no longer than that.
+  logic               stage_valid_q;
+  logic [ENGINES-1:0] stage_engine_q;
+  logic [511:0]       stage_data_q;
+
+  // Handshake and data-select terms, registered from next-state values
+  logic               stage_fill_ready_q;
+  logic               dense_ready_q;
+  logic [ENGINES-1:0] emit_ready_q;
+  logic               second_select_q;
+  logic               hold_select_q;
 
   logic         push_room;
   logic         rf_usable;
@@ -186,27 +201,35 @@ module scr_resp #(
   logic         head_sparse;
   logic         head_dense;
   logic         head_quick;
-  logic         park;
-  logic         hold_push;
-  logic         second_push;
   logic         engine_valid;
   logic         engine_last;
   logic         head_available;
-  logic         direct_ok;
-  logic         direct;
-  logic         source_lane;
   logic         lane_push;
   logic         queue_push;
-  logic         push;
+  logic         early_push;
   logic [7:0]   beat_index;
   logic [7:0]   head_len;
+  logic [7:0]   early_id;
+  logic         early_error;
+  logic         early_last;
+  logic         direct_ok;
+  logic         direct_last;
+  logic         direct;
+  logic         push;
   logic [7:0]   beat_id;
   logic         beat_error;
   logic         beat_last;
-  logic         lane_pop;
+  logic         stage_dense;
+  logic         stage_taken;
+  logic         stage_fill;
+  logic         sparse_fill;
+  logic         park;
+  logic         hold_ready;
+  logic         hold_push;
+  logic         second_push;
   logic         queue_pop;
-  logic         dense_push;
   logic         dense_done;
+  logic         early_lane_pop;
   logic         long_push;
   logic         long_pop;
 
@@ -214,69 +237,70 @@ module scr_resp #(
   assign rf_usable   = rf_valid && !link_lost;
   assign head_sparse = head_valid_q && (head_kind_q == KIND_SPARSE);
   assign head_dense  = head_valid_q && (head_kind_q == KIND_DENSE);
-  assign head_quick  = head_valid_q && !head_sparse && !head_dense && !hold_valid_q;
+  assign head_quick  = head_valid_q && !head_sparse && !head_dense;
   assign queue_burst = burst_active_q && !burst_from_lane_q;
+  assign stage_dense = stage_valid_q && !(|stage_engine_q);
+  assign stage_taken = |(stage_engine_q & exp_in_ready);
+  assign hold_ready  = stage_dense && head_dense && !queue_burst;
   assign beat_index  = burst_active_q ? burst_beat_q : 8'd0;
   assign head_len    = head_long_q ? long_len_q[long_head_q] : 8'd1;
 
-  always_comb begin
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      exp_out_ready[engine] = head_sparse && emit_turn_q[engine] && !lane_turn_q && push_room;
-    end
-  end
-
+  assign exp_out_ready  = emit_ready_q;
   assign engine_valid   = |(emit_turn_q & exp_out_valid);
   assign engine_last    = |(emit_turn_q & exp_out_last);
   assign head_available = head_quick
                           || (head_sparse && engine_valid)
-                          || (hold_valid_q && (rf_usable || (head_kind_q == KIND_ERROR)))
+                          || (hold_ready && rf_usable)
                           || (head_dense && queue_burst && rf_usable);
 
-  // A queued beat, when one is ready, goes ahead of a zero or error
-  // dispatch at a burst boundary. The late dispatch then reaches only the
-  // control half of the R stage, never the data selects.
+  // Beats that do not depend on this cycle's dispatch
   assign lane_push  = push_room && lane_turn_q;
   assign queue_push = push_room && !lane_turn_q && head_available;
-  assign direct_ok  = push_room && !lane_turn_q && !burst_active_q && !head_available;
-  assign direct     = to_lane && direct_ok;
-  assign push       = lane_push || queue_push || direct;
-  assign park        = head_dense && !hold_valid_q && !queue_burst && rf_usable;
-  assign hold_push   = queue_push && hold_valid_q;
-  assign second_push = queue_push && head_dense && queue_burst;
-  assign dense_push  = second_push;
+  assign early_push = lane_push || queue_push;
 
   always_comb begin
     if (lane_turn_q) begin
-      beat_id    = lane_id_q[lane_head_q];
-      beat_error = lane_error_q[lane_head_q];
-      beat_last  = beat_index == lane_len_q[lane_head_q];
-    end else if (head_available) begin
-      beat_id    = head_id_q;
-      beat_error = (head_kind_q == KIND_ERROR) && !hold_valid_q;
-      beat_last  = head_sparse ? engine_last : (beat_index == head_len);
+      early_id    = lane_id_q[lane_head_q];
+      early_error = lane_error_q[lane_head_q];
+      early_last  = beat_index == lane_len_q[lane_head_q];
     end else begin
-      beat_id    = disp_id;
-      beat_error = disp_kind == KIND_ERROR;
-      beat_last  = disp_beats == 8'd0;
+      early_id    = head_id_q;
+      early_error = head_kind_q == KIND_ERROR;
+      early_last  = head_sparse ? engine_last : (beat_index == head_len);
     end
   end
 
-  assign source_lane = lane_turn_q || direct;
-  assign lane_pop    = (lane_push || direct) && beat_last;
-  assign queue_pop   = queue_push && beat_last;
-  assign dense_done  = dense_push && beat_last;
-  assign long_push   = to_queue && (disp_kind == KIND_ERROR);
-  assign long_pop    = queue_pop && head_long_q;
+  // A queued beat, when one is ready, goes ahead of a zero or error
+  // dispatch at a burst boundary. The late dispatch then reaches only the
+  // control half of the R stage, through one multiplexer in front of each
+  // register, and never the data selects.
+  assign direct_ok   = push_room && !lane_turn_q && !burst_active_q && !head_available;
+  assign direct_last = disp_beats == 8'd0;
+  assign direct      = to_lane && direct_ok;
+  assign push        = early_push || direct;
+  assign beat_id     = early_push ? early_id : disp_id;
+  assign beat_error  = early_push ? early_error : (disp_kind == KIND_ERROR);
+  assign beat_last   = early_push ? early_last : direct_last;
 
-  // Data beats only. Every other beat, and every cycle without a push,
-  // gives zeros, which is what a zero or error response carries.
+  assign hold_push      = queue_push && head_dense && !queue_burst;
+  assign second_push    = queue_push && head_dense && queue_burst;
+  assign queue_pop      = queue_push && early_last;
+  assign dense_done     = second_push && early_last;
+  assign early_lane_pop = lane_push && early_last;
+  assign long_push      = to_queue && (disp_kind == KIND_ERROR);
+  assign long_pop       = queue_pop && head_long_q;
+
+  // Data beats only. A zero or error beat always finds every select low,
+  // so it carries zeros. Without a push the data are never marked valid.
+  logic               hold_select;
   logic [ENGINES-1:0] engine_take;
   logic [511:0]       push_data;
 
-  assign engine_take = exp_out_ready & exp_out_valid;
+  assign hold_select = hold_select_q && rf_usable;
+  assign engine_take = emit_ready_q & exp_out_valid;
 
   always_comb begin
-    push_data = (hold_data_q & {512{hold_push}}) | (rf_data & {512{second_push}});
+    push_data = (stage_data_q & {512{hold_select}}) | (rf_data & {512{second_select_q}});
     for (int engine = 0; engine < ENGINES; engine++) begin
       push_data = push_data | (exp_out_data[512 * engine +: 512] & {512{engine_take[engine]}});
     end
@@ -290,36 +314,23 @@ module scr_resp #(
   // the oldest read whose data is still in the read FIFO. Sparse beats go
   // to the engines in turn, and dense beats leave through the R stage.
   logic [6:0] feed_index;
-  logic       feed_sparse;
-  logic       engine_accept;
-  logic       sparse_feed;
   logic       feed_walk;
   logic       feed_step;
 
-  assign feed_index    = feed_q[6:0];
-  assign feed_sparse   = |feed_engine_q;
-  assign engine_accept = |(feed_engine_q & exp_in_ready);
-  assign sparse_feed   = engine_accept && rf_usable;
-  assign feed_walk     = (feed_q != tail_q) && !feed_unfed_q;
-  assign feed_step     = feed_walk || sparse_feed || dense_done;
+  assign feed_index  = feed_q[6:0];
+  assign stage_fill  = stage_fill_ready_q && rf_usable;
+  assign sparse_fill = stage_fill && feed_sparse_q;
+  assign park        = stage_fill && !feed_sparse_q;
+  assign feed_walk   = (feed_q != tail_q) && !feed_unfed_q;
+  assign feed_step   = feed_walk || sparse_fill || dense_done;
 
-  assign exp_in_data = rf_data;
-  assign exp_in_valid = feed_engine_q & {ENGINES{rf_usable}};
-  assign rf_ready     = (engine_accept || (head_dense && (queue_burst ? push_room : !hold_valid_q))) && !link_lost;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_valid_q <= 1'b0;
-    end else if (park) begin
-      hold_valid_q <= 1'b1;
-    end else if (hold_push) begin
-      hold_valid_q <= 1'b0;
-    end
-  end
+  assign exp_in_data  = stage_data_q;
+  assign exp_in_valid = stage_engine_q;
+  assign rf_ready     = (stage_fill_ready_q || dense_ready_q) && !link_lost;
 
   always_ff @(posedge clk) begin
-    if (park) begin
-      hold_data_q <= rf_data;
+    if (stage_fill) begin
+      stage_data_q <= rf_data;
     end
   end
 
@@ -330,6 +341,11 @@ module scr_resp #(
   logic [7:0]         head_plus;
   logic [6:0]         head_plus_index;
   logic               head_unfed;
+  logic               head_take_dispatch;
+  logic               head_valid_early;
+  logic [7:0]         head_id_early;
+  logic [1:0]         head_kind_early;
+  logic               head_long_early;
   logic               head_valid_next;
   logic [7:0]         head_id_next;
   logic [1:0]         head_kind_next;
@@ -338,7 +354,9 @@ module scr_resp #(
   logic [6:0]         feed_plus_index;
   logic               feed_unfed_next;
   logic               feed_sparse_next;
+  logic               feed_second_next;
   logic [ENGINES-1:0] feed_turn_next;
+  logic [ENGINES-1:0] emit_turn_next;
 
   assign head_plus       = next_pointer(head_q);
   assign head_plus_index = head_plus[6:0];
@@ -349,42 +367,43 @@ module scr_resp #(
   assign head_unfed = head_dense || (head_sparse && feed_unfed_q && (feed_q == head_q));
 
   always_comb begin
-    head_valid_next = head_valid_q;
-    head_id_next    = head_id_q;
-    head_kind_next  = head_kind_q;
-    head_long_next  = head_long_q;
+    head_valid_early = head_valid_q;
+    head_id_early    = head_id_q;
+    head_kind_early  = head_kind_q;
+    head_long_early  = head_long_q;
     if (link_lost && head_unfed) begin
-      head_kind_next = KIND_ERROR;
+      head_kind_early = KIND_ERROR;
     end
 
     if (queue_pop) begin
-      head_valid_next = head_plus != tail_q;
-      head_id_next    = queue_id_q[head_plus_index];
-      head_kind_next  = queue_kind_q[head_plus_index];
-      head_long_next  = queue_long_q[head_plus_index];
+      head_valid_early = head_plus != tail_q;
+      head_id_early    = queue_id_q[head_plus_index];
+      head_kind_early  = queue_kind_q[head_plus_index];
+      head_long_early  = queue_long_q[head_plus_index];
       if (link_lost && queue_unfed_q[head_plus_index]) begin
-        head_kind_next = KIND_ERROR;
+        head_kind_early = KIND_ERROR;
       end
-    end
-
-    if (to_queue && (queue_pop ? (head_plus == tail_q) : !head_valid_q)) begin
-      head_valid_next = 1'b1;
-      head_id_next    = disp_id;
-      head_kind_next  = disp_entry_kind;
-      head_long_next  = disp_kind == KIND_ERROR;
     end
   end
 
+  assign head_take_dispatch = to_queue && (queue_pop ? (head_plus == tail_q) : !head_valid_q);
+  assign head_valid_next    = head_take_dispatch || head_valid_early;
+  assign head_id_next       = head_take_dispatch ? disp_id : head_id_early;
+  assign head_kind_next     = head_take_dispatch ? disp_entry_kind : head_kind_early;
+  assign head_long_next     = head_take_dispatch ? (disp_kind == KIND_ERROR) : head_long_early;
+
+  // A lane-bound dispatch written at the feed pointer reads as a fed
+  // entry, which is what the queue holds there once it is overwritten.
   always_comb begin
     feed_unfed_next  = feed_unfed_q;
-    feed_sparse_next = feed_sparse;
+    feed_sparse_next = feed_sparse_q;
 
     if (feed_step) begin
       feed_unfed_next  = (feed_plus != tail_q) && queue_unfed_q[feed_plus_index];
       feed_sparse_next = feed_unfed_next && (queue_kind_q[feed_plus_index] == KIND_SPARSE);
     end
 
-    if (to_queue && (feed_step ? (feed_plus == tail_q) : (feed_q == tail_q))) begin
+    if (disp_fire && (feed_step ? (feed_plus == tail_q) : (feed_q == tail_q))) begin
       feed_unfed_next  = disp_data;
       feed_sparse_next = disp_kind == KIND_SPARSE;
     end
@@ -395,7 +414,9 @@ module scr_resp #(
     end
   end
 
-  assign feed_turn_next = sparse_feed ? rotate(feed_turn_q) : feed_turn_q;
+  assign feed_second_next = !link_lost && (park || (feed_second_q && !dense_done));
+  assign feed_turn_next   = sparse_fill ? rotate(feed_turn_q) : feed_turn_q;
+  assign emit_turn_next = (queue_pop && head_sparse) ? rotate(emit_turn_q) : emit_turn_q;
 
   // --------------------------------------------------------------------------
   // Ordered queue
@@ -403,9 +424,11 @@ module scr_resp #(
 
   logic [6:0] head_index;
   logic [6:0] tail_index;
+  logic [7:0] tail_plus;
 
   assign head_index = head_q[6:0];
   assign tail_index = tail_q[6:0];
+  assign tail_plus  = next_pointer(tail_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -416,7 +439,8 @@ module scr_resp #(
       feed_q        <= 8'd0;
       head_valid_q  <= 1'b0;
       feed_unfed_q  <= 1'b0;
-      feed_engine_q <= '0;
+      feed_sparse_q <= 1'b0;
+      feed_second_q <= 1'b0;
       feed_turn_q   <= ENGINES'(1);
       emit_turn_q   <= ENGINES'(1);
     end else begin
@@ -424,7 +448,7 @@ module scr_resp #(
         queue_unfed_q <= '0;
       end
 
-      if (sparse_feed || dense_done) begin
+      if (sparse_fill || dense_done) begin
         queue_unfed_q[feed_index] <= 1'b0;
       end
 
@@ -432,10 +456,13 @@ module scr_resp #(
         feed_q <= feed_plus;
       end
 
-      if (to_queue) begin
+      if (disp_fire) begin
         queue_valid_q[tail_index] <= 1'b1;
         queue_unfed_q[tail_index] <= disp_data && !link_lost;
-        tail_q                    <= next_pointer(tail_q);
+      end
+
+      if (to_queue) begin
+        tail_q <= tail_plus;
       end
 
       if (queue_pop) begin
@@ -443,14 +470,12 @@ module scr_resp #(
         head_q                    <= head_plus;
       end
 
-      if (queue_pop && head_sparse) begin
-        emit_turn_q <= rotate(emit_turn_q);
-      end
-
       head_valid_q  <= head_valid_next;
       feed_unfed_q  <= feed_unfed_next;
+      feed_sparse_q <= feed_sparse_next;
+      feed_second_q <= feed_second_next;
       feed_turn_q   <= feed_turn_next;
-      feed_engine_q <= feed_turn_next & {ENGINES{feed_sparse_next}};
+      emit_turn_q   <= emit_turn_next;
     end
   end
 
@@ -463,7 +488,7 @@ module scr_resp #(
   // Link loss: reads whose data is not all out of the read FIFO finish
   // their remaining beats as SLVERR, including one dispatched in that cycle.
   // The tail entry is free, so it is written on every dispatch and the id
-  // compare only decides whether it becomes valid.
+  // compare only decides whether the tail moves past it.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       if (link_lost && queue_unfed_q[entry]) begin
@@ -482,13 +507,38 @@ module scr_resp #(
   // Zero lane and burst state
   // --------------------------------------------------------------------------
 
+  // Each register below takes the dispatch through one final multiplexer:
+  // the values with and without a lane-bound dispatch are formed first.
+  logic       active_without;
+  logic       from_lane_without;
+  logic [7:0] beat_without;
+  logic [2:0] count_without;
+  logic       active_with;
+  logic       from_lane_with;
+  logic [7:0] beat_with;
+  logic [2:0] count_with;
+  logic       turn_without;
+  logic       turn_with;
   logic       burst_active_next;
   logic       burst_from_lane_next;
-  logic [2:0] lane_count_next;
+  logic       lane_turn_next;
+  logic       direct_pop;
 
-  assign burst_active_next    = push ? !beat_last : burst_active_q;
-  assign burst_from_lane_next = push ? source_lane : burst_from_lane_q;
-  assign lane_count_next      = lane_count_q + 3'(to_lane) - 3'(lane_pop);
+  assign active_without    = early_push ? !early_last : burst_active_q;
+  assign from_lane_without = early_push ? lane_turn_q : burst_from_lane_q;
+  assign beat_without      = early_push ? (beat_index + 8'd1) : burst_beat_q;
+  assign count_without     = lane_count_q - 3'(early_lane_pop);
+  assign direct_pop        = direct_ok && direct_last;
+  assign active_with       = direct_ok ? !direct_last : active_without;
+  assign from_lane_with    = direct_ok || from_lane_without;
+  assign beat_with         = direct_ok ? 8'd1 : beat_without;
+  assign count_with        = count_without + 3'd1 - 3'(direct_pop);
+  assign turn_without      = active_without ? from_lane_without : (count_without != 3'd0);
+  assign turn_with         = active_with ? from_lane_with : (count_with != 3'd0);
+
+  assign burst_active_next    = to_lane ? active_with : active_without;
+  assign burst_from_lane_next = to_lane ? from_lane_with : from_lane_without;
+  assign lane_turn_next       = to_lane ? turn_with : turn_without;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -507,11 +557,8 @@ module scr_resp #(
         lane_tail_q <= lane_tail_q + 2'd1;
       end
 
-      if (lane_pop) begin
-        lane_head_q <= lane_head_q + 2'd1;
-      end
-
-      lane_count_q <= lane_count_next;
+      lane_head_q  <= lane_head_q + 2'(early_lane_pop || (direct && direct_last));
+      lane_count_q <= to_lane ? count_with : count_without;
 
       if (long_push) begin
         long_tail_q <= long_tail_q + 2'd1;
@@ -523,13 +570,10 @@ module scr_resp #(
 
       long_count_q <= long_count_q + 3'(long_push) - 3'(long_pop);
 
-      if (push) begin
-        burst_beat_q <= beat_index + 8'd1;
-      end
-
       burst_active_q    <= burst_active_next;
       burst_from_lane_q <= burst_from_lane_next;
-      lane_turn_q       <= burst_active_next ? burst_from_lane_next : (lane_count_next != 3'd0);
+      burst_beat_q      <= to_lane ? beat_with : beat_without;
+      lane_turn_q       <= lane_turn_next;
     end
   end
 
@@ -548,6 +592,7 @@ module scr_resp #(
   // R stage
   // --------------------------------------------------------------------------
 
+  logic         r_free;
   logic         r_take;
   logic [7:0]   r_id_q;
   logic [511:0] r_data_q;
@@ -557,16 +602,32 @@ module scr_resp #(
   logic [511:0] skid_data_q;
   logic [1:0]   skid_resp_q;
   logic         skid_last_q;
+  logic [1:0]   early_resp;
   logic [1:0]   push_resp;
   logic         r_from_skid;
-  logic         r_from_push;
+  logic         r_from_early;
+  logic         r_from_direct;
   logic         skid_from_push;
+  logic         r_valid_next;
+  logic         skid_valid_next;
+  logic         stage_valid_next;
+  logic         stage_dense_next;
 
+  assign r_free         = !r_valid_q || axi_rready;
   assign r_take         = r_valid_q && axi_rready;
+  assign early_resp     = early_error ? RESP_SLVERR : RESP_OKAY;
   assign push_resp      = beat_error ? RESP_SLVERR : RESP_OKAY;
   assign r_from_skid    = skid_valid_q && r_take;
-  assign r_from_push    = push && (!r_valid_q || r_take);
-  assign skid_from_push = push && r_valid_q && !r_take;
+  assign r_from_early   = early_push && r_free;
+  assign r_from_direct  = direct && r_free;
+  assign skid_from_push = push && !r_free;
+
+  assign r_valid_next    = r_from_skid || r_from_early || r_from_direct || (r_valid_q && !r_take);
+  assign skid_valid_next = skid_from_push || (skid_valid_q && !r_take);
+  // A parked dense beat is dropped on link loss, and its read then
+  // answers SLVERR for both beats. A sparse beat is already the engine's.
+  assign stage_valid_next = stage_fill || (stage_valid_q && !stage_taken && !hold_push && !(link_lost && stage_dense));
+  assign stage_dense_next = park || (stage_dense && !hold_push && !link_lost);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -576,45 +637,84 @@ module scr_resp #(
       r_last_q     <= 1'b0;
       skid_valid_q <= 1'b0;
     end else begin
-      if (r_from_skid) begin
+      if (r_from_direct) begin
+        r_id_q   <= disp_id;
+        r_resp_q <= (disp_kind == KIND_ERROR) ? RESP_SLVERR : RESP_OKAY;
+        r_last_q <= direct_last;
+      end else if (r_from_skid) begin
         r_id_q   <= skid_id_q;
         r_resp_q <= skid_resp_q;
         r_last_q <= skid_last_q;
-      end else if (r_from_push) begin
-        r_id_q   <= beat_id;
-        r_resp_q <= push_resp;
-        r_last_q <= beat_last;
+      end else if (r_from_early) begin
+        r_id_q   <= early_id;
+        r_resp_q <= early_resp;
+        r_last_q <= early_last;
       end
 
-      if (r_from_skid || r_from_push) begin
-        r_valid_q <= 1'b1;
-      end else if (r_take) begin
-        r_valid_q <= 1'b0;
-      end
-
-      if (skid_from_push) begin
-        skid_valid_q <= 1'b1;
-      end else if (r_take) begin
-        skid_valid_q <= 1'b0;
-      end
+      r_valid_q    <= r_valid_next;
+      skid_valid_q <= skid_valid_next;
     end
   end
 
-  // The data registers load whenever they are free, pushed beat or not, so
-  // that no push decision reaches their enables. RREADY alone selects
-  // between the two next values of the pin register.
+  // Next-state copies for the handshakes and data selects. The read-FIFO
+  // pop and the engine output handshake then start from flip-flops.
+  logic head_sparse_next;
+  logic head_dense_next;
+  logic queue_burst_next;
+
+  assign head_sparse_next = head_valid_next && (head_kind_next == KIND_SPARSE);
+  assign head_dense_next  = head_valid_next && (head_kind_next == KIND_DENSE);
+  assign queue_burst_next = burst_active_next && !burst_from_lane_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid_q      <= 1'b0;
+      stage_engine_q     <= '0;
+      stage_fill_ready_q <= 1'b0;
+      dense_ready_q      <= 1'b0;
+      emit_ready_q       <= '0;
+      second_select_q    <= 1'b0;
+      hold_select_q      <= 1'b0;
+    end else begin
+      stage_valid_q      <= stage_valid_next;
+      stage_engine_q     <= sparse_fill ? feed_turn_q : (stage_engine_q & {ENGINES{!stage_taken}});
+      stage_fill_ready_q <= !stage_valid_next && feed_unfed_next && !feed_second_next;
+      dense_ready_q      <= head_dense_next && queue_burst_next && !skid_valid_next;
+      emit_ready_q       <= emit_turn_next & {ENGINES{head_sparse_next && !lane_turn_next && !skid_valid_next}};
+      second_select_q    <= head_dense_next && queue_burst_next;
+      hold_select_q      <= stage_dense_next && head_dense_next && !queue_burst_next && !lane_turn_next;
+    end
+  end
+
+  // The 512-bit registers see only the valid copies below and RREADY,
+  // which alone selects between the two next values of the pin register.
+  logic         r_data_valid_q;
+  logic         skid_data_valid_q;
   logic [511:0] r_data_taken;
   logic [511:0] r_data_held;
 
-  assign r_data_taken = skid_valid_q ? skid_data_q : push_data;
-  assign r_data_held  = r_valid_q ? r_data_q : push_data;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_data_valid_q    <= 1'b0;
+      skid_data_valid_q <= 1'b0;
+    end else begin
+      r_data_valid_q    <= r_valid_next;
+      skid_data_valid_q <= skid_valid_next;
+    end
+  end
+
+  assign r_data_taken = skid_data_valid_q ? skid_data_q : push_data;
+  assign r_data_held  = r_data_valid_q ? r_data_q : push_data;
 
   always_ff @(posedge clk) begin
     r_data_q <= axi_rready ? r_data_taken : r_data_held;
 
+    if (!skid_data_valid_q) begin
+      skid_data_q <= push_data;
+    end
+
     if (!skid_valid_q) begin
       skid_id_q   <= beat_id;
-      skid_data_q <= push_data;
       skid_resp_q <= push_resp;
       skid_last_q <= beat_last;
     end
@@ -692,21 +792,31 @@ module scr_resp #(
   dense_at_feed : assert property (@(posedge clk) disable iff (!rst_n)
     head_dense |-> feed_q == head_q);
 
-  hold_of_head : assert property (@(posedge clk) disable iff (!rst_n)
-    hold_valid_q |-> head_valid_q && !queue_burst && ((head_kind_q == KIND_DENSE) || (head_kind_q == KIND_ERROR)));
+  // A parked dense beat belongs to the read at the feed pointer.
+  stage_of_feed : assert property (@(posedge clk) disable iff (!rst_n)
+    (!stage_dense || feed_second_q) && (!feed_second_q || stage_dense || (head_dense && queue_burst)));
 
   feed_behind_tail : assert property (@(posedge clk) disable iff (!rst_n)
-    sparse_feed |-> feed_q != tail_q);
+    stage_fill |-> feed_q != tail_q);
 
   head_copy : assert property (@(posedge clk) disable iff (!rst_n)
-    (head_valid_q == queue_valid_q[head_index])
+    (head_valid_q == (head_q != tail_q))
     && (!head_valid_q || ((head_id_q == queue_id_q[head_index])
                           && (head_kind_q == queue_kind_q[head_index])
                           && (head_long_q == queue_long_q[head_index]))));
 
   feed_copy : assert property (@(posedge clk) disable iff (!rst_n)
     (feed_unfed_q == ((feed_q != tail_q) && queue_unfed_q[feed_index]))
-    && (feed_sparse == (feed_unfed_q && (queue_kind_q[feed_index] == KIND_SPARSE))));
+    && (feed_sparse_q == (feed_unfed_q && (queue_kind_q[feed_index] == KIND_SPARSE))));
+
+  select_copies : assert property (@(posedge clk) disable iff (!rst_n)
+    (stage_fill_ready_q == (!stage_valid_q && feed_unfed_q && !feed_second_q))
+    && (dense_ready_q == (head_dense && queue_burst && push_room))
+    && (emit_ready_q == (emit_turn_q & {ENGINES{head_sparse && !lane_turn_q && push_room}}))
+    && (second_select_q == (head_dense && queue_burst))
+    && (hold_select_q == (hold_ready && !lane_turn_q))
+    && (r_data_valid_q == r_valid_q)
+    && (skid_data_valid_q == skid_valid_q));
 
   lane_turn_copy : assert property (@(posedge clk) disable iff (!rst_n)
     lane_turn_q == (burst_active_q ? burst_from_lane_q : (lane_count_q != 3'd0)));
