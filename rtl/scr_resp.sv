@@ -190,7 +190,7 @@ module scr_resp #(
 
   // Handshake and data-select terms, registered from next-state values
   logic               stage_fill_ready_q;
-  logic               dense_ready_q;
+  logic               pop_ready_q;
   logic [ENGINES-1:0] emit_ready_q;
   logic               second_select_q;
   logic               hold_select_q;
@@ -326,7 +326,7 @@ module scr_resp #(
 
   assign exp_in_data  = stage_data_q;
   assign exp_in_valid = stage_engine_q;
-  assign rf_ready     = (stage_fill_ready_q || dense_ready_q) && !link_lost;
+  assign rf_ready     = pop_ready_q && !link_lost;
 
   always_ff @(posedge clk) begin
     if (stage_fill) begin
@@ -671,7 +671,7 @@ module scr_resp #(
       stage_valid_q      <= 1'b0;
       stage_engine_q     <= '0;
       stage_fill_ready_q <= 1'b0;
-      dense_ready_q      <= 1'b0;
+      pop_ready_q        <= 1'b0;
       emit_ready_q       <= '0;
       second_select_q    <= 1'b0;
       hold_select_q      <= 1'b0;
@@ -679,35 +679,44 @@ module scr_resp #(
       stage_valid_q      <= stage_valid_next;
       stage_engine_q     <= sparse_fill ? feed_turn_q : (stage_engine_q & {ENGINES{!stage_taken}});
       stage_fill_ready_q <= !stage_valid_next && feed_unfed_next && !feed_second_next;
-      dense_ready_q      <= head_dense_next && queue_burst_next && !skid_valid_next;
+      pop_ready_q        <= (!stage_valid_next && feed_unfed_next && !feed_second_next)
+                            || (head_dense_next && queue_burst_next && !skid_valid_next);
       emit_ready_q       <= emit_turn_next & {ENGINES{head_sparse_next && !lane_turn_next && !skid_valid_next}};
       second_select_q    <= head_dense_next && queue_burst_next;
       hold_select_q      <= stage_dense_next && head_dense_next && !queue_burst_next && !lane_turn_next;
     end
   end
 
-  // The 512-bit registers see only the valid copies below and RREADY,
-  // which alone selects between the two next values of the pin register.
-  logic         r_data_valid_q;
-  logic         skid_data_valid_q;
-  logic [511:0] r_data_taken;
-  logic [511:0] r_data_held;
+  // The 512-bit registers see only the valid copies below and RREADY.
+  // The pin register loads in four slices, each enabled by one gate of
+  // RREADY and its own valid copy, so that each enable tree stays shallow.
+  localparam int SLICES      = 4;
+  localparam int SLICE_WIDTH = 512 / SLICES;
+
+  logic [SLICES-1:0] r_data_valid_q;
+  logic              skid_data_valid_q;
+  logic [511:0]      r_data_next;
+  logic [SLICES-1:0] r_data_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r_data_valid_q    <= 1'b0;
+      r_data_valid_q    <= '0;
       skid_data_valid_q <= 1'b0;
     end else begin
-      r_data_valid_q    <= r_valid_next;
+      r_data_valid_q    <= {SLICES{r_valid_next}};
       skid_data_valid_q <= skid_valid_next;
     end
   end
 
-  assign r_data_taken = skid_data_valid_q ? skid_data_q : push_data;
-  assign r_data_held  = r_data_valid_q ? r_data_q : push_data;
+  assign r_data_next = skid_data_valid_q ? skid_data_q : push_data;
+  assign r_data_load = ~r_data_valid_q | {SLICES{axi_rready}};
 
   always_ff @(posedge clk) begin
-    r_data_q <= axi_rready ? r_data_taken : r_data_held;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (r_data_load[slice]) begin
+        r_data_q[SLICE_WIDTH * slice +: SLICE_WIDTH] <= r_data_next[SLICE_WIDTH * slice +: SLICE_WIDTH];
+      end
+    end
 
     if (!skid_data_valid_q) begin
       skid_data_q <= push_data;
@@ -811,11 +820,11 @@ module scr_resp #(
 
   select_copies : assert property (@(posedge clk) disable iff (!rst_n)
     (stage_fill_ready_q == (!stage_valid_q && feed_unfed_q && !feed_second_q))
-    && (dense_ready_q == (head_dense && queue_burst && push_room))
+    && (pop_ready_q == (stage_fill_ready_q || (head_dense && queue_burst && push_room)))
     && (emit_ready_q == (emit_turn_q & {ENGINES{head_sparse && !lane_turn_q && push_room}}))
     && (second_select_q == (head_dense && queue_burst))
     && (hold_select_q == (hold_ready && !lane_turn_q))
-    && (r_data_valid_q == r_valid_q)
+    && (r_data_valid_q == {SLICES{r_valid_q}})
     && (skid_data_valid_q == skid_valid_q));
 
   lane_turn_copy : assert property (@(posedge clk) disable iff (!rst_n)
