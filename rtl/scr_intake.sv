@@ -185,13 +185,11 @@ module scr_intake (
   logic        aw_held_next;
 
   logic [7:0]  aw_pin_id;
-  logic [33:0] aw_pin_addr;
+  logic [33:3] aw_pin_addr;
   logic [7:0]  aw_pin_len;
-  logic [2:0]  aw_pin_size;
-  logic [1:0]  aw_pin_burst;
 
-  logic        aw_bad;
-  logic        aw_window;
+  logic [1:0]  aw_kind_in;
+  logic [1:0]  aw_pin_kind;
 
   // burst FIFO, declared here for the hold-off
   logic [2:0]  burst_count;
@@ -218,35 +216,36 @@ module scr_intake (
     end
   end
 
+  // The kind is decoded from the pins, so that the tracker's allocation
+  // starts from a register
+  always_comb begin
+    if (burst_bad(axi_awlen, axi_awsize, axi_awburst, axi_awaddr[6:0])) begin
+      aw_kind_in = KIND_ERROR;
+    end else if (&axi_awaddr[33:12]) begin
+      aw_kind_in = KIND_CONFIG;
+    end else begin
+      aw_kind_in = KIND_NORMAL;
+    end
+  end
+
   // pin register, loaded whenever empty
   always_ff @(posedge clk) begin
     if (!aw_held) begin
+      aw_pin_kind  <= aw_kind_in;
       aw_pin_id    <= axi_awid;
-      aw_pin_addr  <= axi_awaddr;
+      aw_pin_addr  <= axi_awaddr[33:3];
       aw_pin_len   <= axi_awlen;
-      aw_pin_size  <= axi_awsize;
-      aw_pin_burst <= axi_awburst;
     end
   end
 
   // write request decode
-  assign aw_bad    = burst_bad(aw_pin_len, aw_pin_size, aw_pin_burst, aw_pin_addr[6:0]);
-  assign aw_window = &aw_pin_addr[33:12];
 
   assign aw_valid  = aw_held;
   assign aw_id     = aw_pin_id;
   assign aw_tile   = aw_pin_addr[33:7];
   assign aw_offset = aw_pin_addr[11:3];
 
-  always_comb begin
-    if (aw_bad) begin
-      aw_kind = KIND_ERROR;
-    end else if (aw_window) begin
-      aw_kind = KIND_CONFIG;
-    end else begin
-      aw_kind = KIND_NORMAL;
-    end
-  end
+  assign aw_kind = aw_pin_kind;
 
   // --------------------------------------------------------------------------
   // Burst FIFO
@@ -289,7 +288,7 @@ module scr_intake (
   always_ff @(posedge clk) begin
     if (burst_push) begin
       burst_len[burst_write_ptr]  <= aw_pin_len;
-      burst_fail[burst_write_ptr] <= aw_bad;
+      burst_fail[burst_write_ptr] <= aw_pin_kind == KIND_ERROR;
     end
   end
 
