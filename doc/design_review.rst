@@ -5,9 +5,10 @@ Karst-SCR design review
 The architecture plan was reviewed before any design work by readers who had
 only the requirements and the plan. They worked concrete cases through it and
 reported each fault with its failing case (DR-1 to DR-16). A later reading of
-the plan gave the second set (R2-1 to R2-6). The following table gives each
-case with its severity, its fix or the reason for none, and the test or run
-that covers it. Test names are those of the testbench runs.
+the plan gave the second set (R2-1 to R2-6). DR-17 came from the first
+workload runs, which measured a figure of the plan. The following table gives
+each case with its severity, its fix or the reason for none, and the test or
+run that covers it. Test names are those of the testbench runs.
 
 ======  ==============================================  ========  ==========================================  ==============================
 Case    Failing case                                    Severity  Fix or reason for none                      Covered by
@@ -62,8 +63,8 @@ DR-15   About 1,600 macro inputs needed about 58 ps of  medium    Write masks ti
         padding each, 4 to 5% of cell area before any             clock, delay cells on macro inputs.
         flip-flop hold.
 DR-16   The read-channel load was given as one beat     low       Corrected.                                  ``workload``
-        every 1.75 cycles, where 64 B a cycle needs
-        one every 2, 87.5%.
+        every 1.75 cycles, where 64 B a cycle (four
+        engines) needs one every 2, 87.5%.
 R2-1    A read held by write W1 took W1's state at its  high      A held read takes its state only when no    message model, ``ordering``
         commit but fetched the bytes of a second write            entry with data for its tile remains. AW
         W2 of the tile, which does not wait for reads.            pauses after 16 commits while it waits.
@@ -71,9 +72,9 @@ R2-2    A master that holds W until it has R for an     high      An entry block
         earlier read of the same tile deadlocked,                 is in the block.
         because the entry blocked that read from AW
         on.
-R2-3    The prefetch in the middle of a line led by 23  medium    Prefetch of lines L+1 to L+3 on slot 0 and  ``flush`` with an 80-ns
-        ns, while a fill needs about 91 ns, so the                on every miss, with two miss registers      controller, ``workload``
-        stream still waited.                                      kept for demand.
+R2-3    At four engines the prefetch in the middle of   medium    Prefetch of lines L+1 to L+3 on slot 0 and  ``flush`` with an 80-ns
+        a line led by 23 ns, while a fill needs about             on every miss, with two miss registers      controller, ``workload``
+        91 ns, so the stream still waited.                        kept for demand.
 R2-4    A write cut off by a memory-side reset may      high      Such a write sets state 3 and gets SLVERR,  ``reset_mc``
         already be in memory while its tile keeps the             and reads of the tile get SLVERR until it
         old state, so reads decode new bytes with it.             is rewritten.
@@ -84,4 +85,9 @@ R2-5    After its reset the memory side cannot tell     high      None in the bl
 R2-6    A reset of one domain cleared its FIFO          high      Pointers are cleared only by the link       ``reset_both`` in each cycle
         pointers while the other domain still read                handshake, after the other side has         of a crossing, ``reset_core``,
         them, which then took stale entries.                      stopped reading them.                       ``reset_mc``
+DR-17   The plan's claim that 64 read-FIFO beats in     low       The 91 ns is the whole credit loop at four  ``workload``, 64.00 B a cycle
+        flight cover a controller round trip of up to             engines, of which the block's own stages    at 75 ns and four engines,
+        91 ns gave the controller the time of the                 take about 13 ns, so the controller may     63.66 at 80 ns
+        block's own stages.                                       take about 78 ns. Karst-SCR specification,
+                                                                  section 6.3, states 75 ns for full rate.
 ======  ==============================================  ========  ==========================================  ==============================

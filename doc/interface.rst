@@ -6,16 +6,19 @@ Karst-SCR interface
 ========================
 
 Karst-SCR has an AXI4 slave toward the network on chip, on clk_core, and a
-memory-side port toward the HBM controller, on clk_mc. Every AXI and
-memory-side input is captured in a pin register, and every output comes from
-a register. A transfer takes place at a rising edge at which valid and ready
-are both high. The block never makes a valid output depend on a ready input,
-and it holds a raised valid and its payload until the transfer, except in a
-reset of its domain. It expects the same of its partners.
+memory-side port toward the HBM controller, on clk_mc. Every output comes from
+a register, and every AXI and memory-side input is captured in a pin register
+except the ready inputs (``axi_rready``, ``axi_bready``, ``mc_cmd_ready`` and
+``mc_wdata_ready``), which drive the load enables of their output registers
+directly. A transfer takes place at a rising edge at which valid and ready are
+both high. The block never makes a valid output depend on a ready input, and
+it holds a raised valid and its payload until the transfer, except in a reset
+of its domain. It expects the same of its partners.
 
-The top level ``karst_scr`` has the parameters ``ENGINES`` (4, accepted 2 to
+The top level ``karst_scr`` has the parameters ``ENGINES`` (3, accepted 2 to
 4), ``SCAN_CORE_CHAINS`` (8) and ``SCAN_MC_CHAINS`` (2). ``ENGINES`` changes
-throughput only and is invisible at the ports otherwise.
+throughput only and is invisible at the ports otherwise. Each engine adds
+16 B per core cycle of all-sparse read response, 48 B at three engines.
 
 2. Port list
 ============
@@ -155,6 +158,8 @@ write issued to memory and cut off by a              B with SLVERR, tile set to 
 memory-side reset
 read with data not all taken from the read FIFO      remaining beats SLVERR
 at a memory-side reset
+dense read whose first beat is held in the block     both beats SLVERR
+at a memory-side reset
 ===================================================  ===========================================
 
 3.3 Responses and their order
@@ -164,9 +169,10 @@ Every read receives exactly its beats, two for a legal burst and arlen+1 for
 an illegal one, with RLAST on the last. Bursts are never interleaved. R is
 ordered per ID in AR acceptance order. A zero-tile or error response whose ID
 has no older read outstanding may pass the responses of other IDs at a burst
-boundary. Across IDs the order is otherwise free. RRESP is given for each
-beat, and only a memory-side reset can give a burst of mixed OKAY and SLVERR
-beats.
+boundary, except a data beat that is already staged at that boundary when the
+zero or error response is dispatched. Across IDs the order is otherwise free.
+RRESP is given for each beat, and only a memory-side reset can give a burst of
+mixed OKAY and SLVERR beats.
 
 Every write receives one B, and B responses leave in AW acceptance order for
 all IDs. There is no order between R and B.
@@ -180,12 +186,14 @@ holds its ready outputs low in the following cases:
 - ``axi_arready`` while the core is in reset, while the memory-side link is not
   running, and while the read queue (4 reads) is full.
 - ``axi_awready`` while the core is in reset, while the link is not running,
-  while all 16 tracker entries are in use, while 4 accepted write bursts still
-  wait for W beats, and while a read has waited through 16 write commits.
+  from the cycle in which the 16th tracker entry is taken until one is free,
+  while 4 accepted write bursts still wait for W beats, and while a read has
+  waited through 16 write commits.
 - ``axi_wready`` until the AW of the burst has been accepted, and while the
   tile assembly is full.
 
-W beats are taken only after the AW handshake of their burst. Illegal and
+AW accepts at most one burst every two cycles, and W at most two beats every
+three cycles. W beats are taken only after the AW handshake of their burst. Illegal and
 configuration writes take no tracker entry. A read is never refused because
 of a pending write, and the wait of the last case above ends when that read
 is dispatched. The block does not wait for RREADY or BREADY before taking
@@ -202,7 +210,7 @@ earlier when all of the following hold:
 - every older read has been dispatched and no older read of its ID is
   outstanding,
 - no other response waits for R except a burst already in progress,
-- no write to another tile of its metadata line commits between edges 0 and 3,
+- no fill of its metadata line is installed between edges 0 and 3,
 - RREADY is high.
 
 In the common case, with R idle, the beat is transferred at edge 4. One
@@ -301,7 +309,9 @@ testbench models it:
   write bursts and every pending read return, so no return of a command issued
   before a memory-side reset arrives after it.
 - Its delay from taking a read command to returning the first beat is at most
-  about 80 ns for the full all-sparse read rate. A longer delay lowers the
+  75 ns for the full all-sparse read rate. At four engines the 64 read
+  credits cover a loop of 91 ns, of which the block's own stages take about
+  13 ns (Karst-SCR specification, section 6.3). A longer delay lowers the
   rate and changes nothing else.
 
 5.5 Memory contents
@@ -378,8 +388,8 @@ are given in the following table.
 =================================================  ============================================
 Case                                               Outcome
 =================================================  ============================================
-reads of different tiles in one line               independent, order free, a state update or
-                                                   fill of the line may repeat a lookup
+reads of different tiles in one line               independent, order free, a fill of the line
+                                                   may repeat a lookup
 writes of different tiles in one line              both states kept, commits in AW order
 read and write of different tiles in one line      independent, order free
 two reads that miss on one line                    one fill serves both, R as in section 3.3
@@ -477,30 +487,37 @@ The following table gives what becomes of each request or state that is in
 the block when a reset is asserted. A core reset drops AXI requests without a
 response, so the master side must be reset with it or discard them.
 
-===============================  ============  ================================  ============
-At the reset                     core alone    memory side alone                 both
-===============================  ============  ================================  ============
-read not dispatched, or waiting  dropped       completes normally after the      dropped
-for a fill                                     link runs
-zero-tile or error read          dropped       completes normally                dropped
-data read with data not all      dropped       remaining beats SLVERR            dropped
+===============================  =============  ================================  =============
+At the reset                     core alone     memory side alone                 both
+===============================  =============  ================================  =============
+read not dispatched, or waiting  dropped        completes normally after the      dropped
+for a fill                                      link runs
+zero-tile or error read          dropped        completes normally                dropped
+data read with data not all      dropped        remaining beats SLVERR            dropped
 taken from the read FIFO
-data read with all data taken    dropped       completes normally                dropped
-write not yet issued to memory   dropped       completes normally after the      dropped
-                                               link runs
-write issued, not committed      dropped       B SLVERR, tile set to state 3     dropped
-write committed, B not yet sent  dropped       B OKAY                            dropped
-configuration write in progress  dropped       completes after the link runs     dropped
-dirty metadata lines             lost          kept, a lost eviction is          lost
-                                               repeated
-STATE_BASE                       reset to 0    kept                              reset to 0
-===============================  ============  ================================  ============
+dense read with its first beat   dropped        both beats SLVERR                 dropped
+held in the block
+data read with all data taken    dropped        completes normally                dropped
+write not yet issued to memory   dropped, tile  completes normally after the      dropped, tile
+                                 undefined      link runs                         undefined
+write issued, not committed      dropped, tile  B SLVERR, tile set to state 3     dropped, tile
+                                 undefined                                        undefined
+write committed, B not yet sent  dropped        B OKAY                            dropped
+configuration write in progress  dropped        completes after the link runs     dropped
+dirty metadata lines             lost           kept, a lost eviction is          lost
+                                                repeated
+STATE_BASE                       reset to 0     kept                              reset to 0
+===============================  =============  ================================  =============
 
 After a core reset, tiles written since the last completed flush read with
-undefined data until they are written again. During a core reset alone the
-memory side finishes any command or write burst that it has presented and
-takes and discards the returns of earlier reads. During a memory-side reset
-alone W, R and B keep working for the requests already accepted.
+undefined data until they are written again. So does every tile with a write
+in flight at the reset, even when its line was clean. Until the memory side
+sees the core's request fall, it keeps issuing the commands already queued, so
+a write may still reach memory while its state update is lost. During a core
+reset alone the memory side finishes any command or write burst that it has
+presented and takes and discards the returns of earlier reads. During a
+memory-side reset alone W, R and B keep working for the requests already
+accepted.
 
 7.3 After a reset
 -----------------

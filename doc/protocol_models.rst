@@ -182,7 +182,9 @@ The following are left out, each for the reason given:
 * Four ways, 256 sets and 32 tiles per line. One way and one tile per line
   are the smallest sizes at which fills, evictions and updates collide. A
   stale line therefore shows only through the one tile that it holds, so a
-  lost state of a neighbouring tile in the same line is not covered.
+  lost state of a neighbouring tile in the same line is not covered. Nor is
+  the difference between a state update, which makes only its own tile's
+  looked-up results stale, and a fill, which makes its whole line's stale.
 * Sparse against dense, beat counts, the engines, the recompression and the
   burst checks. They do not change the order of messages.
 * Read credits, the read-FIFO depth and a master that holds RREADY low. The
@@ -226,7 +228,9 @@ The contract leaves these points open, and the models fix them as stated:
 ===========
 
 The models found the following faults in the contract. The first three are
-design faults. The fixes are in the models, and the contract must take them.
+design faults, and their fixes are in the models and in the RTL. The fourth
+is an outcome that the Karst-SCR specification states. The last column
+gives how the design handles each.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +246,7 @@ design faults. The fixes are in the models, and the contract must take them.
        behind that write. The block deadlocks (C-1).
      - An eviction frees the victim register at its own wr_commit, wherever
        it stands in the commit queue. It returns no B, so B order is kept.
+       The RTL frees the register in this way.
    * - F-2
      - A miss does not look at the victim register (section 5.2). A fill of a
        line that is still in the victim register can pass the eviction in the
@@ -249,13 +254,17 @@ design faults. The fixes are in the models, and the contract must take them.
        data with the old state (C-2).
      - A line held by the victim register is not requested until its
        eviction commits. Demand misses, update misses and prefetches all wait.
+       The RTL holds the fill of such a line until that commit.
    * - F-3
      - The reset value of the core-side synchronizer of mc_clr_ack is not
        given (sections 4 and 8). With the default of 0, a core reset finds
        the acknowledgement already low, raises the link again and runs it
        before the memory side has drained (C-3).
      - The synchronizer of mc_clr_ack resets to 1 (``RESET_VALUE = 1``). The
-       core then waits for the memory side to drop the acknowledgement.
+       core then waits for the memory side to drop the acknowledgement. In the
+       RTL both handshake synchronizers that see the other side's request or
+       acknowledgement (mc_clr_ack on the core side, core_req on the memory
+       side) reset to 1.
    * - F-4
      - A core reset also leaves undefined every tile that has a write in
        flight, whose memory write may have been executed without its state
@@ -263,8 +272,9 @@ design faults. The fixes are in the models, and the contract must take them.
        core_req fall through its synchronizer, so a write that had not even
        started at the reset can still reach memory. The plan names only dirty
        lines (C-4).
-     - The specification must state it, and the reset test must not expect
-       the old data for such tiles.
+     - The Karst-SCR specification states it (section 9.5), and the
+       Karst-SCR interface lists such tiles as undefined after a core reset
+       (section 7.2). The reset test must not expect the old data for them.
 
 The models also confirm, with the fixes above, that the rules of DR-1, DR-2,
 DR-3, DR-6, DR-7, R2-1, R2-2, R2-4, R2-5 and R2-6 hold at these sizes.

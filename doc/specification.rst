@@ -15,9 +15,11 @@ costs no memory access and a sparse tile costs half of a dense one.
 
 The block is one flat level, ``karst_scr``, implemented in ASAP7. The core
 clock runs at 1.4 GHz at SS, 0.63 V and 100 C, and the memory side runs on the
-controller's 800-MHz clock. The block holds about 80,000 cells and 19 macros.
-The parameter ``ENGINES`` sets the number of sparse-tile engines. It is planned
-at 4 and accepted from 2 to 4, and it moves the size more than anything else.
+controller's 800-MHz clock. The block is sized for about 80,000 cells and 19
+macros. The parameter ``ENGINES`` sets the number of sparse-tile engines. It is
+accepted from 2 to 4 and moves the size more than anything else, and it is set
+to 3, the count that came nearest 80,000 cells at the first synthesis (section
+3.1).
 
 The ports, the configuration registers and the outcome of every collision
 between requests are given in the Karst-SCR interface.
@@ -79,8 +81,8 @@ the block address is the concatenation of STATE_BASE[33:25] and L[21:3].
 ---------
 
 The block has six units, listed in the following table with the estimates
-used to size the floorplan. The estimates add up to about 83,000 cells at four
-engines, and they stand until the first synthesis.
+made before the first synthesis. The estimates add up to about 83,000 cells
+at four engines.
 
 ===================  ====================  ========  ===========  ===================================================
 Unit                 Module                Clock     Cells        Contents
@@ -95,10 +97,17 @@ Sparse-tile engines  ``scr_engine``        clk_core  13,000 each  expander and c
 Ordering tracker     ``scr_order``         clk_core  3,500        16 tracker entries, tile check for reads,
                                                                   write-back stream, commit queue, B order
 Response builder     ``scr_resp``          clk_core  6,500        ordered response queue, zero lane, engine feed,
-                                                                  dense pass-through, R and B pin registers
+                                                                  feed stage, dense pass-through, R and B registers
 Memory-side port     ``scr_mem_port``      both      6,000        FIFOs, return tags, read credits, commit counter,
                                                                   link handshake, memory-side pin registers
 ===================  ====================  ========  ===========  ===================================================
+
+The engine count was fixed at the first synthesis (run 01), which gave 93,297
+cells at four engines and 82,872 at three, macros excluded. One engine is
+about 10,400 cells, so two engines would give about 72,000. Three engines come
+nearest 80,000, and ``ENGINES`` is 3. The count at three engines has grown
+since, through registers added for timing and the compressor's result
+register, to about 91,000 cells at the time of writing.
 
 3.2 Wrappers
 ------------
@@ -160,7 +169,7 @@ fakeregfile_64x64  8      8.36 x 28.0   write-data FIFO, 64 x 512 bits, core to 
 fakeregfile_64x64  8      8.36 x 28.0   read-data FIFO, 64 x 512 bits, memory side to core
 =================  =====  ============  =====================================================
 
-The macros take 7,260 um2 in all. The tag macro holds the 14-bit tag of way w
+The macros take 7,256 um2 in all. The tag macro holds the 14-bit tag of way w
 in bits [14w+13:14w], and its top 8 bits are unused. The valid and dirty bits
 (256 x 4 of each) and the round-robin replacement pointers (256 x 2) are kept
 in flip-flops. A reset therefore clears them at once, and a change of a dirty
@@ -249,9 +258,12 @@ Cycle  Stage     Work
 A zero-tile hit is thus transferred on R at edge 4. The macro port may give
 one waiting merge operation the slot ahead of the lookup (section 8.2), which
 moves the beat to edge 5. A response that must wait for the end of another
-burst on R moves it by one more edge, to edge 6. The requirement allows 6,
-so the pipeline has no room for a further lookup stage. The conditions under
-which the bound holds are listed in the Karst-SCR interface, section 3.6.
+burst on R moves it by one more edge, to edge 6. The requirement allows 6, so
+the pipeline has no room for a further lookup stage. The bound assumes that no
+response other than a burst already in progress waits for R, because a data
+beat already staged at a burst boundary goes first (section 7.3). The
+conditions under which the bound holds are listed in the Karst-SCR interface,
+section 3.5.
 
 5.3 Compare stage
 -----------------
@@ -293,22 +305,32 @@ An expander takes one stored block and produces 16 B (8 values) a cycle. A
 tile takes 8 cycles, and beat 0 is ready after values 0 to 31, in the fourth
 cycle. An engine starts an expansion only after the response builder has
 reserved room for the whole tile. An expansion therefore never stalls
-halfway. The
-compressor takes 8 values a cycle and gives the state and stored form after 8
-cycles. The expander and compressor of one engine work independently. The
-datapath registers of every engine are clocked through ``scr_clock_gate``.
+halfway. The compressor takes 8 values a cycle and gives the state and stored
+form after 8 cycles, which in steady state is one tile every 8 cycles (16 B a
+cycle). The result goes into a result register, which frees the tile register
+so that the next tile can start while the write-back takes the result. That
+register adds one cycle between a write's last W beat and its B. The expander
+and compressor of one engine work independently. The datapath registers of
+every engine are clocked through ``scr_clock_gate``.
 
 5.5 Port timing
 ---------------
 
-Every AXI and memory-side input is captured in a pin register, and every
-output comes from a register. The AXI ports have 320 ps of external delay in
-each direction, which leaves about 370 ps for the path between pin and
-register at 714 ps. The memory-side ports have 500 ps, which leaves about 715
-ps at 1,250 ps. Port budgets count from the mean clock arrival at the port
-registers. The ready and valid outputs are gated after their pin register by
-the reset of their domain (section 9.3), and that AND gate is the only logic
-between those registers and the pins.
+Every output comes from a register, and every AXI and memory-side input is
+captured in a pin register except the ready inputs. ``axi_rready``,
+``axi_bready``, ``mc_cmd_ready`` and ``mc_wdata_ready`` feed the load enables
+of their output registers directly, because a registered ready would either
+halve the rate of its channel or send a beat twice. R has a one-beat skid
+register behind its pin register, so no stage ahead of it waits on RREADY
+within the cycle.
+
+The AXI ports have 320 ps of external delay in each direction, which leaves
+about 370 ps for the path between pin and register at 714 ps. The memory-side
+ports have 500 ps, which leaves about 715 ps at 1,250 ps. Port budgets count
+from the mean clock arrival at the port registers. The ready and valid
+outputs are gated after their pin register by the reset of their domain
+(section 9.3), and that AND gate is the only logic between those registers
+and the pins.
 
 6. Throughput
 =============
@@ -316,53 +338,74 @@ between those registers and the pins.
 6.1 Engine rate
 ---------------
 
-Every sparse read keeps one engine busy for 8 cycles. Four engines sustain
-4 x 128 B every 8 cycles, which is 64 B of read response per core cycle, even
-when every tile is sparse. That is one R beat every cycle. At two engines the
-figure falls to 32 B per cycle. Zero and dense tiles do not use the engines.
-The compressors give the same 64 B a cycle on writes, which matches the W
-channel.
+Every sparse read keeps one engine busy for 8 cycles, so each engine gives
+16 B of read response per core cycle even when every tile is sparse. The
+three engines of the block sustain 3 x 128 B every 8 cycles, which is 48 B
+per core cycle or three R beats in four cycles. Four engines would give 64 B,
+one R beat every cycle, and two engines 32 B. Zero and dense tiles do not use
+the engines.
+
+The compressors give the same 16 B per engine and cycle on writes, 48 B at
+three engines. The intake accepts at most one AW burst every two cycles and
+at most two W beats every three cycles. Writes are therefore limited by W to
+one tile every three cycles, about 43 B per core cycle.
 
 6.2 Memory-side load
 --------------------
 
-At 64 B a cycle of sparse response, the block reads one 64-B beat every 2
-core cycles, which is 700 million beats per second. The read channel carries
-one beat per clk_mc cycle, 800 million per second, and the stream loads it to
-87.5%. The fills add one beat for every 32 tiles, which brings the load to
-about 90%. The command channel carries one command for every sparse tile and
-every fill, and runs at the same 90%. Dense tiles are limited by the memory
-side to one tile every 2 clk_mc cycles.
+The read channel carries one beat per clk_mc cycle, 800 million per second.
+The load that an all-sparse stream puts on it is given in the following table
+for both engine counts. The fills add one beat for every 32 tiles. The
+command channel carries one command for every sparse tile and every fill, and
+runs at the same load.
+
+===============================  ===============  ===============
+Figure                           3 engines        4 engines
+===============================  ===============  ===============
+sparse response                  48 B a cycle     64 B a cycle
+one 64-B read beat every         2.67 cycles      2 cycles
+beats per second                 525 million      700 million
+read-channel load                65.6%            87.5%
+read-channel load with fills     about 68%        about 90%
+===============================  ===============  ===============
+
+Dense tiles are limited by the memory side to one tile every 2 clk_mc cycles.
 
 6.3 Read FIFO and credit loop
 -----------------------------
 
 Because data reads are issued only against reserved space in the read-data
-FIFO, the controller never waits on ``mc_rdata_ready`` outside reset. The core side
-holds 64 credits, one for each beat of the FIFO. A credit is taken when a data
-read is queued and returned when its beat leaves the FIFO. At one beat every
-2 core cycles (0.7 beats per ns), 64 credits cover a loop of 64 / 0.7 = 91 ns.
+FIFO, the controller never waits on ``mc_rdata_ready`` outside reset. The
+core side holds 64 credits, one for each beat of the FIFO. A credit is taken
+when a data read is queued and returned when its beat leaves the FIFO. The
+core side reads the FIFO into two head registers, taken in turn. At four
+engines, one beat every 2 core cycles (0.7 beats per ns), 64 credits cover a
+loop of 64 / 0.7 = 91 ns. At three engines (0.525 beats per ns) they cover
+122 ns.
 
 The loop includes the block's own stages: the command FIFO's pointer crossing,
-the pin registers on both sides, the read FIFO's pointer crossing, the
-show-ahead register and the pop into an engine. In the workload run these
-came to about 13 ns, so the controller may take up to about 78 ns from taking
-a command to returning its first beat before the sustained stream slows. With
-an 80-ns controller the stream falls to 63.7 B a cycle, limited by credits.
-The workload run therefore uses a 75-ns controller round trip, which is the
-figure this specification states for full rate. Fills take no credit,
-because the fill FIFO holds one entry for each of the 8 miss registers.
+the pin registers on both sides, the read FIFO's pointer crossing, the head
+registers and the response builder's feed stage. In the workload run these
+came to about 13 ns. At four engines the controller may therefore take up to
+about 78 ns from taking a command to returning its first beat before the
+sustained stream slows, and with an 80-ns controller the stream falls to
+63.7 B a cycle, limited by credits. This specification states 75 ns as the
+controller round trip for full rate, which the workload run uses, and which
+leaves margin at three engines. Fills take no credit, because the fill FIFO
+holds one entry for each of the 8 miss registers.
 
 6.4 Prefetch lead
 -----------------
 
-At 64 B a cycle a 32-tile line lasts 64 core cycles, about 46 ns. A fill of
-the next line has to cover the same 91-ns loop as a data read. A prefetch
-issued in the middle of a line leads by 23 ns and is too late. Each first
-access to a line (slot 0), and each demand miss, therefore prefetches the next
-three lines (Karst-SCR design review, R2-3). In a sequential stream line L+3
-is then requested about 137 ns before it is needed, and two or three
-prefetches are in flight at a time.
+A fill of the next line takes about the same round trip as a data read
+(section 6.3). At three engines (48 B a cycle) a 32-tile line lasts 85 core
+cycles, about 61 ns, and at four engines (64 B a cycle) 64 core cycles, about
+46 ns. A prefetch issued in the middle of a line leads by 30 ns at three
+engines and 23 ns at four, which is too late. Each first access to a line
+(slot 0), and each demand miss, therefore prefetches the next three lines
+(Karst-SCR design review, R2-3). In a sequential stream line L+3 is then
+requested about 183 ns (three engines) or 137 ns (four engines) before it is
+needed, and two or three prefetches are in flight at a time.
 
 6.5 Response queues
 -------------------
@@ -371,10 +414,14 @@ The ordered response queue holds every dispatched read until its last beat
 leaves on R. It has 80 entries. The read credits bound the data reads whose
 beats are still in the read FIFO or at the controller to 64. The engines hold
 at most two tiles each, one in expansion and one in the output buffer, which
-is 8 at four engines. The other 8 entries hold zero-tile and error responses
-that wait behind an older read of their ID. When the queue is full, dispatch
-stops. The response builder has a single R register, and responses of one
-burst are never interleaved with another.
+is 6 at three engines and 8 at four. The feed stage in front of the engines
+and R holds one more beat. The remaining entries, at least 7, hold zero-tile
+and error responses that wait behind an older read of their ID. When the
+queue is full, dispatch stops.
+
+The feed stage parks the first beat of a dense read until its second beat is
+at the read-FIFO head, so a dense burst leaves in two consecutive cycles.
+Responses of one burst are never interleaved with another.
 
 7. Ordering
 ===========
@@ -425,11 +472,13 @@ not yet changed anything.
 
 R is ordered per ID. Data responses leave in dispatch order, which is the
 acceptance order. A zero-tile or error response whose ID has no older read in
-the response builder goes to the zero lane, which has priority at burst
-boundaries and may pass the responses of other IDs. B leaves in AW acceptance
-order for every ID, because writes commit in write order and B follows the
-commits. Memory data commands are issued in request order, while fills and
-prefetches run ahead of them.
+the response builder goes to the zero lane, which has priority over the
+ordered queue at burst boundaries and may pass the responses of other IDs. The
+one exception is a data beat already staged at a boundary, which goes before a
+zero or error response dispatched in that same cycle. B leaves in AW
+acceptance order for every ID, because writes commit in write order and B
+follows the commits. Memory data commands are issued in request order, while
+fills and prefetches run ahead of them.
 
 7.4 Protocol models
 -------------------
@@ -457,10 +506,11 @@ is clear, and, for a sparse or dense tile, the memory side takes its command
 in the same cycle against free read credits. Error reads are dispatched without a lookup. AR is held off
 while the read queue is full.
 
-A state update or a fill installation announces its line one cycle after it
-lands in the merge register. Read-queue entries of that line that were looked
+A state update announces its tile, and a fill installation its whole line,
+one cycle after the change lands in the merge register. Read-queue entries of
+that tile, or of any tile of that line after an installation, that were looked
 up before lose their result and are looked up again. A head held by the
-tracker is looked up again after each state update.
+tracker is therefore looked up again after each state update of its tile.
 
 8.2 Macro slot
 --------------
@@ -499,7 +549,8 @@ looked up again.
 
 A miss on a line that is held in the victim register waits until that line's
 eviction has committed. Its fill would otherwise return the old line from
-memory. Prefetches skip such a line.
+memory. The wait covers demand misses and the misses of state updates, and
+prefetches skip such a line (Karst-SCR protocol models, section 6, F-2).
 
 8.5 Prefetch
 ------------
@@ -516,8 +567,11 @@ A dirty victim moves into the single victim register before its way is
 overwritten, and an installation waits while the register is busy. The
 eviction is a one-beat write of the line's block with the qword mask set to
 the line's qword alone. It is carried in the tracker's write-back stream among
-the tile writes. The victim register is freed when the eviction commits. An
-eviction lost to a memory-side reset is queued again once the link runs.
+the tile writes. The victim register is freed at the eviction's own commit,
+wherever the eviction stands in the commit queue, because waiting for the head
+could deadlock (Karst-SCR protocol models, section 6, F-1). The eviction
+returns no B. An eviction lost to a memory-side reset is queued again once the
+link runs.
 
 8.7 State updates
 -----------------
@@ -641,6 +695,12 @@ finishes any burst it has presented, drops queued commands, discards the
 returns of reads issued before the reset and then acknowledges. AR and AW are
 held off until the link runs again.
 
+Every tile with a write in flight at the reset is undefined as well, even when
+its line was clean. Until the memory side sees ``core_req`` fall through its
+synchronizer, it keeps issuing the commands already queued, so a write may
+still reach memory while its state update is lost (Karst-SCR protocol models,
+section 6, F-4). A flush before the reset does not protect these tiles.
+
 9.6 Memory-side reset alone
 ---------------------------
 
@@ -649,7 +709,9 @@ The core sees ``mc_up`` fall and pulses ``link_lost``. Each unit then does
 the following:
 
 - The response builder answers every read whose data has not all been taken
-  from the read FIFO with SLVERR and zero data on its remaining beats.
+  from the read FIFO with SLVERR and zero data on its remaining beats. A dense
+  read whose first beat is parked in the feed stage answers SLVERR on both
+  beats.
 - The tracker answers every write that was issued to memory and has not
   committed with SLVERR, and sets its tile to state 3. Because the controller
   may or may not have written the data, the tile reads as SLVERR until it is
@@ -725,15 +787,18 @@ command FIFO read pointer             mc to core   Gray code, scr_sync
 write-data FIFO write pointer         core to mc   Gray code, scr_sync
 write-data FIFO read pointer          mc to core   Gray code, scr_sync
 read-data FIFO write pointer          mc to core   Gray code, scr_sync
-read-data FIFO read pointer           core to mc   Gray code, scr_sync
 fill FIFO write pointer               mc to core   Gray code, scr_sync
 fill FIFO words                       mc to core   qualified by the write pointer
-fill FIFO read pointer                core to mc   Gray code, scr_sync
 commit counter                        mc to core   Gray code, scr_sync
 core_req                              core to mc   scr_sync
 mc_clr_ack, mc_up                     mc to core   scr_sync
 rst_core_n, rst_mc_n                  pin to own   scr_reset_sync
 ====================================  ===========  ================================
+
+The read pointers of the read-data FIFO and the fill FIFO stay in the core
+domain. The memory side writes these FIFOs only into space that the read
+credits and the miss registers have reserved, so it never needs these read
+pointers.
 
 The data of the two macro FIFOs does not cross as a timing path. Each port of
 a register file is timed in its own clock. Every crossing is bounded by
@@ -750,22 +815,27 @@ ends on the first stage of a synchronizer.
 --------------
 
 The outline is 1.5:1, with the long edges north and south, and its size
-follows from 62% utilization. The figures below are from the estimate of
-section 3 and will be replaced by those of the first synthesis. The following
-table derives the core.
+follows from 62% utilization over the cells and macros. The figures below are
+from the synthesis at three engines that was laid out in run 03 (81,567
+cells). The following table derives the core.
 
-=============================================  ==============
-Item                                           Value
-=============================================  ==============
-standard cells, about 80,000                   11,500 um2
-macros, 2 x 1,404.5 + 702.2 + 16 x 234.1       7,260 um2
-core area at 62%, (11,500 + 7,260) / 0.62      30,260 um2
-width, sqrt(1.5 x 30,260)                      213 um
-height, width / 1.5                            142 um
-=============================================  ==============
+=================================================  ==============
+Item                                               Value
+=================================================  ==============
+standard cells, 81,567                             13,520 um2
+macros, 2 x 1,404.48 + 702.24 + 16 x 234.08        7,256 um2
+core area at 62%, (13,520 + 7,256) / 0.62          33,510 um2
+width, sqrt(1.5 x 33,510), to the 0.054-um site    224.21 um
+height, 33,510 / 224.21, to the 0.27-um row        149.58 um
+utilization, 20,776 / (224.21 x 149.58)            61.9%
+die, core and a 2.16-um margin on each side        228.53 x 153.90 um
+=================================================  ==============
 
-The core is 213 x 142 um. Outside the macros the cell density is about 50%,
-which leaves room for the pin channels and the keep-outs around the macros.
+The core is 224.21 x 149.58 um. Outside the macros the cell density is about
+51%, which leaves room for the pin channels and the keep-outs around the
+macros. The outline is not frozen yet. The cell count has grown since run 03
+(section 3.1), and the outline is derived again in the same way from the
+synthesis at RTL freeze and frozen then.
 
 11.2 Regions
 ------------
@@ -831,8 +901,8 @@ The register files form two rows of eight, each about 83 um wide. In each
 pair the west macro is MY and the east macro R0, so that two macros share a
 4-um pin channel. The write-data row lies nearer the north pins, and the
 read-data row lies nearer the engines. One row of all 16 would need 166 um,
-which with the metadata group fills the whole core width (Karst-SCR design
-review, DR-12).
+which with the metadata group leaves about 12 um of the 224-um core width and
+no room for halos (Karst-SCR design review, DR-12).
 
 11.5 Power grid
 ---------------
@@ -903,11 +973,11 @@ is built to it.
 ---------
 
 Hold is met at SS and FF with OCV, with hold buffers under 7% of cell area,
-about 800 um2 at the estimate. The macros need 50 ps of hold at each input,
-55 ps with the derate. The 16 register files have 1,248 such inputs, and the
-metadata macros 350, which the early clock relieves. Delay cells are allowed
-on macro inputs. Every skew that a path borrows is checked for its cost in
-hold repair at FF.
+about 950 um2 at the cell area of run 03. The macros need 50 ps of hold at
+each input, 55 ps with the derate. The 16 register files have 1,248 such
+inputs, and the metadata macros 350, which the early clock relieves. Delay
+cells are allowed on macro inputs. Every skew that a path borrows is checked
+for its cost in hold repair at FF.
 
 13. Scan and test
 =================
@@ -935,7 +1005,8 @@ memory-side clock  sign-off timing                   800 MHz (1,250 ps)
 setup uncertainty  constraints                       20 ps on clk_core, 35 ps on clk_mc
 hold uncertainty   constraints                       8 ps
 I/O delay          sign-off port budgets             AXI 320 ps, memory side 500 ps, in and out
-size               synthesis                         about 80,000 cells and 19 macros
+size               synthesis                         about 80,000 cells and 19 macros, engine count
+                                                     nearest to it at the first synthesis
 utilization        floorplan check                   62% at the start
 routing layers     floorplan check, routing          signals M1 to M7, power grid M8 and M9
 SLVT cells         the project's cell count          at most 35% of cells
@@ -945,9 +1016,9 @@ intentional skew   skew schedule                     at most 100 ps per offset, 
 hold               sign-off timing                   met at SS and FF with OCV
 hold buffers       the project's hold-buffer check   under 7% of cell area
 latency            latency run                       zero-tile hit, first beat within 6 cycles of acceptance
-throughput         workload run                      64 B per core cycle of all-sparse reads at 4 engines,
-                                                     at least 16 B per engine and cycle
-engines            workload run                      2 to 4
+throughput         workload run                      at least 16 B per engine and cycle of all-sparse reads,
+                                                     48 B per core cycle at 3 engines, 64 B at 4
+engines            workload run                      3, within the accepted 2 to 4
 static IR drop     sign-off power grid analysis      at most 3% per rail
 modes              sign-off                          func and shift, with the skew schedule applied
 =================  ================================  =======================================================
