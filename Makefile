@@ -10,6 +10,7 @@ SETTINGS := flow/settings.tcl
 STAGE_SETTINGS = $(SETTINGS) $(addprefix flow/settings/,platform.tcl $(1))
 SDC      := constraints/func.sdc
 OPENROAD ?= openroad
+KLAYOUT  ?= klayout
 
 # The included files may add targets, so the default goal is named here.
 .DEFAULT_GOAL := all
@@ -17,17 +18,17 @@ OPENROAD ?= openroad
 include tools/tools.mk
 -include protocol/model.mk
 
-.PHONY: all synth floorplan pdn scan_insert place scan_stitch place_detail picture
+.PHONY: all synth floorplan pdn scan_insert place scan_stitch place_detail cts route picture gds
 .PHONY: check-floorplan check-floorplan-bad ci-flow print-ci-def clean-layout FORCE
-.PHONY: ci check-flow-reports check-flow-reports-bad sim equivalence
+.PHONY: ci check-flow-reports check-flow-reports-bad sim equivalence tools-present
 
-all: place_detail picture check-floorplan
+all: route picture gds check-floorplan
 
 # The flow that CI runs, and the database that its early sign-off reads
-ci-flow: place_detail
+ci-flow: route
 
 print-ci-def:
-	@echo $(BUILD)/place_detail/karst_scr.def
+	@echo $(BUILD)/route/karst_scr.def
 
 # =============================================================================
 # Stage records
@@ -108,7 +109,7 @@ $(BUILD)/scan_insert/done: $(BUILD)/scan_insert/inputs
 place: $(BUILD)/place/done
 
 $(BUILD)/place/inputs: $(BUILD)/scan_insert/done FORCE
-	$(call record_inputs,$< flow/place.tcl flow/query.tcl $(call STAGE_SETTINGS,synthesis.tcl place.tcl) $(LAYOUT_COMMON))
+	$(call record_inputs,$< flow/place.tcl flow/query.tcl $(call STAGE_SETTINGS,synthesis.tcl floorplan.tcl place.tcl) $(LAYOUT_COMMON))
 
 $(BUILD)/place/done: $(BUILD)/place/inputs
 	$(call run_layout,place,$(BUILD)/scan_insert/karst_scr.odb)
@@ -131,22 +132,57 @@ $(BUILD)/place_detail/done: $(BUILD)/place_detail/inputs
 	@cat $(BUILD)/place_detail/summary.rpt
 
 # =============================================================================
+# Clock trees and routing
+# =============================================================================
+
+cts: $(BUILD)/cts/done
+
+$(BUILD)/cts/inputs: $(BUILD)/place_detail/done FORCE
+	$(call record_inputs,$< flow/cts.tcl flow/query.tcl constraints/skew_schedule.csv \
+	  $(call STAGE_SETTINGS,synthesis.tcl place.tcl cts.tcl) $(LAYOUT_COMMON) $(wildcard $(LAYOUT_HOOKS)/cts_tree.tcl))
+
+$(BUILD)/cts/done: $(BUILD)/cts/inputs
+	$(call run_layout,cts,$(BUILD)/place_detail/karst_scr.odb)
+	@cat $(BUILD)/cts/summary.rpt
+
+route: $(BUILD)/route/done
+
+$(BUILD)/route/inputs: $(BUILD)/cts/done FORCE
+	$(call record_inputs,$< flow/route.tcl $(call STAGE_SETTINGS,synthesis.tcl place.tcl cts.tcl route.tcl) $(LAYOUT_COMMON))
+
+$(BUILD)/route/done: $(BUILD)/route/inputs
+	$(call run_layout,route,$(BUILD)/cts/karst_scr.odb)
+	@cat $(BUILD)/route/summary.rpt
+
+# =============================================================================
 # Picture
 # =============================================================================
 
-picture: $(BUILD)/place_detail/karst_scr.png
+picture: $(BUILD)/place_detail/karst_scr.png $(BUILD)/route/karst_scr.png
 
 # The drawing needs about 4 pixels a micron to show the cells. Where
 # ImageMagick is installed the picture is then shrunk to a small one.
-$(BUILD)/place_detail/karst_scr.png: $(BUILD)/place_detail/done flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_SETTINGS=$(SETTINGS) PICTURE_DEF=$(BUILD)/place_detail/karst_scr.def \
-	  PICTURE_PNG=$(BUILD)/place_detail/karst_scr_full.png $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
-	  > $(BUILD)/place_detail/picture.log 2>&1 || (tail -20 $(BUILD)/place_detail/picture.log; exit 1)
+$(BUILD)/%/karst_scr.png: $(BUILD)/%/done flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_SETTINGS=$(SETTINGS) PICTURE_DEF=$(BUILD)/$*/karst_scr.def \
+	  PICTURE_PNG=$(BUILD)/$*/karst_scr_full.png $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
+	  > $(BUILD)/$*/picture.log 2>&1 || (tail -20 $(BUILD)/$*/picture.log; exit 1)
 	@if convert -version 2>/dev/null | grep -q ImageMagick; then \
-	  convert $(BUILD)/place_detail/karst_scr_full.png -resize 640x -colors 32 $@; \
+	  convert $(BUILD)/$*/karst_scr_full.png -resize 640x -colors 32 $@; \
 	else \
-	  cp $(BUILD)/place_detail/karst_scr_full.png $@; \
+	  cp $(BUILD)/$*/karst_scr_full.png $@; \
 	fi
+
+# =============================================================================
+# GDS
+# =============================================================================
+
+gds: $(BUILD)/route/karst_scr.gds
+
+# The kit has no layout of the fake macros, which stay as their abstracts.
+$(BUILD)/route/karst_scr.gds: $(BUILD)/route/done flow/merge_gds.py
+	cd $(BUILD)/route && $(KLAYOUT) -zz -rd views_file=views.txt -rd def_file=karst_scr.def \
+	  -rd gds_file=karst_scr.gds -r $(CURDIR)/flow/merge_gds.py > gds.log 2>&1 || (tail -20 gds.log; exit 1)
+	@tail -1 $(BUILD)/route/gds.log
 
 # =============================================================================
 # Floorplan and scan check
@@ -206,6 +242,6 @@ ci:
 
 clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan_insert $(BUILD)/place \
-	  $(BUILD)/scan_stitch $(BUILD)/place_detail $(BUILD)/check_bad
+	  $(BUILD)/scan_stitch $(BUILD)/place_detail $(BUILD)/cts $(BUILD)/route $(BUILD)/check_bad
 
 FORCE:

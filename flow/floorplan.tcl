@@ -74,7 +74,7 @@ if {[llength $write_fifos] != 8 || [llength $read_fifos] != 8} {
 }
 
 lassign [macro_size [[lindex $write_fifos 0] getMaster]] fifo_width fifo_height
-set pair_width  [expr {ceil((2 * $fifo_width + $fifo_pin_channel) / $site_width) * $site_width}]
+set pair_width  [expr {ceil((2 * $fifo_width + $fifo_pin_channel + $macro_gap) / $site_width) * $site_width}]
 set right_shift [expr {ceil(($fifo_width + $fifo_pin_channel) / $site_width) * $site_width}]
 set fifo_x0     [snap [expr {$core_x1 - $fifo_east_gap - 4 * $pair_width}] $site_width $core_x0]
 set upper_y     [snap [expr {$core_y1 - $fifo_north_gap - $fifo_height}] $row_height $core_y0]
@@ -118,14 +118,15 @@ lassign $data_macros outer_data inner_data
 lassign [macro_size [$outer_data getMaster]] data_width data_height
 lassign [macro_size [$tag_macro getMaster]] tag_width tag_height
 
-set column_height [expr {$data_height + $tag_height}]
+set column_height [expr {$data_height + $macro_gap + $tag_height}]
 set column_y  [snap [expr {$core_y0 + ($core_height - $column_height) / 2}] $row_height $core_y0]
 set outer_x   [snap [expr {$core_x0 + $metadata_west_gap}] $site_width $core_x0]
 set inner_x   [snap [expr {$outer_x + $data_width + $metadata_channel}] $site_width $core_x0]
 
 place_macro -macro_name [$outer_data getName] -location [list $outer_x $column_y] -orientation MY
 place_macro -macro_name [$inner_data getName] -location [list $inner_x $column_y] -orientation R0
-place_macro -macro_name [$tag_macro getName]  -location [list $inner_x [expr {$column_y + $data_height}]] -orientation R0
+set tag_y     [snap [expr {$column_y + $data_height + $macro_gap}] $row_height $core_y0]
+place_macro -macro_name [$tag_macro getName]  -location [list $inner_x $tag_y] -orientation R0
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -13,8 +13,19 @@ file mkdir $stage_out
 # Libraries
 # =============================================================================
 
-foreach lib [concat $slow_cell_libs $macro_libs] {
-  read_liberty $lib
+# A stage that repairs hold names its corners before it sources this file.
+# The macros have one typical view, which serves both corners.
+if {[info exists stage_corners]} {
+  define_corners {*}$stage_corners
+  foreach corner $stage_corners {
+    foreach lib [concat [set ${corner}_cell_libs] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $slow_cell_libs $macro_libs] {
+    read_liberty $lib
+  }
 }
 
 # =============================================================================

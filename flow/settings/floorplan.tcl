@@ -30,6 +30,10 @@ set metadata_channel    13.0
 set metadata_west_gap   0.0
 
 set macro_halo          1.0
+
+# Macros side by side or stacked keep this gap, since their obstructions on
+# M1 to M4 reach their edges and abutting ones break metal spacing.
+set macro_gap           0.54
 set tap_distance        25
 set pin_corner_span     4.0
 set pin_mid_span        6.0

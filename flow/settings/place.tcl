@@ -11,3 +11,8 @@ set place_pad           0
 set detail_max_disp     {60 20}
 set place_repair_setup  1
 set place_setup_margin  0
+
+# Metadata band over the macro columns: cell density and least strip east of
+# the inner column, um
+set metadata_density    0.62
+set metadata_min_strip  4.0

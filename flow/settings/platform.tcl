@@ -23,21 +23,22 @@ set macro_libs [lmap macro $macros { string cat $lib_dir/$macro.lib }]
 set flavours   {R L SL}
 set cell_lefs  [lmap flavour $flavours { string cat $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef }]
 
-# SS, 0.63 V, 100 C (the platform's WC files)
-proc slow_libs {flavours} {
+# SS at 0.63 V and 100 C, FF at 0.77 V and 25 C (the platform's WC and BC files)
+proc cell_libs {corner flavours} {
   global lib_dir
   set files {}
   foreach flavour $flavours {
     set vt [dict get {R RVT L LVT SL SLVT} $flavour]
-    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     foreach family {SIMPLE AO OA} {
-      lappend files $lib_dir/asap7sc7p5t_${family}_${vt}_SS_nldm_211120.lib.gz
+      lappend files $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_211120.lib.gz
     }
-    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
   }
   return $files
 }
-set slow_cell_libs [slow_libs $flavours]
+set slow_cell_libs [cell_libs SS $flavours]
+set fast_cell_libs [cell_libs FF $flavours]
 
 set site        asap7sc7p5t
 set row_height  0.270
