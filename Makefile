@@ -211,18 +211,17 @@ check-floorplan-bad: $(BUILD)/place_detail/done
 # Landing bars on the flow's reports
 # =============================================================================
 
-check-flow-reports: $(BUILD)/place_detail/done
-	python3 scripts/check_flow_reports.py --stage $(BUILD)/place_detail --pending signoff/pending
+check-flow-reports: $(BUILD)/route/done
+	python3 scripts/check_flow_reports.py --stage $(BUILD)/route --prefix route --pending signoff/pending
 
 # A copy of the reports with negative slack and a supply pin off the grid,
 # and no pending list, must fail.
-check-flow-reports-bad: $(BUILD)/place_detail/done
+check-flow-reports-bad: $(BUILD)/route/done
 	@rm -rf $(BUILD)/check_flow_bad && mkdir -p $(BUILD)/check_flow_bad
-	cp $(BUILD)/place_detail/check_setup.rpt $(BUILD)/check_flow_bad/
 	sed -e 's/^\(setup WNS  *\).*/\1    -500.0 ps/' -e 's/^\(open supply pins  *\).*/\1         3/' \
-	  $(BUILD)/place_detail/summary.rpt > $(BUILD)/check_flow_bad/summary.rpt
+	  $(BUILD)/route/summary.rpt > $(BUILD)/check_flow_bad/summary.rpt
 	@: > $(BUILD)/check_flow_bad/pending
-	@if python3 scripts/check_flow_reports.py --stage $(BUILD)/check_flow_bad \
+	@if python3 scripts/check_flow_reports.py --stage $(BUILD)/check_flow_bad --prefix route \
 	  --pending $(BUILD)/check_flow_bad/pending > $(BUILD)/check_flow_bad/check.log 2>&1; then \
 	  cat $(BUILD)/check_flow_bad/check.log; echo "flow report check passed a bad layout"; exit 1; \
 	else \

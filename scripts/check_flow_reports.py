@@ -81,6 +81,12 @@ def main():
     judge(f"{args.prefix}-setup", setup >= 0.0, f"WNS {setup:.1f} ps")
     judge(f"{args.prefix}-hold", hold >= 0.0, f"WNS {hold:.1f} ps")
     judge(f"{args.prefix}-supply", supply == 0, f"{supply} supply pins off the grid")
+    optional = {}
+    for name, key in (("router violations", "drc"), ("antenna violations", "antenna")):
+        if name in summary:
+            count = int(summary[name])
+            optional[f"{args.prefix}-{key}"] = count > 0
+            judge(f"{args.prefix}-{key}", count == 0, f"{count} {name}")
 
     for key in pending:
         if key.startswith(f"{args.prefix}-") and ":" not in key:
@@ -88,7 +94,7 @@ def main():
                 f"{args.prefix}-setup": setup < 0.0,
                 f"{args.prefix}-hold": hold < 0.0,
                 f"{args.prefix}-supply": supply > 0,
-            }.get(key)
+            }.get(key, optional.get(key))
             if still is False:
                 print(f"FAIL {key}: listed as pending but met; remove the row")
                 failures += 1

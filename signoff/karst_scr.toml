@@ -8,7 +8,8 @@ patience = 3
 
 [files]
 synth = "build/synth/karst_scr.v"
-def   = "build/place/karst_scr.def"
+def   = "build/route/karst_scr.def"
+gds   = "build/route/karst_scr.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -48,3 +49,27 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in_core*", "scan_out_core*", "scan_in_mc*", "scan_out_mc*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are inserted after synthesis, by location"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_mc_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mem_port.link_request_q", "u_mem_port.mc_up_q", "u_mem_port.clear_ack_q",
+          "u_mem_port.cmd_write_gray_q", "u_mem_port.wdata_write_gray_q",
+          "u_mem_port.cmd_read_gray_q", "u_mem_port.wdata_read_gray_q",
+          "u_mem_port.rdata_write_gray_q", "u_mem_port.fill_write_gray_q",
+          "u_mem_port.commit_gray_q"]
+reason = "link handshake flags and Gray-coded FIFO pointers and commit count, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mem_port.cmd_store", "u_mem_port.fill_store"]
+reason = "command and fill FIFO words, read only at entries that the synchronized write pointer shows as written"
