@@ -61,3 +61,14 @@ tools-present:
 	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
 	  echo "found $$command"; \
 	done
+
+# =============================================================================
+# Equivalence
+# =============================================================================
+
+EQUIVALENCE_BUDGET ?= 3600
+
+# The synthesized netlist against the RTL, guided by the synthesis stages
+equivalence: $(BUILD)/synth/done
+	EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) bash tools/equivalence.sh $(BUILD)/synth/karst_scr.v $(BUILD)/synth/stages \
+	  $(BUILD)/equivalence $(ENGINES) $(THREADS)
