@@ -73,3 +73,17 @@ reason = "link handshake flags and Gray-coded FIFO pointers and commit count, ea
 scheme = "qualified"
 from   = ["u_mem_port.cmd_store", "u_mem_port.fill_store"]
 reason = "command and fill FIFO words, read only at entries that the synchronized write pointer shows as written"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]"]
+reason = "B answers only OKAY (00) and SLVERR (10), so bit 0 is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["mc_rdata_last"]
+reason = "the memory side counts the beats of each read command itself, so the controller's last flag is not needed"
