@@ -51,6 +51,7 @@ module hbm_controller_model (
   int unsigned wdata_ready_percent = 100;
   bit          wdata_hold          = 0;
   bit          split_writes        = 0;
+  bit          ready_after_valid   = 0;
   scr_random   random              = new(1);
 
   // --------------------------------------------------------------------------
@@ -222,8 +223,12 @@ module hbm_controller_model (
       end
       execute();
 
-      cmd_ready   <= commands.size() < 16 && random.chance(cmd_ready_percent);
-      wdata_ready <= !wdata_hold && !(split_writes && burst_half_sent()) && random.chance(wdata_ready_percent);
+      // A controller may wait for valid before it raises ready, and the block
+      // must not wait for ready before it raises valid.
+      cmd_ready   <= commands.size() < 16 && random.chance(cmd_ready_percent)
+                     && (!ready_after_valid || (cmd_valid && !cmd_ready));
+      wdata_ready <= !wdata_hold && !(split_writes && burst_half_sent()) && random.chance(wdata_ready_percent)
+                     && (!ready_after_valid || (wdata_valid && !wdata_ready));
       if (returns.size() != 0 && returns[0].due <= $realtime) begin
         rdata_valid <= 1'b1;
         rdata_data  <= returns[0].data;

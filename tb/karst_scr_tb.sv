@@ -18,6 +18,11 @@ module karst_scr_tb;
   localparam logic [26:0] TILE_BASE  = 27'h080_0000;
   localparam logic [33:0] MOVED_BASE = 34'h2_0000_0000;
 
+  // Lines of one set whose tags pair up as complements, clear of a state
+  // table at base 0
+  localparam logic [7:0]  SPREAD_SET       = 8'h5A;
+  localparam logic [13:0] SPREAD_TAGS [6]  = '{14'h1555, 14'h2AAA, 14'h0CCC, 14'h3333, 14'h3C3C, 14'h03C3};
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -391,14 +396,22 @@ module karst_scr_tb;
     repeat (count) tick();
   endtask
 
+  // A controller that waits for valid before ready stalls a block that waits
+  // for ready, so the memory-side handshake state goes with every timeout.
+  function automatic string memory_side_text();
+    return $sformatf("\n    memory side: mc_cmd_valid %b mc_cmd_ready %b mc_wdata_valid %b mc_wdata_ready %b, %0d commands and %0d write beats taken and not executed",
+                     mc_cmd_valid, mc_cmd_ready, mc_wdata_valid, mc_wdata_ready, u_hbm.commands.size(),
+                     u_hbm.write_beats.size());
+  endfunction
+
   task automatic wait_quiet(string what, int limit = 20000);
     int waited = 0;
     while (u_axi.busy() || model.outstanding() != 0) begin
       tick();
       waited++;
       if (waited > limit) begin
-        fail($sformatf("%s: traffic not finished after %0d cycles; outstanding:%s", what, limit,
-                       model.pending_text()));
+        fail($sformatf("%s: traffic not finished after %0d cycles; outstanding:%s%s", what, limit,
+                       model.pending_text(), memory_side_text()));
         finish_run();
       end
     end
@@ -411,8 +424,8 @@ module karst_scr_tb;
       tick();
       waited++;
       if (waited > limit) begin
-        fail($sformatf("%s: writes not answered after %0d cycles; outstanding:%s", what, limit,
-                       model.pending_text()));
+        fail($sformatf("%s: writes not answered after %0d cycles; outstanding:%s%s", what, limit,
+                       model.pending_text(), memory_side_text()));
         finish_run();
       end
     end
@@ -424,6 +437,15 @@ module karst_scr_tb;
 
   function automatic logic [26:0] tile_at(int line, int slot);
     return TILE_BASE + 27'(line * 32 + slot);
+  endfunction
+
+  function automatic logic [26:0] tile_in(logic [13:0] tag, logic [7:0] set, int slot);
+    return {tag, set, 5'(slot)};
+  endfunction
+
+  // outside the state table and the configuration window
+  function automatic bit tile_free(logic [26:0] tile, logic [33:0] base);
+    return tile[26:18] != base[33:25] && tile[26:5] != WINDOW_LINE;
   endfunction
 
   function automatic void issue(axi_request request);
@@ -689,6 +711,7 @@ module karst_scr_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_smoke();
+    u_hbm.ready_after_valid = 1;
     set_base('0);
 
     preload(tile_at(1, 1), random.tile_with(1));
@@ -822,6 +845,51 @@ module karst_scr_tb;
     end
     wait_quiet("latency rounds");
 
+    // zero hits to a line whose other tiles keep committing (DR-5)
+    begin
+      axi_request probes [$];
+      int         slow = 0;
+      for (int round = 0; round < 64; round++) begin
+        axi_request probe;
+        void'(write_of(8'd6, tile_at(40, 28 + round % 4), round % 4 == 3 ? random.tile_with(5) : '0));
+        if (round % 2 == 0) begin
+          void'(write_of(8'd6, tile_at(40, 28 + (round + 1) % 4), '0));
+        end
+        cycles(random.range(0, 8));
+        probe = make_read(8'(96 + round), address_of(tile_at(40, random.range(1, 27))));
+        probe.measure = 1;
+        issue(probe);
+        probes.push_back(probe);
+        cycles(random.range(6, 12));
+      end
+      wait_quiet("hits beside commits");
+      foreach (probes[index]) begin
+        if (!model.latency_of.exists(probes[index].tag)) begin
+          fail($sformatf("%s: no latency measured", probes[index].describe()));
+        end else if (model.latency_of[probes[index].tag] > 6) begin
+          slow++;
+          fail($sformatf("%s: zero-tile hit beside commits of other tiles of its line took %0d cycles, bound 6",
+                         probes[index].describe(), model.latency_of[probes[index].tag]));
+        end
+      end
+      note($sformatf("hits beside commits: %0d of %0d over the bound", slow, probes.size()));
+    end
+
+    // A hit on an idle block, with no merge operation and R idle, answers at
+    // edge 4. Slot 0 is avoided because its lookup starts prefetches.
+    for (int round = 0; round < 8; round++) begin
+      axi_request probe;
+      cycles(200);
+      probe = make_read(8'(160 + round), address_of(tile_at(41, 1 + round * 3)));
+      probe.measure = 1;
+      issue(probe);
+      wait_quiet("idle hit");
+      if (!model.latency_of.exists(probe.tag) || model.latency_of[probe.tag] != 4) begin
+        fail($sformatf("%s: zero-tile hit on an idle block answered after %0d cycles, expected 4",
+                       probe.describe(), model.latency_of.exists(probe.tag) ? model.latency_of[probe.tag] : -1));
+      end
+    end
+
     if (model.latency_samples < 40) begin
       fail($sformatf("only %0d zero-tile hits measured", model.latency_samples));
     end
@@ -936,6 +1004,7 @@ module karst_scr_tb;
     end
     for (int way = 0; way < 6; way++) begin
       pool.push_back(tile_at(90 + 256 * way, 3));
+      pool.push_back(tile_in(SPREAD_TAGS[way], SPREAD_SET, 9));
     end
     u_hbm.cmd_ready_percent   = 70;
     u_hbm.wdata_ready_percent = 70;
@@ -1036,7 +1105,8 @@ module karst_scr_tb;
     logic [26:0] reserved = tile_at(140, 3);
     axi_request  request;
 
-    u_hbm.latency_ns = 20.0;
+    u_hbm.latency_ns        = 20.0;
+    u_hbm.ready_after_valid = 1;
     set_base('0);
     preload(tile, random.tile_with(9));
     preload_reserved(reserved);
@@ -1104,11 +1174,12 @@ module karst_scr_tb;
     for (int way = 0; way < 6; way++) begin
       for (int slot = 0; slot < 4; slot++) begin
         pool.push_back(tile_at(160 + 256 * way, slot * 3));
+        pool.push_back(tile_in(SPREAD_TAGS[way], SPREAD_SET, slot * 5 + 2));
       end
     end
     preload_pool(50);
 
-    // six dirty lines in one four-way set
+    // six dirty lines in each of two four-way sets
     foreach (pool[index]) begin
       void'(write_of(8'(index % 4), pool[index], random.any_tile()));
     end
@@ -1306,23 +1377,56 @@ module karst_scr_tb;
     u_axi.ar_gap_percent      = random.below(40);
     u_axi.aw_gap_percent      = random.below(40);
     u_axi.w_gap_percent       = random.below(40);
-    note($sformatf("controller latency %0.1f ns, cmd ready %0d%%, wdata ready %0d%%, rready %0d%%, bready %0d%%",
-                   u_hbm.latency_ns, u_hbm.cmd_ready_percent, u_hbm.wdata_ready_percent, u_axi.rready_percent,
-                   u_axi.bready_percent));
-    set_base('0);
-    for (int way = 0; way < 6; way++) begin
-      for (int slot = 0; slot < 3; slot++) begin
-        pool.push_back(tile_at(230 + 256 * way, slot * 11));
+    u_hbm.ready_after_valid   = seed % 2 == 0;
+    note($sformatf("controller latency %0.1f ns, cmd ready %0d%%, wdata ready %0d%%, ready after valid %0d, rready %0d%%, bready %0d%%",
+                   u_hbm.latency_ns, u_hbm.cmd_ready_percent, u_hbm.wdata_ready_percent, u_hbm.ready_after_valid,
+                   u_axi.rready_percent, u_axi.bready_percent));
+    // Tiles span the whole address space below the window, and the state
+    // table moves to a 32-MB region that none of them uses.
+    set_base({9'(random.range(1, 510)), 25'b0});
+    begin
+      logic [7:0]  set;
+      logic [13:0] tags [6];
+      logic [21:0] first_line;
+      bit          clear;
+      do begin
+        set   = 8'(random.below(256));
+        clear = 1;
+        for (int pair = 0; pair < 3; pair++) begin
+          tags[2 * pair]     = 14'(random.next());
+          tags[2 * pair + 1] = ~tags[2 * pair];
+        end
+        foreach (tags[way]) begin
+          clear &= tile_free(tile_in(tags[way], set, 0), model.state_base);
+        end
+      end while (!clear);
+      for (int way = 0; way < 6; way++) begin
+        for (int slot = 0; slot < 3; slot++) begin
+          pool.push_back(tile_in(tags[way], set, slot * 11));
+        end
+      end
+
+      do begin
+        first_line = 22'(random.next());
+        clear      = 1;
+        for (int line = 0; line < 4; line++) begin
+          clear &= tile_free({first_line + 22'(line), 5'd0}, model.state_base);
+        end
+      end while (!clear);
+      for (int line = 0; line < 4; line++) begin
+        for (int slot = 0; slot < 6; slot++) begin
+          pool.push_back({first_line + 22'(line), 5'(slot * 6)});
+        end
+      end
+
+      while (pool.size() < 18 + 24 + 16) begin
+        logic [26:0] tile = 27'(random.next());
+        if (tile_free(tile, model.state_base)) begin
+          pool.push_back(tile);
+        end
       end
     end
-    for (int line = 240; line < 244; line++) begin
-      for (int slot = 0; slot < 6; slot++) begin
-        pool.push_back(tile_at(line, slot * 6));
-      end
-    end
-    for (int index = 0; index < 16; index++) begin
-      pool.push_back(tile_at(300 + random.range(0, 3000), int'(random.below(32))));
-    end
+    note($sformatf("state table at %h, tiles from %h to %h", model.state_base, pool.min()[0], pool.max()[0]));
     preload_pool(70);
 
     random_traffic(2500, 3, 2, 3);
@@ -1352,7 +1456,7 @@ module karst_scr_tb;
     fork
       begin
         #(watchdog_us * 1000.0);
-        fail($sformatf("watchdog: run not finished after %0.1f us", watchdog_us));
+        fail($sformatf("watchdog: run not finished after %0.1f us%s", watchdog_us, memory_side_text()));
         finish_run();
       end
     join_none

@@ -110,6 +110,7 @@ package scr_ref_pkg;
     int unsigned beats_seen;
     int          worst_latency;
     int unsigned latency_samples;
+    int          latency_of [int unsigned];
     bit          record_beats;
     longint      beat_cycles [$];
 
@@ -296,6 +297,7 @@ package scr_ref_pkg;
         if (record.measure) begin
           int latency = int'(cycle - record.accept_cycle);
           latency_samples++;
+          latency_of[record.request.tag] = latency;
           if (latency > worst_latency) begin
             worst_latency = latency;
           end
