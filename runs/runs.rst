@@ -52,3 +52,13 @@ use ideal clocks and no wires.
      - n/a
      - 16,696
      - `r03 <r03_engines3_placement.rst>`_
+   * - 04
+     - 197ebc3
+     - routed, GDS, whole sign-off
+     - +1.6
+     - 0
+     - +1.6 (FF)
+     - 47 tracks over reserve, none over real capacity
+     - 0 (router); 10 in the kit deck
+     - 19,977
+     - `r04 <r04_routed_signoff.rst>`_
