@@ -18,7 +18,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # =============================================================================
 
 # M7 carries no straps, since it is kept for signals. The M5 straps reach the
-# M8 mesh through stacked vias.
+# M8 mesh through stacked vias, whose M6 and M7 metal is kept at minimum width:
+# pads as tall as the M8 strap break the M6 maximum width rule.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
@@ -28,14 +29,15 @@ add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_sp
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing $strap_m6_spacing \
   -pitch $strap_m6_pitch -offset $strap_m6_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $mesh_pitch -offset $mesh_offset
+  -pitch $mesh_m8_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $mesh_pitch -offset $mesh_offset
+  -pitch $mesh_m9_pitch -offset $mesh_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $v6_cut_pitch \
+  -min_width_layers {M6 M7} -max_rows $stack_max_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # =============================================================================
@@ -43,7 +45,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 # =============================================================================
 
 # Every macro has its supply pins as M4 bars across its width. Dense M5 straps
-# pick them up and meet the core grid's M6 straps above.
+# pick them up and rise to the M8 mesh over the macro. Without that lift the
+# macro current runs sideways along the M6 straps to the nearest core M5 strap,
+# which cost a row of FIFO macros 50% of the supply.
 set macro_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -57,6 +61,8 @@ add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width \
   -pitch $macro_strap_pitch -offset $macro_strap_offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $v6_cut_pitch \
+  -min_width_layers {M6 M7} -max_rows $stack_max_rows
 
 pdngen
 

@@ -15,6 +15,13 @@ set_dont_use $dont_use
 # fan-out are repaired before the cells are made legal. Sign-off wants a buffer
 # at every port that switches.
 buffer_ports
+
+# buffer_ports passes over the reset inputs, whose only loads are the
+# synchronizers' asynchronous resets, so they get their buffer here.
+foreach port $reset_ports {
+  insert_buffer -net $port -buffer_cell $reset_port_buffer \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 [lindex $tie_cells 0]/H

@@ -3,6 +3,6 @@
 # -----------------------------------------------------------------------------
 
 set settings_dir [file join [file dirname [info script]] settings]
-foreach stage {platform synthesis floorplan pdn place scan cts route} {
+foreach stage {platform synthesis floorplan pdn place scan cts route eco} {
   source [file join $settings_dir $stage.tcl]
 }

@@ -16,3 +16,10 @@ set place_setup_margin  0
 # the inner column, um
 set metadata_density    0.62
 set metadata_min_strip  4.0
+
+# =============================================================================
+# Ports
+# =============================================================================
+
+set reset_ports         {rst_core_n rst_mc_n}
+set reset_port_buffer   BUFx2_ASAP7_75t_R
