@@ -16,19 +16,21 @@ KLAYOUT  ?= klayout
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include tools/checks.mk
+include scripts/figures.mk
 -include protocol/model.mk
 
-.PHONY: all synth floorplan pdn scan_insert place scan_stitch place_detail cts route picture gds
+.PHONY: all synth floorplan pdn scan_insert place scan_stitch place_detail cts route eco picture gds
 .PHONY: check-floorplan check-floorplan-bad ci-flow print-ci-def clean-layout FORCE
-.PHONY: ci check-flow-reports check-flow-reports-bad sim equivalence tools-present
+.PHONY: ci signoff check-flow-reports check-flow-reports-bad sim equivalence tools-present
 
-all: route picture gds check-floorplan
+all: eco picture gds check-floorplan
 
 # The flow that CI runs, and the database that its early sign-off reads
-ci-flow: route
+ci-flow: eco
 
 print-ci-def:
-	@echo $(BUILD)/route/karst_scr.def
+	@echo $(BUILD)/eco/karst_scr.def
 
 # =============================================================================
 # Stage records
@@ -148,17 +150,27 @@ $(BUILD)/cts/done: $(BUILD)/cts/inputs
 route: $(BUILD)/route/done
 
 $(BUILD)/route/inputs: $(BUILD)/cts/done FORCE
-	$(call record_inputs,$< flow/route.tcl $(call STAGE_SETTINGS,synthesis.tcl place.tcl cts.tcl route.tcl) $(LAYOUT_COMMON))
+	$(call record_inputs,$< flow/route.tcl flow/routed_reports.tcl $(call STAGE_SETTINGS,synthesis.tcl place.tcl cts.tcl route.tcl) $(LAYOUT_COMMON))
 
 $(BUILD)/route/done: $(BUILD)/route/inputs
 	$(call run_layout,route,$(BUILD)/cts/karst_scr.odb)
 	@cat $(BUILD)/route/summary.rpt
 
+# The last repair on the routed database; sign-off reads this stage
+eco: $(BUILD)/eco/done
+
+$(BUILD)/eco/inputs: $(BUILD)/route/done FORCE
+	$(call record_inputs,$< flow/eco.tcl flow/routed_reports.tcl $(call STAGE_SETTINGS,synthesis.tcl place.tcl cts.tcl route.tcl eco.tcl) $(LAYOUT_COMMON))
+
+$(BUILD)/eco/done: $(BUILD)/eco/inputs
+	$(call run_layout,eco,$(BUILD)/route/karst_scr.odb)
+	@cat $(BUILD)/eco/eco.rpt $(BUILD)/eco/summary.rpt
+
 # =============================================================================
 # Picture
 # =============================================================================
 
-picture: $(BUILD)/place_detail/karst_scr.png $(BUILD)/route/karst_scr.png
+picture: $(BUILD)/place_detail/karst_scr.png $(BUILD)/eco/karst_scr.png
 
 # The drawing needs about 4 pixels a micron to show the cells. Where
 # ImageMagick is installed the picture is then shrunk to a small one.
@@ -176,13 +188,13 @@ $(BUILD)/%/karst_scr.png: $(BUILD)/%/done flow/picture.tcl
 # GDS
 # =============================================================================
 
-gds: $(BUILD)/route/karst_scr.gds
+gds: $(BUILD)/eco/karst_scr.gds
 
 # The kit has no layout of the fake macros, which stay as their abstracts.
-$(BUILD)/route/karst_scr.gds: $(BUILD)/route/done flow/merge_gds.py
-	cd $(BUILD)/route && $(KLAYOUT) -zz -rd views_file=views.txt -rd def_file=karst_scr.def \
+$(BUILD)/eco/karst_scr.gds: $(BUILD)/eco/done flow/merge_gds.py
+	cd $(BUILD)/eco && $(KLAYOUT) -zz -rd views_file=views.txt -rd def_file=karst_scr.def \
 	  -rd gds_file=karst_scr.gds -r $(CURDIR)/flow/merge_gds.py > gds.log 2>&1 || (tail -20 gds.log; exit 1)
-	@tail -1 $(BUILD)/route/gds.log
+	@tail -1 $(BUILD)/eco/gds.log
 
 # =============================================================================
 # Floorplan and scan check
@@ -211,15 +223,15 @@ check-floorplan-bad: $(BUILD)/place_detail/done
 # Landing bars on the flow's reports
 # =============================================================================
 
-check-flow-reports: $(BUILD)/route/done
-	python3 scripts/check_flow_reports.py --stage $(BUILD)/route --prefix route --pending signoff/pending
+check-flow-reports: $(BUILD)/eco/done
+	python3 scripts/check_flow_reports.py --stage $(BUILD)/eco --prefix route --pending signoff/pending
 
 # A copy of the reports with negative slack and a supply pin off the grid,
 # and no pending list, must fail.
-check-flow-reports-bad: $(BUILD)/route/done
+check-flow-reports-bad: $(BUILD)/eco/done
 	@rm -rf $(BUILD)/check_flow_bad && mkdir -p $(BUILD)/check_flow_bad
 	sed -e 's/^\(setup WNS  *\).*/\1    -500.0 ps/' -e 's/^\(open supply pins  *\).*/\1         3/' \
-	  $(BUILD)/route/summary.rpt > $(BUILD)/check_flow_bad/summary.rpt
+	  $(BUILD)/eco/summary.rpt > $(BUILD)/check_flow_bad/summary.rpt
 	@: > $(BUILD)/check_flow_bad/pending
 	@if python3 scripts/check_flow_reports.py --stage $(BUILD)/check_flow_bad --prefix route \
 	  --pending $(BUILD)/check_flow_bad/pending > $(BUILD)/check_flow_bad/check.log 2>&1; then \
@@ -235,12 +247,17 @@ check-flow-reports-bad: $(BUILD)/route/done
 ci:
 	bash scripts/ci.sh
 
+# Rebuilds the layout from the committed sources and runs every sign-off
+# check and the project's own; SIGNOFF_RECORD=1 records the figures.
+signoff:
+	bash scripts/signoff.sh
+
 # =============================================================================
 # Housekeeping
 # =============================================================================
 
 clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan_insert $(BUILD)/place \
-	  $(BUILD)/scan_stitch $(BUILD)/place_detail $(BUILD)/cts $(BUILD)/route $(BUILD)/check_bad
+	  $(BUILD)/scan_stitch $(BUILD)/place_detail $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/check_bad
 
 FORCE:

@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/synth/karst_scr.v"
-def   = "build/route/karst_scr.def"
-gds   = "build/route/karst_scr.gds"
+def   = "build/eco/karst_scr.def"
+gds   = "build/eco/karst_scr.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -68,6 +68,11 @@ from   = ["u_mem_port.link_request_q", "u_mem_port.mc_up_q", "u_mem_port.clear_a
           "u_mem_port.rdata_write_gray_q", "u_mem_port.fill_write_gray_q",
           "u_mem_port.commit_gray_q"]
 reason = "link handshake flags and Gray-coded FIFO pointers and commit count, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mc_reset_sync.sync_q"]
+reason = "the memory side's released reset, ANDed with its link flag, reaches the core through the two-flop synchronizer u_mem_port.u_up_sync; only one input of the AND moves at a time, so the level it gives is monotonic"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# signoff.sh : whole sign-off run and the project's own checks
+# ----------------------------------------------------------------------------
+
+set -u
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+threads="${SIGNOFF_THREADS:-8}"
+jobs="${SIGNOFF_JOBS:-4}"
+out="${SIGNOFF_OUT:-build/signoff/full}"
+mkdir -p build/signoff_checks
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  local log="build/signoff_checks/${name}.log"
+  local start=$SECONDS
+  echo "=== ${name}: $*"
+  if "$@" >"${log}" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- ${name} passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "--- ${name} FAILED in $((SECONDS - start)) s, last lines of ${log}:"
+    tail -n 25 "${log}"
+  fi
+}
+
+# Layout from the committed sources, then the project's own checks
+step layout make -j1 THREADS="${threads}" all
+step floorplan_check make check-floorplan
+step flow_reports make check-flow-reports
+step figures make THREADS="${threads}" check-figures
+step scan_shift make THREADS="${threads}" check-scan-shift
+step reset_x make check-reset-x
+step equivalence make THREADS="${threads}" equivalence
+
+# Every check of the sign-off command, both modes
+step signoff signoff run signoff/karst_scr.toml -j "${jobs}" --out "${out}" ${SIGNOFF_RECORD:+--record}
+grep -E "^(PASS|FAIL|OPEN|N/A|ERROR)|^SIGNOFF" "build/signoff_checks/signoff.log" || true
+
+echo
+if [ "${failed}" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "${passed} passed, ${failed} failed"
+[ "${failed}" -eq 0 ]
