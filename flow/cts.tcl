@@ -127,6 +127,7 @@ foreach inst [$block getInsts] {
 # wire stay off the register nets. The buffer joins the tree net whose
 # arrival, with the wire to the pin, comes nearest its target: the registers'
 # mean plus the scheduled offset, less the buffer's own delay.
+set hung_pins {}
 set hung [open $stage_out/macro_clocks.rpt w]
 puts $hung [format "%-52s %-6s %-9s %8s %8s  %s" pin clock "offset" "tap aim" tap net]
 foreach item $macro_clock_pins {
@@ -152,8 +153,50 @@ foreach item $macro_clock_pins {
   set buffer [insert_buffer -buffer_cell $macro_clock_cell -load_pins $pin \
     -location [list [microns $pin_x] [microns $pin_y]] -buffer_name macro_clock -net_name macro_clock]
   set_dont_touch $buffer
+  lappend hung_pins [list $inst_name [[$iterm getMTerm] getName] $port $offset [$buffer getName]]
   puts $hung [format "%-52s %-6s %+6.1f ps %6.1f ps %6.1f ps  %s" \
     $inst_name/[[$iterm getMTerm] getName] $port $offset $target $arrival [$net getName]]
+}
+
+# The wire from the tap to each buffer is only weighed when the tap is chosen,
+# and a long one missed its aim by up to 35 ps on clk_mc. The arrivals are
+# measured, and a pin that misses by more than the tolerance moves its buffer
+# to the tap whose arrival makes up the error.
+for {set round 1} {$round <= $macro_clock_rounds} {incr round} {
+  estimate_parasitics -placement
+  set means [register_latency]
+  set moved 0
+  foreach item $hung_pins {
+    lassign $item inst_name mterm port offset buffer_name
+    set arrival [get_property [get_pins $inst_name/$mterm] arrival_max_rise]
+    set error [expr {$arrival - [dict get $means $port] - $offset}]
+    if {abs($error) <= $macro_clock_miss} continue
+    set input [[$block findInst $buffer_name] findITerm A]
+    set current [$input getNet]
+    set driver [$current getFirstOutput]
+    set aim [expr {[get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise] - $error}]
+    lassign [[$block findInst $buffer_name] getLocation] buffer_x buffer_y
+    set best ""
+    set best_cost 1e9
+    foreach tap [dict get $taps $port] {
+      lassign $tap net x y tap_arrival
+      set distance [expr {abs($x - [microns $buffer_x]) + abs($y - [microns $buffer_y])}]
+      set cost [expr {abs($tap_arrival - $aim) + $clock_wire_cost * $distance}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $net
+      }
+    }
+    if {$best eq "" || $best eq $current} continue
+    set buffer [$block findInst $buffer_name]
+    unset_dont_touch $buffer
+    $input disconnect
+    $input connect $best
+    set_dont_touch $buffer
+    incr moved
+    puts $hung [format "round %d %-46s %+6.1f ps off, now on %s" $round $inst_name/$mterm $error [$best getName]]
+  }
+  if {$moved == 0} break
 }
 close $hung
 estimate_parasitics -placement

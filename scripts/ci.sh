@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# ci.sh : landing checks, from the sources to the placed layout
+# ci.sh : landing checks, from the sources to the routed layout
 # ----------------------------------------------------------------------------
 
 set -u
@@ -8,6 +8,7 @@ cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
 threads="${CI_THREADS:-8}"
+function_jobs="${CI_FUNCTION_JOBS:-4}"
 mkdir -p build/ci
 passed=0
 failed=0
@@ -32,17 +33,36 @@ step() {
 }
 
 step tools make tools-present
+step reset_x make check-reset-x
 
-# Sources, bench and mutants
-step signoff_function signoff run signoff/karst_scr.toml -j "${threads}" \
-  --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" --out build/signoff/ci_function
+# Sources, bench, mutants and coverage run beside the layout, on their own
+# share of the cores; their result is read once the layout is done.
+function_log=build/ci/signoff_function.log
+function_start=$SECONDS
+echo "=== signoff_function (beside the layout)"
+signoff run signoff/karst_scr.toml -j "${function_jobs}" \
+  --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out build/signoff/ci_function \
+  > "${function_log}" 2>&1 &
+function_pid=$!
 
-# Layout at full size
+# Layout at full size, through the last repair on the routed database
 step flow make -j1 THREADS="${threads}" ci-flow
 step floorplan_check make check-floorplan
+step flow_reports make check-flow-reports
+step figures make THREADS="${threads}" check-figures
+step scan_shift make THREADS="${threads}" check-scan-shift
 step signoff_early signoff run signoff/karst_scr.toml -j "${threads}" \
   --early "$(make -s print-ci-def)" --out build/signoff/ci_early
-step flow_reports make check-flow-reports
+
+if wait "${function_pid}"; then
+  passed=$((passed + 1))
+  echo "--- signoff_function passed in $((SECONDS - function_start)) s"
+else
+  failed=$((failed + 1))
+  failures+=("signoff_function")
+  echo "--- signoff_function FAILED in $((SECONDS - function_start)) s, last lines of ${function_log}:"
+  tail -n 25 "${function_log}"
+fi
 
 # Equivalence of the synthesized netlist. An unproved result stays a failure
 # unless signoff/pending lists it under the key "equivalence" with its figure.

@@ -17,6 +17,8 @@ set clock_max_skew      40
 set macro_clock_cell    BUFx12_ASAP7_75t_SL
 set macro_clock_delay   60
 set clock_wire_cost     0.5
+set macro_clock_rounds  3
+set macro_clock_miss    10
 set skew_schedule       constraints/skew_schedule.csv
 
 # =============================================================================
