@@ -37,27 +37,32 @@ report_worst_slack -max -digits 1 >> $stage_out/before.rpt
 remove_fillers
 global_route -start_incremental
 
+# Scan enable is left free, as in the clock tree stage, so that the shift
+# paths are repaired with the functional ones.
+unset_case_analysis [get_ports scan_en]
+
 # Sign-off extracts with its own rules, which read a few ps of hold worse
 # than the flow's extraction, so hold is repaired to a margin here.
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 
 # Only new and resized cells may move.
-set moved_cells {}
+set locked_cells {}
 set changed_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend moved_cells $inst
+      lappend locked_cells $inst
     }
   }
 }
 detailed_placement
-foreach inst $moved_cells {
+foreach inst $locked_cells {
   $inst setPlacementStatus PLACED
 }
+set_case_analysis 0 [get_ports scan_en]
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
