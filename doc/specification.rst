@@ -546,8 +546,9 @@ line. The memory side steers the line's qword into the fill FIFO, so a stalled
 R channel never holds a fill. Fills are installed in the order of their
 commands. An installation reads the set into the merge register, takes an
 invalid way or else the round-robin victim, and writes the tag and line with
-valid set and dirty clear. The set's replacement pointer advances on each
-installation. A read that missed waits at the head for its fill and is then
+valid set and dirty clear. The set's replacement pointer advances only on an
+installation that evicts, so that the ways of a set fill in order before the
+round robin starts. A read that missed waits at the head for its fill and is then
 looked up again.
 
 A miss on a line that is held in the victim register waits until that line's

@@ -811,6 +811,70 @@ module karst_scr_tb;
   // latency: zero-tile hits beside dense reads, updates and fills
   // --------------------------------------------------------------------------
 
+  // Four lines of zero tiles in each set, one a way
+  localparam int WAY_LINES = 1024;
+
+  function automatic logic [26:0] way_tile(int set, int way, int slot);
+    return tile_at(WAY_LINES + 256 * way + set, slot);
+  endfunction
+
+  task automatic fill_sets(int first, int last);
+    longint     start  = u_axi.cycle;
+    read_record oldest = null;
+    for (int set = first; set <= last; set++) begin
+      for (int way = 0; way < 4; way++) begin
+        void'(read_of(8'(way), way_tile(set, way, 9)));
+      end
+    end
+    while ((u_axi.busy() || model.outstanding() != 0) && u_axi.cycle - start < 20000) begin
+      tick();
+    end
+
+    // Reads leave the read queue in order, so the oldest read left names the
+    // set whose line keeps missing.
+    foreach (model.reads[id]) begin
+      foreach (model.reads[id][index]) begin
+        if (oldest == null || model.reads[id][index].request.tag < oldest.request.tag) begin
+          oldest = model.reads[id][index];
+        end
+      end
+    end
+    if (oldest != null) begin
+      fail($sformatf("fills of sets %0d to %0d: read of set %0d, tag %h not answered after %0d cycles",
+                     first, last, oldest.tile[12:5], oldest.tile[26:13], u_axi.cycle - start));
+    end
+    wait_quiet($sformatf("fills of sets %0d to %0d", first, last), 200);
+    note($sformatf("sets %0d to %0d filled in %0d cycles", first, last, u_axi.cycle - start));
+
+    // prefetches still in flight
+    cycles(100);
+  endtask
+
+  // The hits are spaced 3 cycles apart, so that R is idle at each one.
+  task automatic check_sets(int first, int last);
+    for (int set = first; set <= last; set++) begin
+      axi_request probes [4];
+      string      seen = "";
+      bit         slow = 0;
+      for (int way = 0; way < 4; way++) begin
+        probes[way] = make_read(8'(64 + way), address_of(way_tile(set, way, 1 + (set + way) % 31)));
+        probes[way].measure = 1;
+        issue(probes[way]);
+        cycles(3);
+      end
+      wait_quiet("hits in every way");
+      foreach (probes[way]) begin
+        int latency = model.latency_of.exists(probes[way].tag) ? model.latency_of[probes[way].tag] : -1;
+        seen = {seen, $sformatf(" %0d", latency)};
+        slow |= latency != 4;
+      end
+      if (slow) begin
+        fail($sformatf("set %0d: zero-tile hits of its four cached lines answered after%s cycles, expected 4 each; a way lost its line or never became valid",
+                       set, seen));
+      end
+    end
+  endtask
+
   task automatic test_latency();
     u_hbm.latency_ns = 40.0;
     set_base('0);
@@ -889,6 +953,16 @@ module karst_scr_tb;
                        probe.describe(), model.latency_of.exists(probe.tag) ? model.latency_of[probe.tag] : -1));
       end
     end
+
+    // Every way of every set is filled and must then hit. Sets 0 to 7 are
+    // checked before the last eight sets are filled, because prefetches past
+    // set 255 bring lines of the next tag into the first sets.
+    u_hbm.latency_ns = 10.0;
+    flush(1, "invalidate before the set fills");
+    fill_sets(0, 247);
+    check_sets(0, 7);
+    fill_sets(248, 255);
+    check_sets(8, 255);
 
     if (model.latency_samples < 40) begin
       fail($sformatf("only %0d zero-tile hits measured", model.latency_samples));
