@@ -17,10 +17,12 @@ set_dont_use $dont_use
 buffer_ports
 
 # buffer_ports passes over the reset inputs, whose only loads are the
-# synchronizers' asynchronous resets, so they get their buffer here.
+# synchronizers' asynchronous resets, so they get their buffer here. Setup
+# repair took the first such buffers out again, so these are kept.
 foreach port $reset_ports {
-  insert_buffer -net $port -buffer_cell $reset_port_buffer \
-    -buffer_name ${port}_buffer -net_name ${port}_buffered
+  set buffer [insert_buffer -net $port -buffer_cell $reset_port_buffer \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered]
+  set_dont_touch $buffer
 }
 estimate_parasitics -placement
 repair_design
