@@ -66,9 +66,38 @@ tools-present:
 # Equivalence
 # =============================================================================
 
-EQUIVALENCE_BUDGET ?= 3600
+EQUIVALENCE_BUDGET  ?= 1200
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_LAYOUT  ?= eco
+
+.PHONY: equivalence-layout equivalence-bad
 
 # The synthesized netlist against the RTL, guided by the synthesis stages
 equivalence: $(BUILD)/synth/done
 	EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) bash tools/equivalence.sh $(BUILD)/synth/karst_scr.v $(BUILD)/synth/stages \
-	  $(BUILD)/equivalence $(ENGINES) $(THREADS)
+	  $(BUILD)/equivalence $(ENGINES) $(EQUIVALENCE_THREADS)
+
+# The routed netlist, with its scan outputs left out and scan_en held low
+equivalence-layout: $(BUILD)/$(EQUIVALENCE_LAYOUT)/done
+	EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) bash tools/equivalence.sh $(BUILD)/$(EQUIVALENCE_LAYOUT)/karst_scr.v $(BUILD)/synth/stages \
+	  $(BUILD)/equivalence_$(EQUIVALENCE_LAYOUT) $(ENGINES) $(EQUIVALENCE_THREADS) scan_out_core scan_out_mc
+
+# A copy of the synthesized netlist whose driver of axi_rdata[5] is turned
+# from an inverter into a buffer (or back) must not prove equal. Only exit 1
+# counts as caught; an undecided run fails this target too.
+equivalence-bad: $(BUILD)/synth/done
+	@mkdir -p $(BUILD)/equivalence_bad
+	python3 -c 'import re, sys; \
+	text = open(sys.argv[1]).read(); \
+	pattern = r"(\b)(INV|BUF)(x[0-9a-z]+_ASAP7_75t_[A-Z]+)(\s+\S+\s*\(\s*\.Y\(axi_rdata\[5\]\))"; \
+	swap = lambda m: m.group(1) + {"INV": "BUF", "BUF": "INV"}[m.group(2)] + m.group(3) + m.group(4); \
+	text, count = re.subn(pattern, swap, text); \
+	sys.exit("no inverter or buffer drives axi_rdata[5]") if count != 1 else open(sys.argv[2], "w").write(text)' \
+	  $(BUILD)/synth/karst_scr.v $(BUILD)/equivalence_bad/karst_scr.v
+	@status=0; EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) bash tools/equivalence.sh $(BUILD)/equivalence_bad/karst_scr.v \
+	  $(BUILD)/synth/stages $(BUILD)/equivalence_bad/run $(ENGINES) $(EQUIVALENCE_THREADS) || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "equivalence check failed on the changed driver of axi_rdata[5], as it must"; \
+	else \
+	  echo "equivalence check gave exit $$status on a changed netlist, not 1"; exit 1; \
+	fi
