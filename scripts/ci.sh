@@ -64,20 +64,9 @@ else
   tail -n 25 "${function_log}"
 fi
 
-# Equivalence of the synthesized netlist. An unproved result stays a failure
-# unless signoff/pending lists it under the key "equivalence" with its figure.
-if grep -q "^equivalence " signoff/pending; then
-  if make THREADS="${threads}" EQUIVALENCE_BUDGET="${CI_EQUIVALENCE_BUDGET:-1200}" equivalence > build/ci/equivalence.log 2>&1; then
-    failed=$((failed + 1))
-    failures+=("equivalence")
-    echo "--- equivalence proved, but signoff/pending still lists it: remove the row"
-  else
-    echo "--- equivalence open, as signoff/pending lists: $(grep "^equivalence " signoff/pending | cut -c13-)"
-    tail -n 3 build/ci/equivalence.log
-  fi
-else
-  step equivalence make THREADS="${threads}" equivalence
-fi
+# Equivalence of the synthesized and the final netlist with the RTL
+step equivalence make THREADS="${threads}" equivalence
+step equivalence_layout make THREADS="${threads}" equivalence-layout
 
 echo
 if [ "${failed}" -gt 0 ]; then

@@ -40,6 +40,7 @@ step figures make THREADS="${threads}" check-figures
 step scan_shift make THREADS="${threads}" check-scan-shift
 step reset_x make check-reset-x
 step equivalence make THREADS="${threads}" equivalence
+step equivalence_layout make THREADS="${threads}" equivalence-layout
 
 # Every check of the sign-off command, both modes
 step signoff signoff run signoff/karst_scr.toml -j "${jobs}" --out "${out}" ${SIGNOFF_RECORD:+--record}
