@@ -913,35 +913,38 @@ no room for halos (Karst-SCR design review, DR-12).
 
 Signals route on M1 to M7, and M8 and M9 carry the power grid. The grid has
 M1 and M2 rails, sparse M5 and M6 straps, and an M8 and M9 mesh fed at its
-top straps. M7 is kept for signals. A macro grid of M5 straps at a 2-um pitch
+top straps. M7 is kept for signals. A macro grid of M5 straps at a 1-um pitch
 reaches the M4 supply pins of each macro and rises through stacked vias to
 the M8 mesh above the macro.
 
-The following table gives the straps.
+The following table gives the straps. A pitch is that of one net.
 
 =====  ===========  ========  =========  ======================================
 Layer  Direction    Width     Pitch      Use
 =====  ===========  ========  =========  ======================================
 M1     horizontal   0.018 um  0.54 um    rails along the cell rows
 M2     horizontal   0.018 um  0.54 um    rails along the cell rows
-M5     vertical     0.12 um   10.8 um    core straps, one pair a pitch
-M5     vertical     0.216 um  2.0 um     macro grid
+M5     vertical     0.216 um  5.4 um     core straps
+M5     vertical     0.216 um  1.0 um     macro grid
 M6     horizontal   0.288 um  10.8 um    core straps
-M8     horizontal   1.6 um    12.5 um    mesh
+M8     horizontal   1.6 um    6.25 um    mesh
 M9     vertical     1.6 um    25.0 um    mesh and block supply pins
 =====  ===========  ========  =========  ======================================
 
-The M8 pitch is half that of M9 because each M5 strap carries the current of
-10.8 um of cell rows to the nearest M8 crossing. At a 25-um M8 pitch that
-strap alone drops about 24 mV at the workload's power density, and at 12.5 um
-about a quarter of that. The stacked vias from M5 to M8 hold at most four rows
-of cuts and keep their M6 and M7 metal at minimum width, since a pad as tall
-as an M8 strap breaks the M6 maximum width of 0.64 um.
+Each M5 strap carries its current to the nearest M8 crossing, so M8 runs at a
+quarter of the M9 pitch. The register files set the densest load: in the
+workload each draws about 7.3 mW by its Liberty view, and with two M8
+crossings over its 28-um height and 2-um straps its own grid dropped about
+40 mV. Four crossings and 1-um straps bring that to about 12 mV. Core cells
+lie at most 2.7 um from a core strap. The stacked vias from M5 to M8 hold at
+most seven rows of cuts and keep their M6 and M7 metal at minimum width,
+since a pad as tall as an M8 strap breaks the M6 maximum width of 0.64 um.
 
-The static drop is at most 3% of 0.63 V on each rail, which is 18.9 mV. The
-analysis uses 3.0 mW for each 256x128 macro, 2.0 mW for the 256x64 and 1.2 mW
-for each register file, 27.2 mW in all. The power of the logic comes from the
-activity of the workload run. The limit counts from the block's M9 feed
+The static drop is at most 3% of the supply on each rail. Sign-off analyses
+it at TT, where 3% of 0.7 V is 21 mV; at the SS supply of 0.63 V it would be
+18.9 mV. The analysis adds 3.0 mW for each 256x128 macro, 2.0 mW for the
+256x64 and 1.2 mW for each register file to the macros' Liberty power, and
+the power of the logic comes from the activity of the workload run. The limit counts from the block's M9 feed
 points. The chip grid above them needs its own share of the drop, because the
 two drops add.
 
