@@ -62,3 +62,23 @@ use ideal clocks and no wires.
      - 0 (router); 10 in the kit deck
      - 19,977
      - `r04 <r04_routed_signoff.rst>`_
+   * - 05
+     - f2c8178
+     - ECO stage, GDS, whole sign-off
+     - +14.6 (sign-off)
+     - 0
+     - +11.6 (FF, sign-off)
+     - none
+     - 0 (router); 0 in the kit deck
+     - 19,919
+     - `r05 <r05_grid_eco_signoff.rst>`_
+   * - 06
+     - 0f8cdad
+     - ECO stage, GDS, own checks
+     - +18.8 (flow)
+     - 0
+     - +11.5 (FF, flow)
+     - none
+     - 0 (router)
+     - 20,106
+     - `r06 <r06_grid_final.rst>`_
