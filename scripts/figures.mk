@@ -13,7 +13,7 @@ FIGURES_BAD     := $(BUILD)/check_figures_bad
 # Measure
 # =============================================================================
 
-$(STAGE)/figures.txt: $(STAGE)/karst_scr.def $(STAGE)/karst_scr.spef $(FLOORPLAN_STAGE)/karst_scr.def \
+$(STAGE)/figures.txt: $(STAGE)/done $(FLOORPLAN_STAGE)/done \
   scripts/check_figures.tcl $(SDC) flow/settings/platform.tcl
 	FLOW_SETTINGS=$(SETTINGS) FLOW_SDC=$(SDC) FLOW_THREADS=$(THREADS) FIGURES_STAGE=$(STAGE) \
 	  FIGURES_FLOORPLAN=$(FLOORPLAN_STAGE) FIGURES_MEASURED=$@ \
