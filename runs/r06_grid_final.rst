@@ -51,5 +51,27 @@ control outputs known after reset       15 of 15
 final netlist against the RTL           EQUIVALENT (exit 0)
 ======================================  ==========================
 
-A whole sign-off run on this layout had not finished when this record was
-written.
+3. Sign-off
+===========
+
+A whole sign-off run with ``--record`` was started on this layout at four
+jobs. When this record was written, 23 checks had passed, four were not
+applicable and none had failed. The checks clocks, sdc, constrained,
+exceptions, levels, goals, faults and record had not reported: the timing
+audit that feeds them was still running at both modes' SS corner after
+1 h 40 min (it took 1 h 43 min in run 05). So run 06 has no verdict, and the
+figures file ``runs/signoff.csv`` still holds run 05's figures.
+
+The following lines give the checks that had reported.
+
+::
+
+  PASS  lock placement size structure grid design lvs equiv crossings
+        parasitics electrical slack corners bench coverage routing power
+        rtl macros ir gatesim drc mutants
+  N/A   frozen rebuilt antenna
+  ir:        VDD 11.0 mV (1.57%), VSS 11.4 mV (1.62%), bar 3%
+  electrical 13 of 13 items, both reset ports buffered
+  slack      39 of 39 items; hold at FF +12.8 ps (func), worst in the reports
+  drc        3 of 3 items; no marker in a judged rule
+  mutants    27 of 30 caught (90%), control 19 of 20 (95%)

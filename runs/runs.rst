@@ -74,11 +74,11 @@ use ideal clocks and no wires.
      - `r05 <r05_grid_eco_signoff.rst>`_
    * - 06
      - 0f8cdad
-     - ECO stage, GDS, own checks
+     - ECO stage, GDS, own checks, sign-off without a verdict
      - +18.8 (flow)
      - 0
      - +11.5 (FF, flow)
      - none
-     - 0 (router)
+     - 0 (router); 0 in the kit deck
      - 20,106
      - `r06 <r06_grid_final.rst>`_
