@@ -88,4 +88,5 @@ register file and under 11 mV elsewhere with the first two changes, and about
 The bench used for this run was that of f2c8178. The mutant survivor of the
 valid bits (set 98, way 0) got its check in 6aa7a6e, after this run.
 
-The run was made with ``--record``; its figures are in ``runs/signoff.csv``.
+The run was made with ``--record``; run 06 has since recorded its own figures
+in ``runs/signoff.csv``.

@@ -54,24 +54,18 @@ final netlist against the RTL           EQUIVALENT (exit 0)
 3. Sign-off
 ===========
 
-A whole sign-off run with ``--record`` was started on this layout at four
-jobs. When this record was written, 23 checks had passed, four were not
-applicable and none had failed. The checks clocks, sdc, constrained,
-exceptions, levels, goals, faults and record had not reported: the timing
-audit that feeds them was still running at both modes' SS corner after
-1 h 40 min (it took 1 h 43 min in run 05). So run 06 has no verdict, and the
-figures file ``runs/signoff.csv`` still holds run 05's figures.
-
-The following lines give the checks that had reported.
+The whole sign-off run with ``--record`` on this layout, both modes, took
+2 h 13 min at four jobs and ended SIGNOFF PASS: 28 checks passed and frozen,
+antenna, rebuilt, levels, faults and record had nothing to judge. Its figures
+are in ``runs/signoff.csv``. The following lines are taken from its output.
 
 ::
 
-  PASS  lock placement size structure grid design lvs equiv crossings
-        parasitics electrical slack corners bench coverage routing power
-        rtl macros ir gatesim drc mutants
-  N/A   frozen rebuilt antenna
-  ir:        VDD 11.0 mV (1.57%), VSS 11.4 mV (1.62%), bar 3%
-  electrical 13 of 13 items, both reset ports buffered
-  slack      39 of 39 items; hold at FF +12.8 ps (func), worst in the reports
-  drc        3 of 3 items; no marker in a judged rule
-  mutants    27 of 30 caught (90%), control 19 of 20 (95%)
+  SIGNOFF PASS karst_scr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  PASS  ir           2 of 2 items passed        VDD 11.0 mV (1.57%), VSS 11.4 mV (1.62%), bar 3%
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        39 of 39 items passed      setup +14.4 ps, hold +12.8 ps
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed        27 of 30 (90%), control 19 of 20 (95%)
+  PASS  clocks       10 of 10 items passed      skew 28.6 ps, port skew 10.6 ps
+  figures: power_mw=177.0 cell_area_um2=19979 wire_length_um=1.2162e+06 die_area_um2=38068

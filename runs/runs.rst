@@ -74,10 +74,10 @@ use ideal clocks and no wires.
      - `r05 <r05_grid_eco_signoff.rst>`_
    * - 06
      - 0f8cdad
-     - ECO stage, GDS, own checks, sign-off without a verdict
-     - +18.8 (flow)
+     - ECO stage, GDS, whole sign-off: SIGNOFF PASS
+     - +14.4 (sign-off)
      - 0
-     - +11.5 (FF, flow)
+     - +12.8 (sign-off)
      - none
      - 0 (router); 0 in the kit deck
      - 20,106
