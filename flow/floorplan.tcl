@@ -25,13 +25,16 @@ foreach inst [$block getInsts] {
   set design_area [expr {$design_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 if {[llength $core_size] == 2} {
+  # A frozen outline is given in um and lies on the site and row grid.
   lassign $core_size core_width core_height
+  set core_width  [expr {round($core_width / $site_width) * $site_width}]
+  set core_height [expr {round($core_height / $row_height) * $row_height}]
 } else {
   set core_width  [expr {sqrt($design_area / $core_utilization * $core_aspect)}]
   set core_height [expr {$design_area / $core_utilization / $core_width}]
+  set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 }
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
 set core_x0 $core_margin
 set core_y0 $core_margin

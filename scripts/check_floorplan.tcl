@@ -72,6 +72,19 @@ verdict [expr {abs($utilization - $core_utilization) <= 0.015}] utilization \
 
 set die_w [um [$die dx]]
 set die_h [um [$die dy]]
+
+# The outline is frozen: the core is the one given in the settings, and the
+# die stays within the specification's outline goal.
+set die_area_goal 38100.0
+if {[llength $core_size] == 2} {
+  lassign $core_size frozen_w frozen_h
+  verdict [expr {abs([um [$core dx]] - $frozen_w) < $site_width && abs([um [$core dy]] - $frozen_h) < $row_height}] frozen_core \
+    [format "core %.3f x %.3f um, frozen at %.3f x %.3f um" [um [$core dx]] [um [$core dy]] $frozen_w $frozen_h]
+} else {
+  verdict 0 frozen_core "no frozen core size in the floorplan settings"
+}
+verdict [expr {$die_w * $die_h <= $die_area_goal}] die_area \
+  [format "%.0f um2 (%.3f x %.3f um), goal at most %.0f um2" [expr {$die_w * $die_h}] $die_w $die_h $die_area_goal]
 verdict [expr {abs($die_w / $die_h - $core_aspect) <= 0.05 * $core_aspect}] outline \
   [format "%.2f x %.2f um, long edges north and south" $die_w $die_h]
 

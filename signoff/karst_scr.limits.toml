@@ -85,3 +85,8 @@ max    = 4
 [[goal]]
 figure = "bench_max_zero_hit_latency_cycles"
 max    = 6
+
+# Outline at the RTL freeze: 237.76 x 160.11 um, 62% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max    = 38100

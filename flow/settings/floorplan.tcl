@@ -6,11 +6,12 @@
 # Floorplan
 # =============================================================================
 
-# The core is sized from the utilization target until the outline is frozen,
-# and then given as {width height} in um.
+# The outline is frozen at the RTL freeze: the core below is the one that the
+# 62% utilization target and the 1.5 aspect gave then (die 237.762 x 160.11 um).
+# core_utilization and core_aspect size the core only when core_size is empty.
 set core_utilization 0.62
 set core_aspect      1.5
-set core_size        {}
+set core_size        {233.442 155.79}
 set core_margin      2.16
 
 # Two-clock FIFO rows, north centre and east. The block stands just east of
