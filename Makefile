@@ -140,7 +140,7 @@ $(BUILD)/place_detail/done: $(BUILD)/place_detail/inputs
 cts: $(BUILD)/cts/done
 
 $(BUILD)/cts/inputs: $(BUILD)/place_detail/done FORCE
-	$(call record_inputs,$< flow/cts.tcl flow/query.tcl constraints/skew_schedule.csv \
+	$(call record_inputs,$< flow/cts.tcl flow/query.tcl flow/scan_ports.tcl constraints/tester_budget.tcl constraints/skew_schedule.csv \
 	  $(call STAGE_SETTINGS,synthesis.tcl place.tcl cts.tcl) $(LAYOUT_COMMON) $(wildcard $(LAYOUT_HOOKS)/cts_tree.tcl))
 
 $(BUILD)/cts/done: $(BUILD)/cts/inputs
@@ -160,7 +160,7 @@ $(BUILD)/route/done: $(BUILD)/route/inputs
 eco: $(BUILD)/eco/done
 
 $(BUILD)/eco/inputs: $(BUILD)/route/done FORCE
-	$(call record_inputs,$< flow/eco.tcl flow/routed_reports.tcl $(call STAGE_SETTINGS,synthesis.tcl place.tcl cts.tcl route.tcl eco.tcl) $(LAYOUT_COMMON))
+	$(call record_inputs,$< flow/eco.tcl flow/routed_reports.tcl flow/scan_ports.tcl constraints/tester_budget.tcl $(call STAGE_SETTINGS,synthesis.tcl place.tcl cts.tcl route.tcl eco.tcl) $(LAYOUT_COMMON))
 
 $(BUILD)/eco/done: $(BUILD)/eco/inputs
 	$(call run_layout,eco,$(BUILD)/route/karst_scr.odb)
@@ -205,7 +205,8 @@ check-floorplan: $(BUILD)/place_detail/done
 	  PLACED_DEF=$(BUILD)/place_detail/karst_scr.def \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# A copy of the placed design with one FIFO macro turned R180 must fail.
+# A copy of the placed design with one FIFO macro turned R180 must fail, and
+# so must one whose die is 2 um wider than the frozen outline.
 check-floorplan-bad: $(BUILD)/place_detail/done
 	@mkdir -p $(BUILD)/check_bad
 	awk '!planted && / fakeregfile_64x64 / { planted = sub(/\) F?N ;/, ") S ;") } { print }' \
@@ -217,6 +218,14 @@ check-floorplan-bad: $(BUILD)/place_detail/done
 	  echo "floorplan check passed a flipped macro"; exit 1; \
 	else \
 	  grep -E "^FAIL" $(BUILD)/check_bad/check.log; echo "floorplan check failed on the flipped macro, as it must"; \
+	fi
+	awk '/^DIEAREA/ { $$7 = $$7 + 2000 } { print }' $(BUILD)/place_detail/karst_scr.def > $(BUILD)/check_bad/wide.def
+	@if FLOW_SETTINGS=$(SETTINGS) FLOORPLAN_DEF=$(BUILD)/floorplan/karst_scr.def \
+	  PLACED_DEF=$(BUILD)/check_bad/wide.def \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_bad/wide.log 2>&1; then \
+	  echo "floorplan check passed a die 2 um wider"; exit 1; \
+	else \
+	  grep -E "^FAIL" $(BUILD)/check_bad/wide.log; echo "floorplan check failed on the wider die, as it must"; \
 	fi
 
 # =============================================================================

@@ -2,6 +2,8 @@
 # shift.sdc : scan shift mode constraints, picoseconds and femtofarads
 # -----------------------------------------------------------------------------
 
+source /opt/signoff/sdc.tcl
+
 # =============================================================================
 # Clocks
 # =============================================================================
@@ -47,15 +49,20 @@ set_load 4.0 [all_outputs]
 # Scan ports
 # =============================================================================
 
-# The specification gives the tester's timing no budget, so the scan inputs
-# and outputs are bounded to one core period, far inside the shift period,
-# and have no hold requirement.
-set scan_inputs  [get_ports {scan_in_core* scan_in_mc*}]
-set scan_outputs [get_ports {scan_out_core* scan_out_mc*}]
-set_max_delay 714 -ignore_clock_latency -from $scan_inputs
-set_false_path -hold -from $scan_inputs
-set_max_delay 714 -ignore_clock_latency -to $scan_outputs
-set_false_path -hold -to $scan_outputs
+# The scan ports are clocked by the shift clock of their own pin, with the
+# tester budget as input and output delays, so that setup and hold into the
+# first flop of each chain and at the tester's strobe are timed at SS and FF.
+source constraints/tester_budget.tcl
+set shift_core_outside [at_mean_arrival clk_shift_core]
+set shift_mc_outside   [at_mean_arrival clk_shift_mc]
+set_input_delay  {*}$shift_core_outside -min $tester_scan_in_min [get_ports scan_in_core*]
+set_input_delay  {*}$shift_core_outside -max $tester_scan_in_max [get_ports scan_in_core*]
+set_input_delay  {*}$shift_mc_outside   -min $tester_scan_in_min [get_ports scan_in_mc*]
+set_input_delay  {*}$shift_mc_outside   -max $tester_scan_in_max [get_ports scan_in_mc*]
+set_output_delay {*}$shift_core_outside -max $tester_scan_out_setup       [get_ports scan_out_core*]
+set_output_delay {*}$shift_core_outside -min [expr {-$tester_scan_out_hold}] [get_ports scan_out_core*]
+set_output_delay {*}$shift_mc_outside   -max $tester_scan_out_setup       [get_ports scan_out_mc*]
+set_output_delay {*}$shift_mc_outside   -min [expr {-$tester_scan_out_hold}] [get_ports scan_out_mc*]
 
 # =============================================================================
 # AXI4 and memory-side ports

@@ -5,6 +5,7 @@
 set stage_corners {slow fast}
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/query.tcl
+source [file dirname [info script]]/scan_ports.tcl
 
 set_dont_use $dont_use
 set_wire_rc -clock -layer $clock_wire_layer
@@ -217,6 +218,7 @@ set_propagated_clock [all_clocks]
 # Scan enable is left free here, so that the shift paths into the scan inputs
 # get hold repair with the functional ones.
 unset_case_analysis [get_ports scan_en]
+scan_ports_hold_budget
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
@@ -234,6 +236,7 @@ global_connect
 # =============================================================================
 
 set_case_analysis 0 [get_ports scan_en]
+scan_ports_functional
 estimate_parasitics -placement
 
 foreach corner $stage_corners {

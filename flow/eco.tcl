@@ -7,6 +7,7 @@ set stage_corners {slow fast}
 set clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/query.tcl
+source [file dirname [info script]]/scan_ports.tcl
 
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
@@ -40,11 +41,20 @@ global_route -start_incremental
 # Scan enable is left free, as in the clock tree stage, so that the shift
 # paths are repaired with the functional ones.
 unset_case_analysis [get_ports scan_en]
+scan_ports_hold_budget
 
 # Sign-off extracts with its own rules, which read a few ps of hold worse
 # than the flow's extraction, so hold is repaired to a margin here.
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+
+# A hold buffer can drive a spread of macro pins past the slew limit, so the
+# limits are repaired once more. Hold is repaired again only where that broke
+# it, since a repair without violations pads every narrow endpoint.
+repair_design -slew_margin $eco_slew_margin
+if {[worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+}
 
 # Only new and resized cells may move.
 set locked_cells {}
@@ -63,6 +73,7 @@ foreach inst $locked_cells {
   $inst setPlacementStatus PLACED
 }
 set_case_analysis 0 [get_ports scan_en]
+scan_ports_functional
 
 foreach inst [$block getInsts] {
   set name [$inst getName]

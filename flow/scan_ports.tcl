@@ -1,0 +1,40 @@
+# -----------------------------------------------------------------------------
+# scan_ports.tcl : the tester's hold budget at the scan ports, for repair
+# -----------------------------------------------------------------------------
+
+# The functional constraints bound the scan ports without a hold relation,
+# while the shift mode clocks them with the tester budget. The flow repairs in
+# the functional mode with scan_en free, so during repair the scan ports get
+# the shift mode's minimum delays against the functional clock of the same
+# pin. A hold check compares one edge, so the period does not enter it.
+
+source constraints/tester_budget.tcl
+
+proc scan_ports_hold_budget {} {
+  set core_in  [get_ports scan_in_core*]
+  set mc_in    [get_ports scan_in_mc*]
+  set core_out [get_ports scan_out_core*]
+  set mc_out   [get_ports scan_out_mc*]
+  unset_path_exceptions -hold -from [concat $core_in $mc_in]
+  unset_path_exceptions -hold -to   [concat $core_out $mc_out]
+  set core_outside [at_mean_arrival clk_core]
+  set mc_outside   [at_mean_arrival clk_mc]
+  set_input_delay  {*}$core_outside -min $::tester_scan_in_min $core_in
+  set_input_delay  {*}$mc_outside   -min $::tester_scan_in_min $mc_in
+  set_output_delay {*}$core_outside -min [expr {-$::tester_scan_out_hold}] $core_out
+  set_output_delay {*}$mc_outside   -min [expr {-$::tester_scan_out_hold}] $mc_out
+}
+
+# Back to the functional constraints, for the stage's reports
+proc scan_ports_functional {} {
+  set core_in  [get_ports scan_in_core*]
+  set mc_in    [get_ports scan_in_mc*]
+  set core_out [get_ports scan_out_core*]
+  set mc_out   [get_ports scan_out_mc*]
+  unset_input_delay  -min -clock clk_core $core_in
+  unset_input_delay  -min -clock clk_mc   $mc_in
+  unset_output_delay -min -clock clk_core $core_out
+  unset_output_delay -min -clock clk_mc   $mc_out
+  set_false_path -hold -from [concat $core_in $mc_in]
+  set_false_path -hold -to   [concat $core_out $mc_out]
+}
