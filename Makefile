@@ -173,14 +173,17 @@ $(BUILD)/eco/done: $(BUILD)/eco/inputs
 picture: $(BUILD)/place_detail/karst_scr.png $(BUILD)/eco/karst_scr.png
 
 # The drawing needs about 4 pixels a micron to show the cells. Where
-# ImageMagick is installed the picture is then shrunk to a small one.
+# ImageMagick is installed the pin markers are drawn on it; without it the
+# picture has no pins.
 $(BUILD)/%/karst_scr.png: $(BUILD)/%/done flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_SETTINGS=$(SETTINGS) PICTURE_DEF=$(BUILD)/$*/karst_scr.def \
 	  PICTURE_PNG=$(BUILD)/$*/karst_scr_full.png $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
 	  > $(BUILD)/$*/picture.log 2>&1 || (tail -20 $(BUILD)/$*/picture.log; exit 1)
 	@if convert -version 2>/dev/null | grep -q ImageMagick; then \
-	  convert $(BUILD)/$*/karst_scr_full.png -resize 640x -colors 32 $@; \
+	  convert $(BUILD)/$*/karst_scr_full.png -font DejaVu-Sans-Bold -draw "$$(cat $(BUILD)/$*/karst_scr_full.png.mvg)" \
+	    -colors 64 $@; \
 	else \
+	  echo "ImageMagick is missing: the picture has no pin markers"; \
 	  cp $(BUILD)/$*/karst_scr_full.png $@; \
 	fi
 

@@ -9,13 +9,78 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef -library $lef
 }
 read_def $::env(PICTURE_DEF)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
-# cells, macros and the upper grid, without the rails and vias that hide them
-set hidden {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8}
+# =============================================================================
+# Image
+# =============================================================================
+
+# Macros and the cells' density show once the supply mesh, the signal wires
+# and the tap and fill cells are hidden. The image covers the die and a
+# margin, so that a micron maps to a fixed number of pixels.
+set die    [$block getDieArea]
+set margin 6.0
+set x0 [expr {[$die xMin] / double($dbu) - $margin}]
+set y0 [expr {[$die yMin] / double($dbu) - $margin}]
+set x1 [expr {[$die xMax] / double($dbu) + $margin}]
+set y1 [expr {[$die yMax] / double($dbu) + $margin}]
+set width  1000
+set scale  [expr {$width / ($x1 - $x0)}]
+set height [expr {round(($y1 - $y0) * $scale)}]
+
 set options {}
-foreach layer $hidden {
-  lappend options -display_option [list Layers/$layer false]
+foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Nets/Reset Nets/Analog Instances/Physical/*} {
+  lappend options -display_option [list $control false]
 }
-lappend options -display_option {Instances/Physical/* false}
+save_image -area [list $x0 $y0 $x1 $y1] -width $width {*}$options $::env(PICTURE_PNG)
 
-save_image -width 1000 {*}$options $::env(PICTURE_PNG)
+# =============================================================================
+# Pin markers
+# =============================================================================
+
+# The pins are far smaller than a pixel. Their places are written as drawing
+# commands for ImageMagick, a colour for each interface, with its name.
+set pin_groups {
+  AXI4    #ff4040 axi_*
+  memory  #40a0ff mc_*
+  scan    #ffd000 scan_*
+  {clock and reset} #ff40ff {clk_* rst_*}
+}
+set draw [open $::env(PICTURE_PNG).mvg w]
+puts $draw "stroke-width 0"
+foreach {label colour patterns} $pin_groups {
+  set count 0
+  puts $draw "fill '$colour'"
+  foreach bterm [$block getBTerms] {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { set matched 1 }
+    }
+    if {!$matched} continue
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      set x [expr {(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x0) * $scale}]
+      set y [expr {$height - (([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y0) * $scale}]
+      puts $draw [format "rectangle %.1f,%.1f %.1f,%.1f" [expr {$x - 2}] [expr {$y - 2}] [expr {$x + 2}] [expr {$y + 2}]]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no pin matches the group $label ($patterns)"
+  }
+}
+
+# a legend of the colours, in the south-east corner
+set legend_x [expr {$width - 230}]
+set legend_y [expr {$height - 44 - 22 * ([llength $pin_groups] / 3 - 1)}]
+puts $draw "fill '#000000c0'"
+puts $draw [format "rectangle %d,%d %d,%d" [expr {$legend_x - 10}] [expr {$legend_y - 24}] [expr {$width - 30}] [expr {$height - 30}]]
+puts $draw "font-size 16"
+foreach {label colour patterns} $pin_groups {
+  puts $draw "fill '$colour'"
+  puts $draw [format "rectangle %d,%d %d,%d" $legend_x [expr {$legend_y - 12}] [expr {$legend_x + 12}] $legend_y]
+  puts $draw [format "text %d,%d '%s pins'" [expr {$legend_x + 20}] $legend_y $label]
+  incr legend_y 22
+}
+close $draw
