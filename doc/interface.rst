@@ -45,6 +45,24 @@ scan_out_mc        out  2      clk_shift_mc    scan outputs of the memory-side c
 The scan outputs are tied low in the RTL and are connected when the chains
 are stitched. In the functional mode ``scan_en`` must be 0.
 
+In shift mode the tester drives both clock pins with a 10-ns shift clock
+(clk_shift_core on clk_core, clk_shift_mc on clk_mc). The scan ports are timed
+against the shift clock of their domain, counted from the mean clock arrival
+at that domain's registers, with the tester budget in the following table.
+
+=======================  =========  =========================================
+Item                     Value      Meaning
+=======================  =========  =========================================
+scan input, earliest     0 ps       input changes no earlier than the edge
+scan input, latest       3,000 ps   input is valid 3 ns after the edge
+scan output, strobe      4,000 ps   output is sampled 4 ns before the next edge
+scan output, hold        100 ps     previous value is held 100 ps after the edge
+=======================  =========  =========================================
+
+The shift mode is timed at SS for setup and at FF for hold with this budget.
+In the functional mode the chains are idle, so the scan ports are only
+bounded to one core period there, with no hold requirement.
+
 2.2 AXI write channels
 ----------------------
 
