@@ -819,27 +819,27 @@ ends on the first stage of a synchronizer.
 --------------
 
 The outline is 1.5:1, with the long edges north and south, and its size
-follows from 62% utilization over the cells and macros. The figures below are
-from the synthesis at three engines that was laid out in run 03 (81,567
-cells). The following table derives the core.
+follows from 62% utilization over the cells and macros. It was derived from
+the synthesis at the RTL freeze (commit 618b29b, three engines, 90,036 cells)
+and frozen then: the floorplan settings give the core as its width and
+height, and the floorplan check fails any other core or a die over
+38,100 um2. The following table derives the core.
 
 =================================================  ==============
 Item                                               Value
 =================================================  ==============
-standard cells, 81,567                             13,520 um2
+cells and macros at the floorplan                  22,521.6 um2
 macros, 2 x 1,404.48 + 702.24 + 16 x 234.08        7,256 um2
-core area at 62%, (13,520 + 7,256) / 0.62          33,510 um2
-width, sqrt(1.5 x 33,510), to the 0.054-um site    224.21 um
-height, 33,510 / 224.21, to the 0.27-um row        149.58 um
-utilization, 20,776 / (224.21 x 149.58)            61.9%
-die, core and a 2.16-um margin on each side        228.53 x 153.90 um
+core area at 62%, 22,521.6 / 0.62                  36,325 um2
+width, sqrt(1.5 x 36,325), to the 0.054-um site    233.442 um
+height, 36,325 / 233.442, to the 0.27-um row       155.79 um
+utilization, 22,521.6 / (233.442 x 155.79)         61.9%
+die, core and a 2.16-um margin on each side        237.762 x 160.11 um
+die area                                           38,068 um2
 =================================================  ==============
 
-The core is 224.21 x 149.58 um. Outside the macros the cell density is about
-51%, which leaves room for the pin channels and the keep-outs around the
-macros. The outline is not frozen yet. The cell count has grown since run 03
-(section 3.1), and the outline is derived again in the same way from the
-synthesis at RTL freeze and frozen then.
+Outside the macros the cell density is about 52%, which leaves room for the
+pin channels and the keep-outs around the macros.
 
 11.2 Regions
 ------------
