@@ -62,13 +62,13 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=smoke",
+   "+test=smoke,flush",
    "+test=workload",
+   "+test=write_rate",
    "+test=latency",
    "+test=ordering",
    "+test=backpressure",
    "+test=errors",
-   "+test=flush",
    "+test=reset_core +verilator+rand+reset+2",
    "+test=reset_mc +verilator+rand+reset+2",
    "+test=reset_both +verilator+rand+reset+2",

@@ -808,6 +808,58 @@ module karst_scr_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // write_rate: sustained sparse-tile writes with AW and W kept full
+  // --------------------------------------------------------------------------
+
+  // One sparse write to every tile of the pool, then read-back and a check
+  // of the stored forms. Gives the W bytes taken per cycle in a window that
+  // leaves out the first line and the last 16 writes.
+  task automatic write_stream(string what, output real throughput);
+    int     first = 64;
+    int     last  = first + (2 * pool.size() - 32 - first) / (2 * ENGINES) * (2 * ENGINES);
+    longint first_cycle;
+    longint last_cycle;
+
+    u_axi.w_cycles.delete();
+    u_axi.record_w = 1;
+    foreach (pool[index]) begin
+      void'(write_of(8'(index % 16), pool[index], random.tile_with(random.range(1, SPARSE_LIMIT))));
+    end
+    wait_quiet(what, 40000);
+    u_axi.record_w = 0;
+
+    first_cycle = u_axi.w_cycles[first];
+    last_cycle  = u_axi.w_cycles[last];
+    throughput  = real'((last - first) * 64) / real'(last_cycle - first_cycle);
+    note($sformatf("%s: %0.2f B a cycle, W beats %0d to %0d in %0d cycles", what, throughput, first, last,
+                   last_cycle - first_cycle));
+
+    read_pool(16);
+    wait_quiet({what, ", read-back"});
+    flush(0, {what, ", flush"});
+    check_memory(what);
+  endtask
+
+  // The first pass meets each line uncached, as a sequential stream does.
+  // The second rewrites the same tiles with their lines in the cache.
+  task automatic test_write_rate();
+    real streamed;
+    real resident;
+
+    u_hbm.latency_ns = 75.0;
+    set_base('0);
+    for (int line = 300; line < 316; line++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        pool.push_back(tile_at(line, slot));
+      end
+    end
+
+    write_stream("writes to uncached lines", streamed);
+    write_stream("rewrites of cached lines", resident);
+    $display("FIGURE sparse_write_bytes_per_cycle %0.2f", streamed);
+  endtask
+
+  // --------------------------------------------------------------------------
   // latency: zero-tile hits beside dense reads, updates and fills
   // --------------------------------------------------------------------------
 
@@ -1515,13 +1567,46 @@ module karst_scr_tb;
   // Run
   // ==========================================================================
 
+  // A run can name several tests, separated by commas. Each later test
+  // starts from both resets, a new model and the settings of a fresh run.
+  task automatic start_over();
+    assert_resets(1, 1);
+    release_resets(1, 1);
+    model        = new();
+    u_axi.model  = model;
+    random       = new(longint'(seed) * 7919 + 17);
+    u_axi.random = new(longint'(seed) * 104729 + 3);
+    u_hbm.random = new(longint'(seed) * 15485863 + 5);
+    pool.delete();
+
+    u_hbm.latency_ns          = 40.0;
+    u_hbm.cmd_ready_percent   = 100;
+    u_hbm.wdata_ready_percent = 100;
+    u_hbm.ready_after_valid   = 0;
+    u_axi.ar_gap_percent      = 0;
+    u_axi.aw_gap_percent      = 0;
+    u_axi.w_gap_percent       = 0;
+    u_axi.rready_percent      = 100;
+    u_axi.bready_percent      = 100;
+    u_axi.rready_hold         = 0;
+    cycles(100);
+  endtask
+
   initial begin
     static real watchdog_us = 150.0;
+    string      names [$];
+    int         from = 0;
 
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
-    test_name = test;
+    for (int at = 0; at <= test.len(); at++) begin
+      if (at == test.len() || test[at] == ",") begin
+        names.push_back(test.substr(from, at - 1));
+        from = at + 1;
+      end
+    end
+    test_name = names[0];
     random = new(longint'(seed) * 7919 + 17);
     u_axi.random = new(longint'(seed) * 104729 + 3);
     u_hbm.random = new(longint'(seed) * 15485863 + 5);
@@ -1547,25 +1632,32 @@ module karst_scr_tb;
     release_resets(1, 1);
     cycles(100);
 
-    case (test)
-      "smoke":        test_smoke();
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "ordering":     test_ordering();
-      "backpressure": test_backpressure();
-      "errors":       test_errors();
-      "flush":        test_flush();
-      "reset_core":   test_reset_core();
-      "reset_mc":     test_reset_mc();
-      "reset_both":   test_reset_both();
-      "random":       test_random();
-      default:        fail($sformatf("unknown test %s", test));
-    endcase
+    foreach (names[index]) begin
+      if (index != 0) begin
+        start_over();
+      end
+      test_name = names[index];
+      case (names[index])
+        "smoke":        test_smoke();
+        "workload":     test_workload();
+        "write_rate":   test_write_rate();
+        "latency":      test_latency();
+        "ordering":     test_ordering();
+        "backpressure": test_backpressure();
+        "errors":       test_errors();
+        "flush":        test_flush();
+        "reset_core":   test_reset_core();
+        "reset_mc":     test_reset_mc();
+        "reset_both":   test_reset_both();
+        "random":       test_random();
+        default:        fail($sformatf("unknown test %s", names[index]));
+      endcase
 
-    wait_quiet("end of test");
-    note($sformatf("%0d reads and %0d writes checked, %0d R beats; controller took %0d reads and %0d writes, dropped %0d returns in resets",
-                   model.reads_completed, model.writes_completed, model.beats_seen, u_hbm.reads_taken, u_hbm.writes_done,
-                   u_hbm.dropped));
+      wait_quiet("end of test");
+      note($sformatf("%0d reads and %0d writes checked, %0d R beats; controller took %0d reads and %0d writes, dropped %0d returns in resets",
+                     model.reads_completed, model.writes_completed, model.beats_seen, u_hbm.reads_taken, u_hbm.writes_done,
+                     u_hbm.dropped));
+    end
     finish_run();
   end
 

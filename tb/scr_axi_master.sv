@@ -57,6 +57,7 @@ module scr_axi_master (
   int unsigned  rready_percent = 100;
   int unsigned  bready_percent = 100;
   bit           rready_hold    = 0;
+  bit           record_w       = 0;
   int unsigned  read_limit     = 128;
   scr_random    random         = new(2);
   scr_ref_model model          = null;
@@ -69,6 +70,7 @@ module scr_axi_master (
   axi_request  aw_queue [$];
   axi_request  w_queue  [$];
   int unsigned w_beat        = 0;
+  longint      w_cycles [$];
   longint      cycle         = 0;
   longint      ar_handshakes = 0;
   bit          enabled       = 0;
@@ -151,6 +153,9 @@ module scr_axi_master (
         model.write_accepted(aw_queue.pop_front());
       end
       if (wvalid && wready) begin
+        if (record_w) begin
+          w_cycles.push_back(cycle);
+        end
         w_beat++;
         if (w_beat == w_queue[0].beats()) begin
           model.write_data_sent(w_queue.pop_front());
