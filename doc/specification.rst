@@ -350,8 +350,19 @@ the engines.
 
 The compressors give the same 16 B per engine and cycle on writes, 48 B at
 three engines. The intake accepts at most one AW burst every two cycles and
-at most two W beats every three cycles. Writes are therefore limited by W to
-one tile every three cycles, about 43 B per core cycle.
+at most two W beats every three cycles, which alone would limit writes to one
+tile every three cycles, about 43 B per core cycle.
+
+Sustained writes fall well short of both figures, which is a known
+limitation of the frozen RTL. The bench's write_rate run keeps AW and W full
+and B ready, and measures 16.5 B per core cycle for a sequential stream of
+sparse tiles whose metadata lines are not cached, and 31.5 B when the same
+tiles are written again with their lines cached. The commit head merges one
+state update at a time, in about four core cycles, so writes commit at one
+tile every four cycles (32 B a cycle) before the intake's limit is reached.
+An update whose line is not cached also holds the commit head for its fill,
+because updates start no prefetch. Raising the write rate (a prefetch for
+updates, and more than one update in flight) is later work on the RTL.
 
 6.2 Memory-side load
 --------------------
