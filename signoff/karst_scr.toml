@@ -92,3 +92,22 @@ reason = "B answers only OKAY (00) and SLVERR (10), so bit 0 is always 0"
 what   = "unread_input"
 names  = ["mc_rdata_last"]
 reason = "the memory side counts the beats of each read command itself, so the controller's last flag is not needed"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/cases/merge_bypass_removed.patch"
+fails = "bench"
+
+# The crossing check reads only the netlist, so synthesis and an unplaced DEF
+# of its netlist stand in for the layout.
+[[fault]]
+patch = "tests/cases/gray_sync_one_stage.patch"
+build = "test ! -L build && make synth THREADS=2 && openroad -no_init -exit tests/cases/netlist_def.tcl"
+fails = "crossings:synchroniser/u_mem_port.link_request_q"
+
+[[fault]]
+patch = "tests/cases/held_read_early.patch"
+fails = "bench"
