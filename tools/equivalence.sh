@@ -4,11 +4,15 @@
 # ----------------------------------------------------------------------------
 # usage: tools/equivalence.sh NETLIST STAGES_DIR OUT_DIR ENGINES THREADS [PORT..]
 # Each PORT is an output that the netlist drives from its scan chains. It is
-# taken off the reference and off the copy of the netlist, and scan_en is held
-# low. eqcheck refuses paths through links and inputs in its working folder,
-# so the job runs in the real OUT_DIR with its inputs one folder below.
+# taken off both references and off the copy of the netlist, and scan_en is
+# held low. eqcheck refuses paths through links and inputs in its working
+# folder, so the jobs run in the real OUT_DIR with their inputs one folder
+# below.
 
 set -euo pipefail
+
+# A step that fails before the jobs must not read as a difference (exit 1)
+trap 'echo "equivalence: setup failed" >&2; exit 5' ERR
 
 netlist=$(realpath "$1")
 stages=$(realpath "$2")
@@ -19,9 +23,10 @@ threads="$5"
 shift 5
 scan_ports=("$@")
 root=$(pwd)
+edit="${root}/tools/equivalence_edit.py"
 
-rm -rf "${out}/in" "${out}/out"
-mkdir -p "${out}/in" "${out}/out"
+rm -rf "${out}/in" "${out}/out" "${out}/out_paired"
+mkdir -p "${out}/in" "${out}/out" "${out}/out_paired"
 
 # Libraries: the slow cells and the macros, as synthesis read them
 libraries=$(tclsh <<EOF
@@ -46,27 +51,42 @@ gatesyn ref --top karst_scr -G "ENGINES=${engines}" "${lib_flags[@]}" "${remove_
   -o "${out}/in/ref.v" --findings "${out}/in/findings.txt" ${rtl} > "${out}/ref.log" 2>&1
 
 # Netlist copy, scan outputs turned into plain wires
-python3 - "${netlist}" "${out}/in/net.v" "${scan_ports[@]}" <<'EOF'
-import re
-import sys
-
-source, target, ports = sys.argv[1], sys.argv[2], sys.argv[3:]
-text = open(source).read()
-header_end = text.index(");")
-header = text[:header_end]
-for port in ports:
-    header, count = re.subn(r",\s*" + re.escape(port) + r"\b", "", header)
-    if count != 1:
-        sys.exit(f"port {port} not in the header of {source}")
-text = header + text[header_end:]
-for port in ports:
-    pattern = r"^(\s*)output(\s*\[[^\]]+\])?\s+" + re.escape(port) + r"\s*;"
-    text, count = re.subn(pattern, r"\1wire\2 " + port + ";", text, flags=re.M)
-    if count != 1:
-        sys.exit(f"port {port} not declared in {source}")
-open(target, "w").write(text)
-EOF
+python3 "${edit}" ports "${netlist}" "${out}/in/net.v" "${scan_ports[@]}"
 cp -r "${stages}" "${out}/in/stages"
+
+# Paired reference: the mapped stage of synthesis, whose flip-flops take the
+# cells and names that the register record gives them in the netlist. With
+# the stage's own word-level flip-flops the pairs differ in polarity, and
+# under polarity: either eqcheck leaves every difference open (exit 2).
+python3 "${edit}" pair "${stages}/mapped.v" "${stages}/ladder.txt" "${netlist}" "${out}/in/stage.v"
+python3 "${edit}" ports "${out}/in/stage.v" "${out}/in/paired.v" "${scan_ports[@]}"
+rm "${out}/in/stage.v"
+
+# =============================================================================
+# Jobs
+# =============================================================================
+
+# Register by register against the stage. The stage already holds the values
+# that synthesis chose for the x of the RTL, so no x is left to excuse, and a
+# wrong gate shows at the data pin of its register without a search from reset.
+cat > "${out}/paired.yaml" <<EOF
+input_paths:
+  - ['in/paired.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'karst_scr'
+verilog_design2_top: 'karst_scr'
+liberty_files: [${lib_list}]
+registers: paired
+coarse_cells: true
+clock: ['clk_core', 'clk_mc']
+control_rule: off
+constants: {scan_en: 0}
+threads: ${threads}
+budget_wall_s: ${EQUIVALENCE_BUDGET:-1200}
+budget_rss_gb: ${EQUIVALENCE_MEMORY_GB:-16}
+report_json: out_paired/report.json
+log_file: out_paired/eqcheck.log
+EOF
 
 # The reference holds x where the response queue (80 entries) and the return
 # tag queue of the memory port (72 entries) are read past their ends, as the
@@ -96,8 +116,30 @@ report_json: out/report.json
 log_file: out/eqcheck.log
 EOF
 
+# =============================================================================
+# Runs
+# =============================================================================
+
+trap - ERR
 cd "${out}"
-status=0
-eqcheck --config job.yaml > out/run.txt 2>&1 || status=$?
-grep -E "Verdict" out/run.txt || tail -5 out/run.txt
-exit "${status}"
+paired=0
+eqcheck --config paired.yaml > out_paired/run.txt 2>&1 || paired=$?
+echo "paired with the stage: $(grep -o 'Verdict: .*' out_paired/run.txt || tail -1 out_paired/run.txt)"
+
+# A difference found register by register decides the run. The free search
+# from reset would only spend its budget on it.
+if [ "${paired}" -eq 1 ]; then
+  exit 1
+fi
+
+free=0
+eqcheck --config job.yaml > out/run.txt 2>&1 || free=$?
+echo "against the RTL: $(grep -o 'Verdict: .*' out/run.txt || tail -1 out/run.txt)"
+
+# A difference counts before a job that stayed open
+if [ "${free}" -eq 1 ]; then
+  exit 1
+elif [ "${paired}" -ne 0 ]; then
+  exit "${paired}"
+fi
+exit "${free}"
