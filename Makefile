@@ -16,6 +16,7 @@ KLAYOUT  ?= klayout
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include tools/equivalence.mk
 include tools/checks.mk
 include scripts/figures.mk
 -include protocol/model.mk
