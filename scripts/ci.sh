@@ -47,6 +47,15 @@ function_pid=$!
 
 # Layout at full size, through the last repair on the routed database
 step flow make -j1 THREADS="${threads}" ci-flow
+
+# The project's faults need the layout's netlist for their clean run, so they
+# start once it is built, beside the checks below.
+faults_log=build/ci/signoff_faults.log
+faults_start=$SECONDS
+echo "=== signoff_faults (beside the checks)"
+signoff run signoff/karst_scr.toml -j 2 --only faults --out build/signoff/ci_faults \
+  > "${faults_log}" 2>&1 &
+faults_pid=$!
 step floorplan_check make check-floorplan
 step flow_reports make check-flow-reports
 step figures make THREADS="${threads}" check-figures
@@ -64,9 +73,20 @@ else
   tail -n 25 "${function_log}"
 fi
 
+if wait "${faults_pid}"; then
+  passed=$((passed + 1))
+  echo "--- signoff_faults passed in $((SECONDS - faults_start)) s"
+else
+  failed=$((failed + 1))
+  failures+=("signoff_faults")
+  echo "--- signoff_faults FAILED in $((SECONDS - faults_start)) s, last lines of ${faults_log}:"
+  tail -n 25 "${faults_log}"
+fi
+
 # Equivalence of the synthesized and the final netlist with the RTL
 step equivalence make THREADS="${threads}" equivalence
 step equivalence_layout make THREADS="${threads}" equivalence-layout
+step equivalence_faults make THREADS="${threads}" equivalence-bad equivalence-bad-nand equivalence-bad-scan
 
 echo
 if [ "${failed}" -gt 0 ]; then
