@@ -880,13 +880,14 @@ Southwest corner         clk_core and rst_core_n
 
 The memory-side pins sit on the north edge, facing the controller, and the
 AXI pins on the south edge, facing the network on chip. The scan pins of the
-core domain and ``scan_en`` sit on the south edge next to clk_core, and the
-scan pins of the memory-side domain on the north edge next to clk_mc.
+core domain and ``scan_en`` sit low on the west edge, near clk_core at the
+southwest corner, and the scan pins of the memory-side domain on the north
+edge next to clk_mc.
 
 The pin counts are given in the following table. At one pin every two M5
 tracks (0.096 um) the AXI pins need 118 um, which fits between the metadata
-column and the east edge. Pins are spread over M5 and M7 to ease their escape
-routing.
+column and the east edge. Pins on the north and south edges are on M5, and
+those on the west edge on M4.
 
 =========================================  =====  ================  ==========
 Group                                      Pins   Edge              Edge used
@@ -895,7 +896,7 @@ AW, W and AR                               693    south, west       67 um
 R and B                                    537    south, east       52 um
 command and write data                     556    north, west       53 um
 read data                                  515    north, east       49 um
-clocks, resets, scan                       25     corners, centres
+clocks, resets, scan                       25     see above
 =========================================  =====  ================  ==========
 
 11.4 Macro placement
