@@ -42,6 +42,10 @@ step reset_x make check-reset-x
 step equivalence make THREADS="${threads}" equivalence
 step equivalence_layout make THREADS="${threads}" equivalence-layout
 
+# Hand-off views, which the rebuilt check compares with the committed ones
+step views make THREADS="${threads}" views
+step check_views make THREADS="${threads}" check-views
+
 # Every check of the sign-off command, both modes
 step signoff signoff run signoff/karst_scr.toml -j "${jobs}" --out "${out}" ${SIGNOFF_RECORD:+--record}
 grep -E "^(PASS|FAIL|OPEN|N/A|ERROR)|^SIGNOFF" "build/signoff_checks/signoff.log" || true

@@ -94,6 +94,18 @@ names  = ["mc_rdata_last"]
 reason = "the memory side counts the beats of each read command itself, so the controller's last flag is not needed"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/karst_scr.lef"
+built     = "build/views/karst_scr.lef"
+
+[[rebuilt]]
+committed = "views/karst_scr_*.lib"
+built     = "build/views/karst_scr_*.lib"
+
+# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 

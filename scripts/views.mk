@@ -1,0 +1,174 @@
+# -----------------------------------------------------------------------------
+# views.mk : hand-off views of the signed-off layout
+# -----------------------------------------------------------------------------
+
+.PHONY: views views-commit check-views check-views-bad
+
+VIEWS          := $(BUILD)/views
+VIEWS_STAGE    := $(BUILD)/eco
+VIEWS_SAVED    := views
+VIEWS_SCHEDULE := constraints/skew_schedule.csv
+VIEWS_COMMON   := flow/load.tcl $(SETTINGS) flow/settings/platform.tcl flow/settings/views.tcl tools/tools.mk
+
+# Flow corner of each view suffix
+VIEWS_CORNER_ss := slow
+VIEWS_CORNER_ff := fast
+
+views: $(addprefix $(VIEWS)/karst_scr, .gds .lef .v _ss.spef _ff.spef _ss.lib _ff.lib _skew.csv \
+  _func_ss.sdc _func_ff.sdc _shift_ss.sdc _shift_ff.sdc)
+
+# =============================================================================
+# Layout, netlist and parasitics
+# =============================================================================
+
+$(VIEWS)/karst_scr.gds: $(VIEWS_STAGE)/karst_scr.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/karst_scr.v: $(VIEWS_STAGE)/done
+	@mkdir -p $(@D)
+	cp $(VIEWS_STAGE)/karst_scr.v $@
+
+# The kit has one set of extraction rules, so the slow and the fast SPEF are
+# copies of the same extraction.
+$(VIEWS)/karst_scr_%.spef: $(VIEWS_STAGE)/done
+	@mkdir -p $(@D)
+	cp $(VIEWS_STAGE)/karst_scr.spef $@
+
+# =============================================================================
+# Abstract
+# =============================================================================
+
+$(VIEWS)/karst_scr.lef: $(VIEWS_STAGE)/done flow/views_abstract.tcl $(VIEWS_COMMON)
+	@mkdir -p $(VIEWS)/logs
+	STAGE_IN=$(VIEWS_STAGE)/karst_scr.odb STAGE_OUT=$(VIEWS) FLOW_SETTINGS=$(SETTINGS) FLOW_SDC=$(SDC) \
+	  LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_THREADS=$(THREADS) VIEWS_OUT=$@ \
+	  $(LAYOUT) flow/views_abstract.tcl > $(VIEWS)/logs/abstract.log 2>&1 \
+	  || (tail -20 $(VIEWS)/logs/abstract.log; exit 1)
+	@tail -1 $(VIEWS)/logs/abstract.log
+
+# =============================================================================
+# Timing models
+# =============================================================================
+
+# The models see the functional constraints without drivers and port delays.
+# A driving cell on the clock ports would be counted into every arc, and the
+# port delays are the neighbours' share of the period.
+$(VIEWS)/model/func.sdc: $(SDC)
+	@mkdir -p $(@D)
+	grep -v -E '^\s*set_(driving_cell|input_delay|output_delay)\b' $< > $@
+	@if grep -q -E 'set_(driving_cell|input_delay|output_delay)' $@; then \
+	  echo "$@ still sets a driver or a port delay"; rm -f $@; exit 1; \
+	fi
+
+$(VIEWS)/karst_scr_%.lib: $(VIEWS_STAGE)/done $(VIEWS)/model/func.sdc $(VIEWS)/karst_scr_%.spef \
+  flow/views_model.tcl $(VIEWS_COMMON) $(wildcard $(LAYOUT_HOOKS)/views_model.tcl)
+	@mkdir -p $(VIEWS)/logs
+	STAGE_IN=$(VIEWS_STAGE)/karst_scr.odb STAGE_OUT=$(VIEWS) FLOW_SETTINGS=$(SETTINGS) FLOW_SDC=$(VIEWS)/model/func.sdc \
+	  LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_THREADS=$(THREADS) VIEWS_CORNER=$(VIEWS_CORNER_$*) \
+	  VIEWS_SPEF=$(VIEWS)/karst_scr_$*.spef VIEWS_OUT=$@ \
+	  $(LAYOUT) flow/views_model.tcl > $(VIEWS)/logs/model_$*.log 2>&1 \
+	  || (tail -20 $(VIEWS)/logs/model_$*.log; exit 1)
+
+# =============================================================================
+# Constraints and skew schedule
+# =============================================================================
+
+# They are written in the sign-off timer, whose reading of a reference pin
+# they reproduce. The router's timer takes an output's -max delay from the
+# pin's early arrival with a common path credit, sign-off from its late one.
+# $(1) mode, $(2) view suffix
+define views_constraints
+$(VIEWS)/karst_scr_$(1)_$(2).sdc $(if $(filter func,$(1)),$(VIEWS)/parts/skew_$(2).csv) &: \
+  $(VIEWS_STAGE)/done $(VIEWS)/karst_scr_$(2).spef constraints/$(1).sdc constraints/tester_budget.tcl \
+  $(VIEWS_SCHEDULE) flow/views_sdc.tcl $(VIEWS_COMMON)
+	@mkdir -p $(VIEWS)/logs $(VIEWS)/parts
+	VIEWS_DEF=$(VIEWS_STAGE)/karst_scr.def VIEWS_SPEF=$(VIEWS)/karst_scr_$(2).spef FLOW_SETTINGS=$(SETTINGS) \
+	  FLOW_SDC=constraints/$(1).sdc FLOW_THREADS=$(THREADS) VIEWS_CORNER=$(VIEWS_CORNER_$(2)) \
+	  VIEWS_OUT=$(VIEWS)/karst_scr_$(1)_$(2).sdc \
+	  $(if $(filter func,$(1)),VIEWS_SKEW_OUT=$(VIEWS)/parts/skew_$(2).csv VIEWS_SKEW_SCHEDULE=$(VIEWS_SCHEDULE)) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/views_sdc.tcl > $(VIEWS)/logs/sdc_$(1)_$(2).log 2>&1 \
+	  || (tail -20 $(VIEWS)/logs/sdc_$(1)_$(2).log; exit 1)
+endef
+$(foreach mode,func shift,$(foreach suffix,ss ff,$(eval $(call views_constraints,$(mode),$(suffix)))))
+
+$(VIEWS)/karst_scr_skew.csv: $(VIEWS)/parts/skew_ss.csv $(VIEWS)/parts/skew_ff.csv
+	printf '%s\n' \
+	  '# ----------------------------------------------------------------------------' \
+	  '# karst_scr_skew.csv : skew schedule as signed off, generated' \
+	  '# ----------------------------------------------------------------------------' \
+	  '# Generated by make views (flow/views_sdc.tcl, func mode) from' \
+	  '# constraints/skew_schedule.csv. A measured offset is the clock arrival at the' \
+	  '# macro pin, midway between early and late, less the mean arrival at the' \
+	  '# registers of the same clock.' \
+	  'instance,clock,corner,listed_ps,measured_ps' > $@.new
+	cat $^ >> $@.new
+	mv $@.new $@
+
+# =============================================================================
+# Committed views
+# =============================================================================
+
+# Sign-off builds the views again and holds these copies equal to them.
+views-commit: $(addprefix $(VIEWS)/karst_scr, .lef _ss.lib _ff.lib)
+	@mkdir -p $(VIEWS_SAVED)
+	cp $^ $(VIEWS_SAVED)/
+
+# =============================================================================
+# Models against the flat layout
+# =============================================================================
+
+CHECK_VIEWS := $(VIEWS)/check
+
+# A few ports of each interface, with the clock their budget counts from
+VIEWS_CHECK_PORTS := \
+  axi_awaddr[3] clk_core  axi_wdata[0] clk_core  axi_wdata[357] clk_core  axi_arvalid clk_core \
+  axi_rready clk_core  axi_rdata[5] clk_core  axi_rdata[511] clk_core  axi_arready clk_core \
+  axi_bvalid clk_core \
+  mc_rdata_data[0] clk_mc  mc_rdata_data[511] clk_mc  mc_cmd_ready clk_mc  mc_rdata_valid clk_mc \
+  mc_wdata_data[0] clk_mc  mc_wdata_data[511] clk_mc  mc_cmd_valid clk_mc  mc_cmd_addr[20] clk_mc \
+  rst_core_n clk_core  rst_mc_n clk_mc \
+  scan_in_core[0] clk_core  scan_in_core[7] clk_core  scan_in_mc[1] clk_mc \
+  scan_out_core[0] clk_core  scan_out_core[7] clk_core  scan_out_mc[1] clk_mc
+
+# $(1) flat or model, $(2) view suffix, $(3) figures, $(4) Liberty model
+define check_views_run
+	@mkdir -p $(CHECK_VIEWS)
+	CHECK_SOURCE=$(1) VIEWS_CORNER=$(VIEWS_CORNER_$(2)) FLOW_SETTINGS=$(SETTINGS) FLOW_THREADS=$(THREADS) \
+	  FLOW_SDC=$(VIEWS)/model/func.sdc CHECK_PORTS='$(VIEWS_CHECK_PORTS)' CHECK_OUT=$(3) \
+	  CHECK_DEF=$(VIEWS_STAGE)/karst_scr.def CHECK_SPEF=$(VIEWS)/karst_scr_$(2).spef \
+	  CHECK_LEF=$(VIEWS)/karst_scr.lef CHECK_MODEL=$(4) CHECK_WRAPPER=$(basename $(3)).v \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_views.tcl > $(basename $(3)).log 2>&1 \
+	  || (tail -20 $(basename $(3)).log; exit 1)
+endef
+
+$(CHECK_VIEWS)/flat_%.txt: $(VIEWS_STAGE)/done $(VIEWS)/karst_scr_%.spef $(VIEWS)/model/func.sdc \
+  scripts/check_views.tcl flow/settings/platform.tcl
+	$(call check_views_run,flat,$*,$@)
+
+$(CHECK_VIEWS)/model_%.txt: $(VIEWS)/karst_scr_%.lib $(VIEWS)/karst_scr.lef $(VIEWS)/model/func.sdc \
+  scripts/check_views.tcl flow/settings/platform.tcl
+	$(call check_views_run,model,$*,$@,$<)
+
+check-views: $(addprefix $(CHECK_VIEWS)/, flat_ss.txt model_ss.txt flat_ff.txt model_ff.txt)
+	python3 scripts/check_views.py compare --report $(CHECK_VIEWS)/report.txt \
+	  ss:$(CHECK_VIEWS)/flat_ss.txt:$(CHECK_VIEWS)/model_ss.txt \
+	  ff:$(CHECK_VIEWS)/flat_ff.txt:$(CHECK_VIEWS)/model_ff.txt
+
+# A copy of the SS model whose hold arc at axi_awaddr[3] is 5 ps longer must
+# fail, on that arc.
+CHECK_VIEWS_BAD := $(CHECK_VIEWS)/bad
+
+check-views-bad: $(CHECK_VIEWS)/flat_ss.txt $(VIEWS)/karst_scr_ss.lib $(VIEWS)/karst_scr.lef $(VIEWS)/model/func.sdc
+	@rm -rf $(CHECK_VIEWS_BAD) && mkdir -p $(CHECK_VIEWS_BAD)
+	python3 scripts/check_views.py plant --liberty $(VIEWS)/karst_scr_ss.lib --pin 'axi_awaddr[3]' \
+	  --timing-type hold_rising --shift 5 --out $(CHECK_VIEWS_BAD)/karst_scr_ss.lib
+	$(call check_views_run,model,ss,$(CHECK_VIEWS_BAD)/model_ss.txt,$(CHECK_VIEWS_BAD)/karst_scr_ss.lib)
+	@if python3 scripts/check_views.py compare --report $(CHECK_VIEWS_BAD)/report.txt \
+	  ss:$(CHECK_VIEWS)/flat_ss.txt:$(CHECK_VIEWS_BAD)/model_ss.txt > $(CHECK_VIEWS_BAD)/check.log 2>&1; then \
+	  cat $(CHECK_VIEWS_BAD)/check.log; echo "timing model check passed a shifted arc"; exit 1; \
+	fi
+	@grep "^FAIL" $(CHECK_VIEWS_BAD)/check.log
+	@grep -q "^FAIL ss axi_awaddr\[3\] hold " $(CHECK_VIEWS_BAD)/check.log \
+	  || { echo "timing model check missed the shifted hold arc"; exit 1; }
+	@echo "timing model check failed on the shifted arc, as it must"
