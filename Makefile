@@ -19,6 +19,8 @@ include tools/tools.mk
 include tools/equivalence.mk
 include tools/checks.mk
 include scripts/figures.mk
+include scripts/views.mk
+include scripts/paths.mk
 -include protocol/model.mk
 
 .PHONY: all synth floorplan pdn scan_insert place scan_stitch place_detail cts route eco picture gds
