@@ -88,6 +88,10 @@ step equivalence make THREADS="${threads}" equivalence
 step equivalence_layout make THREADS="${threads}" equivalence-layout
 step equivalence_faults make THREADS="${threads}" equivalence-bad equivalence-bad-nand equivalence-bad-scan
 
+# Hand-off views and their timing models against the layout
+step views make THREADS="${threads}" views
+step check_views make THREADS="${threads}" check-views
+
 echo
 if [ "${failed}" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
