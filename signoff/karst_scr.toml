@@ -44,6 +44,23 @@ sdc  = ["constraints/shift.sdc"]
 # Scan
 # ----------------------------------------------------------------------------
 
+# Tester budget of the scan ports in shift mode (interface description,
+# section 2.1): inputs change 0 to 3 ns after the shift edge, outputs are
+# strobed 4 ns before the next edge and held 0.1 ns after it.
+[[timing.port]]
+name      = "scan_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "scan_out_*"
+modes     = ["shift"]
+output_ns = [-0.1, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in_core*", "scan_out_core*", "scan_in_mc*", "scan_out_mc*"]
