@@ -82,3 +82,13 @@ use ideal clocks and no wires.
      - 0 (router); 0 in the kit deck
      - 20,106
      - `r06 <r06_grid_final.rst>`_
+   * - 07
+     - fd8eccc
+     - one make signoff call from a fresh clone: SIGNOFF PASS
+     - +14.5 (sign-off)
+     - 0
+     - +12.6 (sign-off)
+     - none
+     - 0 (router); 0 in the kit deck
+     - 20,090
+     - `r07 <r07_closing.rst>`_
