@@ -263,7 +263,8 @@ ci:
 	bash scripts/ci.sh
 
 # Rebuilds the layout from the committed sources and runs every sign-off
-# check and the project's own; SIGNOFF_RECORD=1 records the figures.
+# check and the project's own; SIGNOFF_RECORD=1 records the figures and
+# SIGNOFF_RELEASE=1 runs the sign-off command's release bars.
 signoff:
 	bash scripts/signoff.sh
 

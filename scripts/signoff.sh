@@ -46,8 +46,10 @@ step equivalence_layout make THREADS="${threads}" equivalence-layout
 step views make THREADS="${threads}" views
 step check_views make THREADS="${threads}" check-views
 
-# Every check of the sign-off command, both modes
-step signoff signoff run signoff/karst_scr.toml -j "${jobs}" --out "${out}" ${SIGNOFF_RECORD:+--record}
+# Every check of the sign-off command, both modes; SIGNOFF_RELEASE=1 makes it
+# the release run, at which nothing may be open
+step signoff signoff run signoff/karst_scr.toml -j "${jobs}" --out "${out}" \
+  ${SIGNOFF_RECORD:+--record} ${SIGNOFF_RELEASE:+--release}
 grep -E "^(PASS|FAIL|OPEN|N/A|ERROR)|^SIGNOFF" "build/signoff_checks/signoff.log" || true
 
 echo
