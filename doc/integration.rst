@@ -23,8 +23,9 @@ supply pins on M9, timing models at SS and FF, the constraints of both modes
 and the skew schedule (section 9).
 
 Every figure in this document names the run that gave it. The runs are listed
-in the following table. Run 07 is the signed-off layout. Where run 07 has no
-figure, the figure of run 06 is given.
+in the following table. Run 07 is the signed-off layout, and run 08, the
+release run, rebuilt it unchanged (the same DEF) and repeated its figures.
+Where run 07 has no figure, the figure of run 06 is given.
 
 =====  ============  ==================================================
 Run    Commit        Source of its figures
@@ -34,6 +35,10 @@ Run    Commit        Source of its figures
 07     fd8eccc       one make signoff call from a fresh clone: layout,
                      own checks, views and the whole sign-off in both
                      modes (SIGNOFF PASS, 31 checks passed)
+08     8e3aeb2       release 1.0: one make signoff call with the
+                     release bars from a clean checkout, which rebuilt
+                     run 07's layout unchanged (SIGNOFF PASS, 31 checks
+                     passed, nothing pending)
 =====  ============  ==================================================
 
 A few figures of run 07 were measured with timing queries on the final
@@ -492,8 +497,6 @@ The items of the following table are open at the time of writing.
 =========================================  ====================================================
 Item                                       State
 =========================================  ====================================================
-release 1.0                                views built and checked, release sign-off
-                                           (``--release``) not yet run
 sustained sparse writes                    16.5 B per core cycle for lines not cached and
                                            31.5 B for cached lines, against 48 B of the three
                                            compressors, a limitation of the frozen RTL

@@ -92,3 +92,14 @@ use ideal clocks and no wires.
      - 0 (router); 0 in the kit deck
      - 20,090
      - `r07 <r07_closing.rst>`_
+   * - 08
+     - 8e3aeb2
+     - release 1.0: make signoff with the release bars from a clean
+       checkout: SIGNOFF PASS
+     - +14.5 (sign-off)
+     - 0
+     - +12.6 (sign-off)
+     - none
+     - 0 (router); 0 in the kit deck
+     - 20,090
+     - `r08 <r08_release.rst>`_
