@@ -286,13 +286,15 @@ Model               Corner                Cells                             Macr
 ``karst_scr_ff``    FF, 0.77 V, 25 C      FF Liberty, RVT, LVT and SLVT     typical view, 10% derate
 ==================  ====================  ================================  ===========================
 
-Both models are written from the final stage of the layout and its
-extraction, with the clock trees propagated. The kit has one set of
-extraction rules, so both corners use the same extraction. The models see
-the functional constraints without their drivers and port delays. Their
-setup and hold values include the block's derates and no clock uncertainty.
-Their delays and clock tree paths carry no derate, so the chip applies its
-own derates and uncertainty.
+Both models are written from the final stage of the layout and its extraction,
+with the clock trees propagated, each in a timing session of its own with only
+its corner loaded, so that the FF model carries the FF clock-to-output delays
+and the chip's hold checks see the fast block. The kit has one set of
+extraction rules, so both corners use the same extraction. The models see the
+functional constraints without their drivers and port delays. Their setup and
+hold values include the block's derates and no clock uncertainty. Their delays
+and clock tree paths carry no derate, so the chip applies its own derates and
+uncertainty.
 
 6.2 Timing of the layout
 ------------------------
@@ -475,6 +477,10 @@ File                            Content
 ``karst_scr_skew.csv``          skew schedule as signed off, each listed offset
                                 with the offset measured at SS and at FF
 ==============================  ===================================================
+
+The views of release 1.0 are those of run 08 (commit 8e3aeb2); its
+sign-off proved the committed abstract and models equal to the ones that it
+built.
 
 The kit's macros have no layout, so the 19 macro cells of the GDS are empty
 and only placed by name. The chip must fill them with the layouts of its
