@@ -120,3 +120,18 @@ The four mutant survivors are those of runs 06 and 07 (2, 12, 22 and 105:
 ``fresh_fill`` stuck at 1, the core reset synchronizer's first stage stuck at
 1, a compressor slot write while idle, and the intake's load on bad bursts).
 
+
+4. Further draws of the deck
+============================
+
+The release run's deck ran on 82 of the die's 408 windows, which its seed
+draws. To cover more of the die, ``signoff run signoff/karst_scr.toml --only
+drc --seed N -j 7`` was run on the same build for seeds 2 to 25, two at a
+time, 9 to 11 minutes each. All 24 draws passed (3 of 3 items), with no
+judged marker; between 57,421 and 64,504 markers of each draw lay in rules
+that stock blocks also break, which the command does not judge. The draws
+overlap, and the command does not list which windows a draw takes, so
+together they do not prove that every window was run: with 25 independent
+draws of 82 of 408, about 1.5 windows would be expected never to be drawn.
+These runs are partial (SIGNOFF PARTIAL) and are not part of the release
+verdict.
