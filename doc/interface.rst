@@ -210,8 +210,7 @@ holds its ready outputs low in the following cases:
 - ``axi_wready`` until the AW of the burst has been accepted, and while the
   tile assembly is full.
 
-AW accepts at most one burst every two cycles, and W at most two beats every
-three cycles. W beats are taken only after the AW handshake of their burst. Illegal and
+AW accepts at most one burst every two cycles, and W one beat every cycle. W beats are taken only after the AW handshake of their burst. Illegal and
 configuration writes take no tracker entry. A read is never refused because
 of a pending write, and the wait of the last case above ends when that read
 is dispatched. The block does not wait for RREADY or BREADY before taking

@@ -145,13 +145,16 @@ line, and it is looked up again once the line is installed.
 3.4 Write flow
 --------------
 
-A write takes a tracker entry at its AW handshake. Its two W beats are
+A write takes a tracker entry at its AW handshake, which also gives the
+metadata cache a prefetch hint for the tile's line. Its two W beats are
 assembled into a tile, and an engine's compressor gives the new state and the
 stored form in 8 cycles. The write-back then issues no memory write for a zero
 tile, one beat for a sparse tile and two beats for a dense tile. The write
 commits when the memory side reports that the controller has taken its
-command and its last beat. The new state is then merged into the metadata
-line, the entry is freed and B is queued.
+command and its last beat. Its new state is then sent to the metadata cache,
+which merges it into the line in the merge register. Up to four state updates
+are in flight between the tracker and the cache. When the cache reports an
+update done, the tracker entry is freed and B is queued in write order.
 
 4. Memories and address fields
 ==============================
@@ -349,20 +352,30 @@ one R beat every cycle, and two engines 32 B. Zero and dense tiles do not use
 the engines.
 
 The compressors give the same 16 B per engine and cycle on writes, 48 B at
-three engines. The intake accepts at most one AW burst every two cycles and
-at most two W beats every three cycles, which alone would limit writes to one
-tile every three cycles, about 43 B per core cycle.
+three engines, and the write path is built to keep them busy. The intake
+accepts one AW burst every two cycles and one W beat every cycle, behind a
+two-beat W buffer, so it alone would take a tile every two cycles (64 B a
+cycle). State updates are pipelined, and the cache applies one every two
+cycles to a line that the merge register holds, which gives 64 B a cycle. The
+lines of a write stream are prefetched from the write's AW hint (section
+8.5), so an update seldom waits for a fill. The target of the sustained
+sparse write rate is at least 45 B per core cycle, the compressors' rate less
+about 6%, for a sequential stream whose lines are not cached.
 
-Sustained writes fall well short of both figures, which is a known
-limitation of the frozen RTL. The bench's write_rate run keeps AW and W full
-and B ready, and measures 16.5 B per core cycle for a sequential stream of
-sparse tiles whose metadata lines are not cached, and 31.5 B when the same
-tiles are written again with their lines cached. The commit head merges one
-state update at a time, in about four core cycles, so writes commit at one
-tile every four cycles (32 B a cycle) before the intake's limit is reached.
-An update whose line is not cached also holds the commit head for its fill,
-because updates start no prefetch. Raising the write rate (a prefetch for
-updates, and more than one update in flight) is later work on the RTL.
+The bench's write_rate run keeps AW and W full and B ready. Its figures are
+given in the following table.
+
+===============================================  =============
+Stream                                           B per cycle
+===============================================  =============
+sequential, lines not cached                     WR_SEQ
+sequential, lines cached                         WR_CACHED
+random tiles, lines not cached                   WR_RANDOM
+===============================================  =============
+
+Release 1.0 measured 16.5 B a cycle (31.5 cached), because the commit head
+merged one state update at a time, in about four cycles, and an update whose
+line was not cached held the head for its fill.
 
 6.2 Memory-side load
 --------------------
@@ -575,6 +588,15 @@ L+2 and L+3 that are neither cached nor in a miss register. The probes that
 find out whether a line is cached use free lookup slots. Prefetches never take
 the last two free miss registers, which keeps room for demand misses.
 
+Writes prefetch from a hint. The AW handshake of a normal write loads the
+tile into the hint register, and a newer write replaces a hint that has not
+started. A hint whose line differs from the line of the last hint that
+started probes its own line L, and also L+1, L+2 and L+3 when the tile is in
+slot 0. A hint starts only when no probe sequence runs and no read starts one
+in the same cycle, because read prefetches come first. The hint changes no
+state on its own, so a dropped hint costs only time, and an update whose line
+is not cached still fetches it (section 8.7).
+
 8.6 Eviction
 ------------
 
@@ -591,13 +613,29 @@ link runs.
 8.7 State updates
 -----------------
 
-A write's new state is applied when it reaches the head of the commit queue.
-The cache merges the 2-bit state into the line in the merge register, sets
-the line's dirty bit and reports that the update is done. From then on every
-lookup sees the new state. The tracker entry stops blocking reads in the next
-cycle, so a read whose lookup preceded the update is looked up again before
-it can be dispatched. An update for a line that is not cached first fetches
-the line and then applies the state.
+The commit queue holds the writes in AW order after their results are
+collected. A send pointer walks it in order. An entry whose memory write has
+committed, or that wrote nothing, is sent as a state update when it is a
+normal write, and passed over when its data was in error. A CONTROL write
+stops the send pointer until it has completed at the head of the queue. An
+update is sent through a one-entry register toward the cache, and at most
+four updates are in flight between sending and done.
+
+The cache takes an update into its update register, which holds one. It
+merges the 2-bit state into the line in the merge register, sets the line's
+dirty bit and reports that the update is done, in the order of sending. From
+then on every lookup sees the new state. Updates of lines of the set that the
+merge register holds are combined there, and the set is written back once
+another set is needed or the macro slot is free. An update for a line that is
+not cached first fetches the line and then applies the state.
+
+When an update is done, the tracker entry of its write is freed and the
+entry stops blocking reads in the next cycle, so a read whose lookup preceded
+the update is looked up again before it can be dispatched. The head of the
+commit queue leaves, and queues its B, once its update is done, or at once
+when it had none, and only while the B queue has room. A write whose data was
+in error frees its tracker entry when it leaves the head, in a cycle in which
+no update is done.
 
 8.8 Flush and invalidate
 ------------------------
