@@ -207,14 +207,16 @@ holds its ready outputs low in the following cases:
   from the cycle in which the 16th tracker entry is taken until one is free,
   while 4 accepted write bursts still wait for W beats, and while a read has
   waited through 16 write commits.
-- ``axi_wready`` until the AW of the burst has been accepted, and while the
-  tile assembly is full.
+- ``axi_wready`` while the core is in reset and while the two-beat W buffer
+  is full, which it becomes when the tile assembly waits for an engine or
+  for the AW of the burst.
 
-AW accepts at most one burst every two cycles, and W one beat every cycle. W beats are taken only after the AW handshake of their burst. Illegal and
-configuration writes take no tracker entry. A read is never refused because
-of a pending write, and the wait of the last case above ends when that read
-is dispatched. The block does not wait for RREADY or BREADY before taking
-further requests, until its queues are full.
+AW accepts at most one burst every two cycles, and W one beat every cycle. Up
+to two W beats may be taken before the AW handshake of their burst, and they
+wait in the W buffer. Illegal and configuration writes take no tracker entry.
+A read is never refused because of a pending write, and the wait of the last
+case above ends when that read is dispatched. The block does not wait for
+RREADY or BREADY before taking further requests, until its queues are full.
 
 3.5 Latency
 -----------

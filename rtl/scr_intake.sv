@@ -185,10 +185,10 @@ module scr_intake (
   logic        aw_held_next;
 
   logic [7:0]  aw_pin_id;
-  logic [33:3] aw_pin_addr;
+  logic [33:0] aw_pin_addr;
   logic [7:0]  aw_pin_len;
-
-  logic [1:0]  aw_kind_in;
+  logic [2:0]  aw_pin_size;
+  logic [1:0]  aw_pin_burst;
   logic [1:0]  aw_pin_kind;
 
   // burst FIFO, declared here for the hold-off
@@ -216,36 +216,33 @@ module scr_intake (
     end
   end
 
-  // The kind is decoded from the pins, so that the tracker's allocation
-  // starts from a register
-  always_comb begin
-    if (burst_bad(axi_awlen, axi_awsize, axi_awburst, axi_awaddr[6:0])) begin
-      aw_kind_in = KIND_ERROR;
-    end else if (&axi_awaddr[33:12]) begin
-      aw_kind_in = KIND_CONFIG;
-    end else begin
-      aw_kind_in = KIND_NORMAL;
-    end
-  end
-
   // pin register, loaded whenever empty
   always_ff @(posedge clk) begin
     if (!aw_held) begin
-      aw_pin_kind  <= aw_kind_in;
       aw_pin_id    <= axi_awid;
-      aw_pin_addr  <= axi_awaddr[33:3];
+      aw_pin_addr  <= axi_awaddr;
       aw_pin_len   <= axi_awlen;
+      aw_pin_size  <= axi_awsize;
+      aw_pin_burst <= axi_awburst;
     end
   end
 
   // write request decode
+  always_comb begin
+    if (burst_bad(aw_pin_len, aw_pin_size, aw_pin_burst, aw_pin_addr[6:0])) begin
+      aw_pin_kind = KIND_ERROR;
+    end else if (&aw_pin_addr[33:12]) begin
+      aw_pin_kind = KIND_CONFIG;
+    end else begin
+      aw_pin_kind = KIND_NORMAL;
+    end
+  end
 
   assign aw_valid  = aw_held;
   assign aw_id     = aw_pin_id;
   assign aw_tile   = aw_pin_addr[33:7];
   assign aw_offset = aw_pin_addr[11:3];
-
-  assign aw_kind = aw_pin_kind;
+  assign aw_kind   = aw_pin_kind;
 
   // --------------------------------------------------------------------------
   // Burst FIFO
@@ -304,16 +301,40 @@ module scr_intake (
   logic [63:0]  w_pin_strb;
   logic         w_pin_last;
 
+  logic         w_skid_valid;
+  logic         w_skid_valid_next;
+  logic [511:0] w_skid_data;
+  logic [63:0]  w_skid_strb;
+  logic         w_skid_last;
+  logic         w_main_from_skid;
+  logic         w_main_from_pins;
+
   assign axi_wready = wready_q & rst_n;
   assign w_take     = axi_wvalid & wready_q;
 
-  // Loaded whenever wready is high, because the pin register is then empty
-  // or passing its beat on in the same cycle.
+  // Two-beat buffer: the main register feeds the assembly, and the skid
+  // register takes the beat that arrives while the main one waits, so the
+  // registered wready allows a beat every cycle.
+  assign w_main_from_skid = w_skid_valid & beat_move;
+  assign w_main_from_pins = ~w_skid_valid & (~w_held | beat_move);
+
   always_ff @(posedge clk) begin
-    if (wready_q) begin
+    if (w_main_from_skid) begin
+      w_pin_data <= w_skid_data;
+      w_pin_strb <= w_skid_strb;
+      w_pin_last <= w_skid_last;
+    end else if (w_main_from_pins) begin
       w_pin_data <= axi_wdata;
       w_pin_strb <= axi_wstrb;
       w_pin_last <= axi_wlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!w_skid_valid) begin
+      w_skid_data <= axi_wdata;
+      w_skid_strb <= axi_wstrb;
+      w_skid_last <= axi_wlast;
     end
   end
 
@@ -347,24 +368,24 @@ module scr_intake (
 
   assign burst_pop = beat_move & beat_final;
 
-  assign w_held_next      = w_take | (w_held & ~beat_move);
-  assign token_valid_next = burst_pop | (token_valid & ~wt_ready);
+  assign w_held_next       = w_main_from_skid | (w_main_from_pins & w_take) | (w_held & ~beat_move);
+  assign w_skid_valid_next = (w_take & w_held & ~beat_move) | (w_skid_valid & ~beat_move);
+  assign token_valid_next  = burst_pop | (token_valid & ~wt_ready);
 
-  // Registered wready promises room for one more beat: either the pin
-  // register is empty next cycle, or its beat is sure to move on because
-  // the token register is not holding a whole tile.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wready_q    <= 1'b0;
-      w_held      <= 1'b0;
-      token_valid <= 1'b0;
-      token_error <= 1'b0;
-      beat_index  <= 8'd0;
-      burst_fault <= 1'b0;
+      wready_q     <= 1'b0;
+      w_held       <= 1'b0;
+      w_skid_valid <= 1'b0;
+      token_valid  <= 1'b0;
+      token_error  <= 1'b0;
+      beat_index   <= 8'd0;
+      burst_fault  <= 1'b0;
     end else begin
-      wready_q    <= ~w_held_next | ((burst_count_next != 3'd0) & ~token_valid_next);
-      w_held      <= w_held_next;
-      token_valid <= token_valid_next;
+      wready_q     <= ~w_skid_valid_next;
+      w_held       <= w_held_next;
+      w_skid_valid <= w_skid_valid_next;
+      token_valid  <= token_valid_next;
       if (burst_pop) begin
         token_error <= burst_fault | beat_fault | burst_head_bad;
         beat_index  <= 8'd0;
@@ -414,7 +435,10 @@ module scr_intake (
     aw_take |-> ~aw_held);
 
   w_spare : assert property (@(posedge clk) disable iff (!rst_n)
-    w_take |-> ~w_held | beat_move);
+    w_take |-> ~w_skid_valid);
+
+  w_skid_behind : assert property (@(posedge clk) disable iff (!rst_n)
+    w_skid_valid |-> w_held);
 
   burst_room : assert property (@(posedge clk) disable iff (!rst_n)
     burst_push |-> (burst_count != 3'(BURST_DEPTH)) | burst_pop);
