@@ -94,6 +94,7 @@ module scr_order #(
   localparam int COMMIT_DEPTH = 16;
   localparam int ISSUE_DEPTH  = 16;
   localparam int B_DEPTH      = 2;
+  localparam int FLIGHT_DEPTH = 4;
 
   // tracker interface
   logic        tracker_alloc;
@@ -104,8 +105,10 @@ module scr_order #(
   logic        tracker_retire;
   logic [3:0]  write_slot;
   logic [26:0] write_tile;
-  logic [3:0]  head_slot;
-  logic [26:0] head_tile;
+  logic [3:0]  retire_slot;
+  logic [3:0]  done_entry;
+  logic [3:0]  send_slot;
+  logic [26:0] send_tile;
 
   // --------------------------------------------------------------------------
   // Write order
@@ -221,11 +224,11 @@ module scr_order #(
     .arm         (tracker_arm),
     .arm_slot    (pair_tag[3:0]),
     .retire      (tracker_retire),
-    .retire_slot (head_slot),
+    .retire_slot (retire_slot),
     .write_slot  (write_slot),
     .write_tile  (write_tile),
-    .update_slot (head_slot),
-    .update_tile (head_tile),
+    .update_slot (send_slot),
+    .update_tile (send_tile),
     .chk_tile    (chk_tile),
     .chk_block   (chk_block)
   );
@@ -412,6 +415,7 @@ module scr_order #(
   logic [COMMIT_DEPTH-1:0] commit_wrote;
   logic [COMMIT_DEPTH-1:0] commit_settled;
   logic [COMMIT_DEPTH-1:0] commit_lost;
+  logic [COMMIT_DEPTH-1:0] commit_done;
 
   logic [4:0]              commit_read_ptr;
   logic                    commit_pop;
@@ -442,13 +446,21 @@ module scr_order #(
     end
   end
 
-  // settle flags
+  // settle and done flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_wrote   <= '0;
       commit_settled <= '0;
       commit_lost    <= '0;
+      commit_done    <= '0;
     end else begin
+      for (int i = 0; i < COMMIT_DEPTH; i++) begin
+        if (collect_fire && commit_write_ptr[3:0] == 4'(i)) begin
+          commit_done[i] <= 1'b0;
+        end else if (upd_done && done_entry == 4'(i)) begin
+          commit_done[i] <= 1'b1;
+        end
+      end
       for (int i = 0; i < COMMIT_DEPTH; i++) begin
         if (collect_fire && commit_write_ptr[3:0] == 4'(i)) begin
           commit_wrote[i]   <= collect_writes;
@@ -465,49 +477,127 @@ module scr_order #(
   end
 
   // --------------------------------------------------------------------------
-  // Commit head
+  // Update send
   // --------------------------------------------------------------------------
 
-  logic [3:0] head_index;
-  logic       head_valid;
-  logic [1:0] head_kind;
-  logic [7:0] head_id;
-  logic [1:0] head_state;
-  logic       head_fault;
-  logic       head_lost;
-  logic       head_update;
-  logic       head_config;
-  logic       head_start;
-  logic       busy_update;
-  logic       busy_config;
-  logic       update_finish;
-  logic       config_finish;
-  logic       quick_finish;
+  // The send pointer walks the commit queue in order. A settled normal write
+  // sends its state update, one with bad data is passed over, and a CONTROL
+  // write holds the pointer until it has completed at the head, so that no
+  // line becomes dirty during its flush.
+
+  logic [4:0] send_ptr;
+  logic [3:0] send_index;
+  logic       send_valid;
+  logic       send_settled;
+  logic       send_update;
+  logic       send_config;
+  logic       send_skip;
+  logic       send_load;
+  logic       send_advance;
 
   logic       b_push;
   logic       b_push_error;
   logic       b_full;
 
-  assign head_index  = commit_read_ptr[3:0];
-  assign head_valid  = commit_write_ptr != commit_read_ptr;
-  assign head_kind   = commit_kind[head_index];
-  assign head_id     = commit_id[head_index];
-  assign head_slot   = commit_slot[head_index];
-  assign head_state  = commit_state[head_index];
-  assign head_fault  = commit_fault[head_index];
-  assign head_lost   = commit_lost[head_index];
-  assign head_update = (head_kind == KIND_NORMAL) & ~head_fault;
-  assign head_config = (head_kind == KIND_CONFIG) & ~head_fault;
+  logic       busy_config;
+  logic       config_finish;
 
-  // B space is checked at the start, because the done pulses can not wait
-  assign head_start = head_valid & commit_settled[head_index] & ~busy_update & ~busy_config & ~b_full;
+  assign send_index   = send_ptr[3:0];
+  assign send_valid   = send_ptr != commit_write_ptr;
+  assign send_settled = send_valid & commit_settled[send_index];
+  assign send_update  = (commit_kind[send_index] == KIND_NORMAL) & ~commit_fault[send_index];
+  assign send_config  = (commit_kind[send_index] == KIND_CONFIG) & ~commit_fault[send_index];
+  assign send_slot    = commit_slot[send_index];
 
-  assign quick_finish  = head_start & ~head_update & ~head_config;
-  assign update_finish = busy_update & upd_done;
+  // updates in flight, oldest first
+  logic [3:0] flight_entry [FLIGHT_DEPTH];
+  logic [2:0] flight_write_ptr;
+  logic [2:0] flight_read_ptr;
+  logic       flight_full;
+  logic       flight_empty;
+
+  assign flight_full  = (flight_write_ptr ^ flight_read_ptr) == 3'(FLIGHT_DEPTH);
+  assign flight_empty = flight_write_ptr == flight_read_ptr;
+  assign done_entry   = flight_entry[flight_read_ptr[1:0]];
+
+  assign send_load    = send_settled & send_update & ~flight_full & (~upd_valid | upd_ready);
+  assign send_skip    = send_settled & ~send_update & ~send_config;
+  assign send_advance = send_load | send_skip | config_finish;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_ptr         <= 5'd0;
+      flight_write_ptr <= 3'd0;
+      flight_read_ptr  <= 3'd0;
+      upd_valid        <= 1'b0;
+      commit_seen      <= 1'b0;
+    end else begin
+      commit_seen <= upd_done;
+      if (send_advance) begin
+        send_ptr <= send_ptr + 5'd1;
+      end
+      if (send_load) begin
+        flight_write_ptr <= flight_write_ptr + 3'd1;
+      end
+      if (upd_done) begin
+        flight_read_ptr <= flight_read_ptr + 3'd1;
+      end
+      if (send_load) begin
+        upd_valid <= 1'b1;
+      end else if (upd_ready) begin
+        upd_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_load) begin
+      flight_entry[flight_write_ptr[1:0]] <= send_index;
+      upd_tile  <= send_tile;
+      upd_state <= commit_lost[send_index] ? STATE_RESERVED : commit_state[send_index];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Commit head
+  // --------------------------------------------------------------------------
+
+  logic [3:0] head_index;
+  logic       head_valid;
+  logic       head_settled;
+  logic [1:0] head_kind;
+  logic [7:0] head_id;
+  logic       head_fault;
+  logic       head_lost;
+  logic       head_update;
+  logic       head_config;
+  logic       head_quick;
+  logic       config_start;
+  logic       update_finish;
+  logic       quick_finish;
+
+  assign head_index   = commit_read_ptr[3:0];
+  assign head_valid   = commit_write_ptr != commit_read_ptr;
+  assign head_settled = head_valid & commit_settled[head_index];
+  assign head_kind    = commit_kind[head_index];
+  assign head_id      = commit_id[head_index];
+  assign head_fault   = commit_fault[head_index];
+  assign head_lost    = commit_lost[head_index];
+  assign head_update  = (head_kind == KIND_NORMAL) & ~head_fault;
+  assign head_config  = (head_kind == KIND_CONFIG) & ~head_fault;
+  assign head_quick   = ~head_update & ~head_config;
+
+  // A write with bad data frees its tracker entry here, so it leaves only
+  // in a cycle in which no update frees one. B space is checked at the
+  // start of a CONTROL write, because its done pulse can not wait.
+  assign update_finish = head_settled & head_update & commit_done[head_index] & ~b_full;
+  assign quick_finish  = head_settled & head_quick & ~b_full & ~(upd_done & (head_kind == KIND_NORMAL));
+  assign config_start  = head_settled & head_config & ~busy_config & ~b_full;
   assign config_finish = busy_config & cfg_done;
 
   assign commit_pop     = quick_finish | update_finish | config_finish;
-  assign tracker_retire = (quick_finish & (head_kind == KIND_NORMAL)) | update_finish;
+  assign tracker_retire = upd_done | (quick_finish & (head_kind == KIND_NORMAL));
+  assign retire_slot    = upd_done ? commit_slot[done_entry] : commit_slot[head_index];
 
   assign b_push = commit_pop;
 
@@ -521,29 +611,14 @@ module scr_order #(
     end
   end
 
-  // update and configuration requests
+  // configuration requests
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy_update <= 1'b0;
       busy_config <= 1'b0;
       config_held <= 1'b0;
-      upd_valid   <= 1'b0;
       cfg_valid   <= 1'b0;
-      commit_seen <= 1'b0;
     end else begin
-      commit_seen <= update_finish;
-      if (head_start & head_update) begin
-        busy_update <= 1'b1;
-        upd_valid   <= 1'b1;
-      end else begin
-        if (upd_ready) begin
-          upd_valid <= 1'b0;
-        end
-        if (update_finish) begin
-          busy_update <= 1'b0;
-        end
-      end
-      if (head_start & head_config) begin
+      if (config_start) begin
         busy_config <= 1'b1;
         cfg_valid   <= 1'b1;
       end else begin
@@ -559,13 +634,6 @@ module scr_order #(
       end else if (pair_fire & pair_config) begin
         config_held <= 1'b1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (head_start & head_update) begin
-      upd_tile  <= head_tile;
-      upd_state <= head_lost ? STATE_RESERVED : head_state;
     end
   end
 
@@ -620,7 +688,19 @@ module scr_order #(
     wr_commit |-> issue_write_ptr != issue_read_ptr);
 
   update_expected : assert property (@(posedge clk) disable iff (!rst_n)
-    upd_done |-> busy_update & ~upd_valid);
+    upd_done |-> ~flight_empty);
+
+  update_settled : assert property (@(posedge clk) disable iff (!rst_n)
+    upd_done |-> commit_settled[done_entry] & ~commit_done[done_entry]);
+
+  send_not_behind : assert property (@(posedge clk) disable iff (!rst_n)
+    (send_ptr - commit_read_ptr) <= (commit_write_ptr - commit_read_ptr));
+
+  config_alone : assert property (@(posedge clk) disable iff (!rst_n)
+    config_start |-> flight_empty & ~upd_valid & (send_ptr == commit_read_ptr));
+
+  head_done_sent : assert property (@(posedge clk) disable iff (!rst_n)
+    head_valid & commit_done[head_index] |-> send_ptr != commit_read_ptr);
 
   config_expected : assert property (@(posedge clk) disable iff (!rst_n)
     cfg_done |-> busy_config & ~cfg_valid);
