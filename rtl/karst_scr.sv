@@ -129,6 +129,11 @@ module karst_scr #(
   logic [1:0]  aw_kind;
   logic [8:0]  aw_offset;
 
+  // prefetch hint of each normal write taken by the tracker
+  logic        write_hint;
+
+  assign write_hint = aw_valid && aw_ready && aw_kind == 2'd0;
+
   logic          wt_valid;
   logic          wt_ready;
   logic [1023:0] wt_data;
@@ -301,6 +306,8 @@ module karst_scr #(
     .fl_valid    (fl_valid),
     .fl_ready    (fl_ready),
     .fl_data     (fl_data),
+    .hint_valid  (write_hint),
+    .hint_tile   (aw_tile),
     .upd_valid   (upd_valid),
     .upd_ready   (upd_ready),
     .upd_tile    (upd_tile),

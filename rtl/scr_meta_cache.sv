@@ -44,6 +44,10 @@ module scr_meta_cache (
   output logic          fl_ready,
   input  logic [63:0]   fl_data,
 
+  // prefetch hints of accepted writes
+  input  logic          hint_valid,
+  input  logic [26:0]   hint_tile,
+
   // state updates
   input  logic          upd_valid,
   output logic          upd_ready,
@@ -187,8 +191,15 @@ module scr_meta_cache (
   logic        prefetch_seen;
   logic [21:0] prefetch_base;
   logic        prefetch_trigger;
-  logic [1:0]  probe_left;
+  logic [2:0]  probe_left;
   logic [21:0] probe_line;
+  logic        hint_pending;
+  logic [21:0] hint_line;
+  logic        hint_slot0;
+  logic        hint_seen;
+  logic [21:0] hint_base;
+  logic        hint_new;
+  logic        hint_trigger;
 
   // operations on the merge register
   logic        update_held;
@@ -356,7 +367,7 @@ module scr_meta_cache (
   // lookup is never delayed by more than one cycle.
   assign new_lookup    = rd_valid && rd_ready && !rd_error;
   assign lookup_demand = replay_valid || new_lookup;
-  assign probe_ready   = probe_left != 2'd0 && !alloc_block;
+  assign probe_ready   = probe_left != 3'd0 && !alloc_block;
   assign merge_need    = op_active && !merge_ready && !load_pending;
 
   assign grant_merge      = merge_need && (merge_waited || !lookup_demand);
@@ -504,17 +515,43 @@ module scr_meta_cache (
 
   assign prefetch_trigger = stage_valid && !stage_probe && (stage_slot0 || !stage_hit) && !(prefetch_seen && prefetch_base == stage_line) && stage_line != '1 && !alloc_block;
 
+  // A write hint probes its own line, and the next three from slot 0. It
+  // waits while a probe sequence runs, and a newer write replaces it.
+  assign hint_new     = !(hint_seen && hint_base == hint_line);
+  assign hint_trigger = hint_pending && hint_new && probe_left == 3'd0 && !prefetch_trigger && !alloc_block;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hint_pending <= 1'b0;
+    end else if (hint_valid) begin
+      hint_pending <= 1'b1;
+    end else if (hint_trigger || !hint_new) begin
+      hint_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hint_valid) begin
+      hint_line  <= hint_tile[26:5];
+      hint_slot0 <= hint_tile[4:0] == 5'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefetch_seen <= 1'b0;
+      hint_seen     <= 1'b0;
       probe_left    <= '0;
     end else if (alloc_block) begin
       probe_left <= '0;
     end else if (prefetch_trigger) begin
       prefetch_seen <= 1'b1;
-      probe_left    <= 2'd3;
+      probe_left    <= 3'd3;
+    end else if (hint_trigger) begin
+      hint_seen  <= 1'b1;
+      probe_left <= hint_slot0 ? 3'd4 : 3'd1;
     end else if (grant_probe) begin
-      probe_left <= probe_line == '1 ? 2'd0 : probe_left - 2'd1;
+      probe_left <= probe_line == '1 ? 3'd0 : probe_left - 3'd1;
     end
   end
 
@@ -522,6 +559,9 @@ module scr_meta_cache (
     if (prefetch_trigger) begin
       prefetch_base <= stage_line;
       probe_line    <= stage_line + 22'd1;
+    end else if (hint_trigger) begin
+      hint_base  <= hint_line;
+      probe_line <= hint_line;
     end else if (grant_probe) begin
       probe_line <= probe_line + 22'd1;
     end
