@@ -1089,6 +1089,8 @@ module karst_scr_tb;
     end
 
     // a read held by a stream of writes to its tile gets through (R2-1 guard)
+    // The stream must outlast the read's memory round trip at the full write
+    // rate, or the read ends after the last write even with the guard working.
     tile = tile_at(60, 23);
     begin
       axi_request starved;
@@ -1096,7 +1098,7 @@ module karst_scr_tb;
       void'(write_of(8'd14, tile, random.tile_with(64)));
       cycles(4);
       starved = read_of(8'd15, tile);
-      for (int op = 0; op < 40; op++) begin
+      for (int op = 0; op < 160; op++) begin
         void'(write_of(8'd14, tile, random.tile_with(op % 2 == 0 ? 64 : 7)));
       end
       while (!model.read_complete(starved.tag) && waited < 5000) begin
