@@ -131,13 +131,16 @@ module karst_scr #(
 
   // prefetch hint of each normal write taken by the tracker
   logic        write_hint;
+  logic        hint_hold;
 
-  assign write_hint = aw_valid && aw_ready && aw_kind == 2'd0;
+  assign write_hint = aw_valid && aw_ready && aw_kind == 2'd0 && !hint_hold;
 
   logic          wt_valid;
   logic          wt_ready;
   logic [1023:0] wt_data;
   logic          wt_error;
+  logic          wt_held;
+  logic          wt_held_error;
 
   // tracker check
   logic [26:0] chk_tile;
@@ -230,47 +233,49 @@ module karst_scr #(
   // --------------------------------------------------------------------------
 
   scr_intake u_intake (
-    .clk         (clk_core),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .axi_awvalid (axi_awvalid),
-    .axi_awready (axi_awready),
-    .axi_awid    (axi_awid),
-    .axi_awaddr  (axi_awaddr),
-    .axi_awlen   (axi_awlen),
-    .axi_awsize  (axi_awsize),
-    .axi_awburst (axi_awburst),
-    .axi_wvalid  (axi_wvalid),
-    .axi_wready  (axi_wready),
-    .axi_wdata   (axi_wdata),
-    .axi_wstrb   (axi_wstrb),
-    .axi_wlast   (axi_wlast),
-    .axi_arvalid (axi_arvalid),
-    .axi_arready (axi_arready),
-    .axi_arid    (axi_arid),
-    .axi_araddr  (axi_araddr),
-    .axi_arlen   (axi_arlen),
-    .axi_arsize  (axi_arsize),
-    .axi_arburst (axi_arburst),
-    .link_run    (link_run),
-    .aw_pause    (aw_pause),
-    .rd_valid    (rd_valid),
-    .rd_ready    (rd_ready),
-    .rd_id       (rd_id),
-    .rd_tile     (rd_tile),
-    .rd_error    (rd_error),
-    .rd_len      (rd_len),
-    .aw_valid    (aw_valid),
-    .aw_ready    (aw_ready),
-    .aw_full     (aw_full),
-    .aw_id       (aw_id),
-    .aw_tile     (aw_tile),
-    .aw_kind     (aw_kind),
-    .aw_offset   (aw_offset),
-    .wt_valid    (wt_valid),
-    .wt_ready    (wt_ready),
-    .wt_data     (wt_data),
-    .wt_error    (wt_error)
+    .clk           (clk_core),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awid      (axi_awid),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awlen     (axi_awlen),
+    .axi_awsize    (axi_awsize),
+    .axi_awburst   (axi_awburst),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_wlast     (axi_wlast),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_arid      (axi_arid),
+    .axi_araddr    (axi_araddr),
+    .axi_arlen     (axi_arlen),
+    .axi_arsize    (axi_arsize),
+    .axi_arburst   (axi_arburst),
+    .link_run      (link_run),
+    .aw_pause      (aw_pause),
+    .rd_valid      (rd_valid),
+    .rd_ready      (rd_ready),
+    .rd_id         (rd_id),
+    .rd_tile       (rd_tile),
+    .rd_error      (rd_error),
+    .rd_len        (rd_len),
+    .aw_valid      (aw_valid),
+    .aw_ready      (aw_ready),
+    .aw_full       (aw_full),
+    .aw_id         (aw_id),
+    .aw_tile       (aw_tile),
+    .aw_kind       (aw_kind),
+    .aw_offset     (aw_offset),
+    .wt_valid      (wt_valid),
+    .wt_ready      (wt_ready),
+    .wt_data       (wt_data),
+    .wt_error      (wt_error),
+    .wt_held       (wt_held),
+    .wt_held_error (wt_held_error)
   );
 
   // --------------------------------------------------------------------------
@@ -347,10 +352,13 @@ module karst_scr #(
     .aw_kind       (aw_kind),
     .aw_offset     (aw_offset),
     .aw_pause      (aw_pause),
+    .hint_hold     (hint_hold),
     .wt_valid      (wt_valid),
     .wt_ready      (wt_ready),
     .wt_data       (wt_data),
     .wt_error      (wt_error),
+    .wt_held       (wt_held),
+    .wt_held_error (wt_held_error),
     .chk_tile      (chk_tile),
     .chk_block     (chk_block),
     .cmp_in_valid  (cmp_in_valid),

@@ -57,7 +57,9 @@ module scr_intake (
   output logic          wt_valid,
   input  logic          wt_ready,
   output logic [1023:0] wt_data,
-  output logic          wt_error
+  output logic          wt_error,
+  output logic          wt_held,
+  output logic          wt_held_error
 );
 
   localparam logic [7:0] LEN_TWO_BEATS = 8'd1;
@@ -308,6 +310,8 @@ module scr_intake (
   logic         w_skid_last;
   logic         w_main_from_skid;
   logic         w_main_from_pins;
+  logic         beat_move;
+  logic         aw_behind;
 
   assign axi_wready = wready_q & rst_n;
   assign w_take     = axi_wvalid & wready_q;
@@ -350,7 +354,6 @@ module scr_intake (
   logic [7:0]   beat_index;
   logic         burst_fault;
 
-  logic         beat_move;
   logic         beat_final;
   logic         beat_fault;
   logic         load_low;
@@ -358,7 +361,7 @@ module scr_intake (
   logic         clk_low;
   logic         clk_high;
 
-  assign beat_move  = w_held & burst_valid & (~token_valid | wt_ready);
+  assign beat_move  = w_held & burst_valid & (~token_valid | wt_ready) & ~(beat_final & aw_behind);
   assign beat_final = beat_index == burst_head_len;
   assign beat_fault = ~(&w_pin_strb) | (w_pin_last ^ beat_final);
 
@@ -367,6 +370,34 @@ module scr_intake (
   assign load_high = beat_move & ~burst_head_bad & (beat_index == 8'd1);
 
   assign burst_pop = beat_move & beat_final;
+
+  // A burst holds its data once its last beat is in the W buffer. The
+  // tracker arms the burst's entry on this pulse, so a read accepted after
+  // the last W handshake already finds its tile blocked. The pulse waits
+  // while the burst's AW is still in the pin register, so that the tracker
+  // always has the entry, and the last beat waits with it.
+  logic head_held;
+  logic main_final;
+  logic skid_final;
+  logic skid_fault;
+
+  assign main_final = beat_final;
+  assign skid_final = w_skid_valid & (beat_index + 8'd1 == burst_head_len);
+  assign skid_fault = ~(&w_skid_strb) | ~w_skid_last;
+  assign aw_behind  = aw_held & ~aw_fresh & (burst_count == 3'd1);
+
+  assign wt_held       = burst_valid & w_held & (main_final | skid_final) & ~head_held & ~aw_behind;
+  assign wt_held_error = burst_fault | beat_fault | (~main_final & skid_fault);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_held <= 1'b0;
+    end else if (burst_pop) begin
+      head_held <= 1'b0;
+    end else if (wt_held) begin
+      head_held <= 1'b1;
+    end
+  end
 
   assign w_held_next       = w_main_from_skid | (w_main_from_pins & w_take) | (w_held & ~beat_move);
   assign w_skid_valid_next = (w_take & w_held & ~beat_move) | (w_skid_valid & ~beat_move);
@@ -439,6 +470,9 @@ module scr_intake (
 
   w_skid_behind : assert property (@(posedge clk) disable iff (!rst_n)
     w_skid_valid |-> w_held);
+
+  held_before_pop : assert property (@(posedge clk) disable iff (!rst_n)
+    burst_pop |-> head_held | wt_held);
 
   burst_room : assert property (@(posedge clk) disable iff (!rst_n)
     burst_push |-> (burst_count != 3'(BURST_DEPTH)) | burst_pop);

@@ -478,7 +478,8 @@ module scr_meta_cache (
   // register here, so the line is never requested twice.
   assign stage_miss    = stage_valid && !stage_hit;
   assign demand_alloc  = stage_miss && !stage_probe && !query_lookup_hit && free_count != 4'd0 && !alloc_block && !update_alloc;
-  assign probe_alloc   = stage_miss && stage_probe && !query_lookup_hit && free_count > 4'd2 && !alloc_block && !update_alloc;
+  assign probe_alloc   = stage_miss && stage_probe && !query_lookup_hit && free_count > 4'd2 && !alloc_block && !update_alloc
+                         && !(victim_busy && victim_line == stage_line);
   assign waiting_valid = stage_miss && !stage_probe;
   assign waiting_fill  = query_lookup_hit || demand_alloc;
 
@@ -516,31 +517,57 @@ module scr_meta_cache (
   assign prefetch_trigger = stage_valid && !stage_probe && (stage_slot0 || !stage_hit) && !(prefetch_seen && prefetch_base == stage_line) && stage_line != '1 && !alloc_block;
 
   // A write hint probes its own line, and the next three from slot 0. It
-  // waits while a probe sequence runs, and a newer write replaces it.
+  // waits while a probe sequence runs, and a newer write replaces it. A
+  // read prefetch cuts a running hint sequence, which then starts again.
+  logic        hint_active;
+  logic        hint_cut;
+  logic        hint_end;
+  logic [21:0] hint_run_line;
+
   assign hint_new     = !(hint_seen && hint_base == hint_line);
   assign hint_trigger = hint_pending && hint_new && probe_left == 3'd0 && !prefetch_trigger && !alloc_block;
+  assign hint_cut     = hint_active && (prefetch_trigger || alloc_block);
+  assign hint_end     = hint_active && !hint_cut && grant_probe && (probe_left == 3'd1 || probe_line == '1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hint_pending <= 1'b0;
-    end else if (hint_valid) begin
-      hint_pending <= 1'b1;
-    end else if (hint_trigger || !hint_new) begin
-      hint_pending <= 1'b0;
+      hint_active  <= 1'b0;
+      hint_seen    <= 1'b0;
+    end else begin
+      if (hint_valid || hint_cut) begin
+        hint_pending <= 1'b1;
+      end else if (hint_trigger || !hint_new) begin
+        hint_pending <= 1'b0;
+      end
+      if (hint_trigger) begin
+        hint_active <= 1'b1;
+      end else if (hint_cut || hint_end) begin
+        hint_active <= 1'b0;
+      end
+      if (hint_end) begin
+        hint_seen <= 1'b1;
+      end
     end
   end
 
+  // A later hint of the same line keeps the first one's slot-0 request
   always_ff @(posedge clk) begin
     if (hint_valid) begin
       hint_line  <= hint_tile[26:5];
-      hint_slot0 <= hint_tile[4:0] == 5'd0;
+      hint_slot0 <= hint_tile[4:0] == 5'd0 || (hint_slot0 && hint_line == hint_tile[26:5]);
+    end
+    if (hint_trigger) begin
+      hint_run_line <= hint_line;
+    end
+    if (hint_end) begin
+      hint_base <= hint_run_line;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefetch_seen <= 1'b0;
-      hint_seen     <= 1'b0;
       probe_left    <= '0;
     end else if (alloc_block) begin
       probe_left <= '0;
@@ -548,7 +575,6 @@ module scr_meta_cache (
       prefetch_seen <= 1'b1;
       probe_left    <= 3'd3;
     end else if (hint_trigger) begin
-      hint_seen  <= 1'b1;
       probe_left <= hint_slot0 ? 3'd4 : 3'd1;
     end else if (grant_probe) begin
       probe_left <= probe_line == '1 ? 3'd0 : probe_left - 3'd1;
@@ -560,7 +586,6 @@ module scr_meta_cache (
       prefetch_base <= stage_line;
       probe_line    <= stage_line + 22'd1;
     end else if (hint_trigger) begin
-      hint_base  <= hint_line;
       probe_line <= hint_line;
     end else if (grant_probe) begin
       probe_line <= probe_line + 22'd1;
@@ -982,6 +1007,12 @@ module scr_meta_cache (
 
   a_data_read_atomic : assert property (@(posedge clk) disable iff (!rst_n)
     (disp_valid && disp_ready && (disp_kind == 2'd1 || disp_kind == 2'd2)) == (rc_valid && rc_ready && !rc_fill));
+
+  a_probe_skips_victim : assert property (@(posedge clk) disable iff (!rst_n)
+    probe_alloc |-> !(victim_busy && victim_line == stage_line));
+
+  a_done_apart : assert property (@(posedge clk) disable iff (!rst_n)
+    upd_done |=> !upd_done);
 
   a_fill_expected : assert property (@(posedge clk) disable iff (!rst_n)
     fill_taken |-> return_pending);

@@ -21,12 +21,15 @@ module scr_order #(
   input  logic [1:0]              aw_kind,
   input  logic [8:0]              aw_offset,
   input  logic                    aw_pause,
+  output logic                    hint_hold,
 
   // write tokens
   input  logic                    wt_valid,
   output logic                    wt_ready,
   input  logic [1023:0]           wt_data,
   input  logic                    wt_error,
+  input  logic                    wt_held,
+  input  logic                    wt_held_error,
 
   // read check
   input  logic [26:0]             chk_tile,
@@ -102,10 +105,13 @@ module scr_order #(
   logic        tracker_full;
   logic        tracker_full_next;
   logic        tracker_arm;
+  logic [3:0]  arm_slot;
   logic        tracker_retire;
   logic [3:0]  write_slot;
   logic [26:0] write_tile;
   logic [3:0]  retire_slot;
+  logic        commit_pop;
+  logic [1:0]  head_kind;
   logic [3:0]  done_entry;
   logic [3:0]  send_slot;
   logic [26:0] send_tile;
@@ -189,7 +195,6 @@ module scr_order #(
   end
 
   assign pair_fire   = wt_valid & wt_ready;
-  assign tracker_arm = pair_fire & pair_compress;
 
   assign cmp_in_valid = dispatch_engine & {ENGINES{wt_valid & pair_compress}};
   assign cmp_in_data  = wt_data;
@@ -208,6 +213,39 @@ module scr_order #(
   end
 
   // --------------------------------------------------------------------------
+  // Data held
+  // --------------------------------------------------------------------------
+
+  // The intake reports each burst whose data it holds, in AW order, and
+  // only once its write is in this queue. Data in error arms nothing.
+  logic [3:0] arm_ptr;
+
+  assign tracker_arm = wt_held & ~wt_held_error & (order_kind[arm_ptr[2:0]] == KIND_NORMAL);
+  assign arm_slot    = order_tag[arm_ptr[2:0]][3:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arm_ptr <= 4'd0;
+    end else if (wt_held) begin
+      arm_ptr <= arm_ptr + 4'd1;
+    end
+  end
+
+  // Configuration writes from AW to completion. Write hints wait while one
+  // is open, so that no line is fetched ahead of a STATE_BASE change.
+  logic [3:0] config_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_open <= 4'd0;
+    end else begin
+      config_open <= config_open + 4'(aw_fire & (aw_kind == KIND_CONFIG)) - 4'(commit_pop & (head_kind == KIND_CONFIG));
+    end
+  end
+
+  assign hint_hold = config_open != 4'd0;
+
+  // --------------------------------------------------------------------------
   // Tracker entries
   // --------------------------------------------------------------------------
 
@@ -222,7 +260,7 @@ module scr_order #(
     .full        (tracker_full),
     .full_next   (tracker_full_next),
     .arm         (tracker_arm),
-    .arm_slot    (pair_tag[3:0]),
+    .arm_slot    (arm_slot),
     .retire      (tracker_retire),
     .retire_slot (retire_slot),
     .write_slot  (write_slot),
@@ -329,7 +367,7 @@ module scr_order #(
       if (collect_fire) begin
         order_collect_ptr <= order_collect_ptr + 4'd1;
       end
-      if (tracker_arm) begin
+      if (pair_fire & pair_compress) begin
         dispatch_engine <= {dispatch_engine[ENGINES-2:0], dispatch_engine[ENGINES-1]};
       end
       if (collect_fire & collect_compressed) begin
@@ -418,7 +456,6 @@ module scr_order #(
   logic [COMMIT_DEPTH-1:0] commit_done;
 
   logic [4:0]              commit_read_ptr;
-  logic                    commit_pop;
 
   assign commit_full = (commit_write_ptr ^ commit_read_ptr) == 5'(COMMIT_DEPTH);
 
@@ -565,7 +602,6 @@ module scr_order #(
   logic [3:0] head_index;
   logic       head_valid;
   logic       head_settled;
-  logic [1:0] head_kind;
   logic [7:0] head_id;
   logic       head_fault;
   logic       head_lost;
@@ -686,6 +722,15 @@ module scr_order #(
 
   commit_expected : assert property (@(posedge clk) disable iff (!rst_n)
     wr_commit |-> issue_write_ptr != issue_read_ptr);
+
+  arm_in_order : assert property (@(posedge clk) disable iff (!rst_n)
+    (arm_ptr - order_collect_ptr) <= (order_alloc_ptr - order_collect_ptr));
+
+  held_known : assert property (@(posedge clk) disable iff (!rst_n)
+    wt_held |-> arm_ptr != order_alloc_ptr);
+
+  held_before_pair : assert property (@(posedge clk) disable iff (!rst_n)
+    pair_fire |-> arm_ptr != order_pair_ptr);
 
   update_expected : assert property (@(posedge clk) disable iff (!rst_n)
     upd_done |-> ~flight_empty);
