@@ -378,7 +378,7 @@ data is in error.
 
    * - Case
      - Outcome
-   * - read accepted before the AW of a write
+   * - read accepted before the AW of a write, or on the same edge
      - old or new version
    * - read accepted after the AW of a write, before its last W beat
      - old version if the read is dispatched before the write holds data,
@@ -536,7 +536,8 @@ a write may still reach memory while its state update is lost. During a core
 reset alone the memory side finishes any command or write burst that it has
 presented and takes and discards the returns of earlier reads. During a
 memory-side reset alone W, R and B keep working for the requests already
-accepted.
+accepted. The B of a committed write waits for the link, however, when its own
+state update or an older one needs a metadata fill.
 
 7.3 After a reset
 -----------------

@@ -398,6 +398,29 @@ read-channel load with fills     about 68%        about 90%
 
 Dense tiles are limited by the memory side to one tile every 2 clk_mc cycles.
 
+The write-data channel also carries one beat per clk_mc cycle. A stream of
+sparse writes at the compressors' rate puts the load of the following table
+on it, beside the read channel's load of an all-sparse read stream. Each
+sparse tile writes one beat. Each line of 32 tiles adds its fill on the read
+channel and, once the line is evicted, one beat of write-back. Reads and
+writes share the command channel, which carries one command for each tile,
+fill and eviction.
+
+===============================  ================  ================
+Figure at 3 engines              sparse reads      sparse writes
+===============================  ================  ================
+tile data                        48 B a cycle      48 B a cycle
+data beats per second            525 million       525 million
+data channel load                65.6%             65.6%
+data channel load with lines     about 68%         about 68%
+command channel load             about 68%         about 70%
+===============================  ================  ================
+
+At four engines both streams would reach 87.5% of their data channel, and
+about 93% of the command channel for writes. A mixed stream of reads and
+writes shares the command channel, so the sum of the two streams is bounded
+by one command per clk_mc cycle.
+
 6.3 Read FIFO and credit loop
 -----------------------------
 
@@ -490,9 +513,12 @@ The second (R2-2) covers a master that holds the W data of a write until it
 has received R for an earlier read of the same tile. AXI4 does not forbid it.
 If the tracker entry blocked reads from the AW handshake, the read would wait
 for a commit that waits for the read. An entry therefore blocks reads of its
-tile only once its W data is held in the block without error. Until then a
-read of the tile takes the old state, which is correct because the write has
-not yet changed anything.
+tile only once its W data is held in the block without error, which is in
+the cycle after its last W beat is taken into the W buffer (section 6.1).
+Until then a read of the tile takes the old state, which is correct because
+the write has not yet changed anything. A write whose AW still waits in the
+intake's AW register holds its last W beat back with it, so that its entry
+exists when it is armed.
 
 7.3 Response and command order
 ------------------------------
@@ -590,12 +616,18 @@ the last two free miss registers, which keeps room for demand misses.
 
 Writes prefetch from a hint. The AW handshake of a normal write loads the
 tile into the hint register, and a newer write replaces a hint that has not
-started. A hint whose line differs from the line of the last hint that
-started probes its own line L, and also L+1, L+2 and L+3 when the tile is in
-slot 0. A hint starts only when no probe sequence runs and no read starts one
-in the same cycle, because read prefetches come first. The hint changes no
-state on its own, so a dropped hint costs only time, and an update whose line
-is not cached still fetches it (section 8.7).
+started. A hint of the same line keeps an earlier hint's slot-0 request. A
+hint whose line differs from the line of the last completed hint sequence
+probes its own line L, and also L+1, L+2 and L+3 when the tile is in slot 0.
+A hint starts only when no probe sequence runs and no read starts one in the
+same cycle, because read prefetches come first. A read prefetch that starts
+during a hint sequence cuts it, and the hint starts again afterwards. While a
+configuration write is between its AW and its completion, no hint is taken,
+so no line is fetched ahead of a STATE_BASE change. Probes of either kind
+skip a line held in the victim register (section 8.4). A hint installs lines
+and can evict dirty ones like a read prefetch, but a dropped hint costs only
+time, because an update whose line is not cached still fetches it (section
+8.7).
 
 8.6 Eviction
 ------------
@@ -616,8 +648,11 @@ link runs.
 The commit queue holds the writes in AW order after their results are
 collected. A send pointer walks it in order. An entry whose memory write has
 committed, or that wrote nothing, is sent as a state update when it is a
-normal write, and passed over when its data was in error. A CONTROL write
-stops the send pointer until it has completed at the head of the queue. An
+normal write, and passed over when its data was in error. A write whose
+memory write was cut off by a memory-side reset is sent with state 3 and
+answered SLVERR (section 9.6). A configuration write stops the send pointer
+until it has completed at the head of the queue, so that no younger update
+fetches a line at the old STATE_BASE or makes a line dirty during a flush. An
 update is sent through a one-entry register toward the cache, and at most
 four updates are in flight between sending and done.
 
