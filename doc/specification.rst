@@ -294,8 +294,9 @@ macros are therefore clocked 50 ps early, a listed offset of the skew schedule
 (section 12.3). The worst estimate then needs 676 ps and keeps 38 ps. The
 offset is paid by the address and write-data paths into the macros, which
 have about 200 ps to spare and keep about 150 ps. It also lowers the hold
-requirement at the macro inputs by 50 ps. The offset is half of the 100-ps
-limit on intentional skew.
+requirement at the macro inputs, by 25 to 30 ps at FF, where hold is
+analysed, since the same tree clocks the macros only that early at FF
+(section 12.3). The offset is half of the 100-ps limit on intentional skew.
 
 A state update reaches a lookup of the same set in the next cycle without
 passing through the macro, because the merge register is forwarded in the
@@ -996,19 +997,42 @@ trunk                          about 100 ps     none
 ------------------
 
 Intentional skew is used only where a path needs it, at most 100 ps an
-offset. The skew schedule that is handed off holds the following offset. All
-other sinks are scheduled at zero.
+offset. An offset counts from the mean clock arrival at the registers of the
+same clock, at the same corner. The skew schedule that is handed off holds
+the following offsets. All other sinks are scheduled at zero at both corners.
 
-=================================================  =======  ==================================
-Sinks                                              Offset   Reason
-=================================================  =======  ==================================
-clock pins of ``u_data_lo``, ``u_data_hi``,        -50 ps   compare stage (section 5.3)
-``u_tag``
-=================================================  =======  ==================================
+============================  ======  ======  ==================================
+Clock pin                     SS      FF      Reason
+============================  ======  ======  ==================================
+``u_meta.u_data_lo.u_macro``  -50 ps  -25 ps  compare stage (section 5.3)
+``u_meta.u_data_hi.u_macro``  -50 ps  -25 ps  compare stage (section 5.3)
+``u_meta.u_tag.u_macro``      -50 ps  -30 ps  compare stage (section 5.3)
+============================  ======  ======  ==================================
 
-The unscheduled skew is measured with the scheduled offset removed. The
-constraints state the offset as a clock latency on those pins, and the tree
-is built to it.
+The SS offset is the target: the compare stage needs it at SS, and the tree
+is built to it. The FF offset is what the same tree gives at FF, as measured
+on the layout of release 1.0 (-24.6, -24.6 and -29.6 ps, against -46.9,
+-46.9 and -51.9 ps at SS). One buffered tree cannot keep an offset's size
+across corners, because every delay in it shrinks at FF. The mean arrival at
+the registers falls from 290.5 to 192.1 ps (0.661 of its SS value), and the
+arrival at the metadata macros from 243.6 to 167.5 ps (0.688) and from 238.7
+to 162.5 ps (0.681). An offset of -50 ps at both corners would need a
+macro clocked at 290.5 - 50 = 240.5 ps at SS to be clocked at 192.1 - 50 =
+142.1 ps at FF, which is 0.591 of its SS arrival. A BUFx12 of the tree alone falls to 0.61 to
+0.63 at the tree's slews and loads (20 to 40 ps, 23 to 46 fF), and wire does
+not shrink at all, since both corners use the same extraction, so no path of
+the tree falls to 0.591.
+
+The figure check holds each measured offset within 10 ps of its listed value
+at both corners. 10 ps is the band within which the tree builder accepts a
+macro pin's SS arrival (it moves a pin that misses by more). An SS miss of
+that size moves the FF offset by about 7 ps. The band is well below the 20
+to 25 ps by which one -50 ps value misses the FF offsets. The unscheduled
+skew is measured with the scheduled offsets removed.
+
+The constraints state no clock latency for these pins. Every mode is timed
+with the clock trees propagated, in the flow and at sign-off, so setup at SS
+and hold at FF see each corner's offset as the tree gives it.
 
 12.4 Hold
 ---------
@@ -1053,7 +1077,8 @@ routing layers     floorplan check, routing          signals M1 to M7, power gri
 SLVT cells         the project's cell count          at most 35% of cells
 insertion delay    the project's clock check         at most 380 ps per domain, clk_core from the corner pin
 unscheduled skew   the project's clock check         at most 60 ps per domain
-intentional skew   skew schedule                     at most 100 ps per offset, each with its reason
+intentional skew   skew schedule                     at most 100 ps per offset, each with its reason;
+                                                     listed at SS and FF, measured within 10 ps of it
 hold               sign-off timing                   met at SS and FF with OCV
 hold buffers       the project's hold-buffer check   under 7% of cell area
 latency            latency run                       zero-tile hit, first beat within 6 cycles of acceptance

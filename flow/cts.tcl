@@ -87,12 +87,23 @@ proc register_latency {} {
 }
 set means [register_latency]
 
-# Scheduled offsets by instance
+# Scheduled offsets by instance. The schedule lists each offset at SS and at
+# FF; the tree is built to the SS one, and the FF one is what this tree gives
+# at FF, which the figure check measures.
 set offsets {}
 set schedule [open $skew_schedule]
+set columns {}
 while {[gets $schedule line] >= 0} {
-  if {[string match #* $line] || [string match instance,* $line] || $line eq ""} continue
-  lassign [split $line ,] instance clock offset
+  if {[string match #* $line] || $line eq ""} continue
+  if {$columns eq ""} {
+    set columns [split $line ,]
+    set fields [lmap column {instance offset_ss_ps} { lsearch -exact $columns $column }]
+    if {-1 in $fields} {
+      error "$skew_schedule lacks one of the columns instance and offset_ss_ps"
+    }
+    continue
+  }
+  lassign [lmap field $fields { lindex [split $line ,] $field }] instance offset
   dict set offsets $instance $offset
 }
 close $schedule

@@ -128,18 +128,22 @@ file rename -force $sdc_file.new $sdc_file
 # Skew schedule
 # =============================================================================
 
-# Each listed offset beside the measured one: the arrival at the macro's clock
-# pin, midway between early and late, less the mean arrival at the registers.
+# Each listed offset of this corner beside the measured one: the arrival at the
+# macro's clock pin, midway between early and late, less the mean arrival at
+# the registers. The tree is built to the SS offset; the FF offset is what the
+# same tree gives at FF.
 if {[info exists ::env(VIEWS_SKEW_OUT)]} {
+  set listed_column [dict get {SS offset_ss_ps FF offset_ff_ps} $corner_name]
+  set listed_as     [dict get {SS "tree target" FF "consequence of the SS target"} $corner_name]
   set schedule [open $::env(VIEWS_SKEW_SCHEDULE)]
   set rows [split [string trim [read $schedule]] \n]
   close $schedule
   set rows [lsearch -all -inline -not -regexp $rows {^\s*(#|$)}]
 
   set columns [split [lindex $rows 0] ,]
-  set fields [lmap column {instance clock offset_ps} { lsearch -exact $columns $column }]
+  set fields [lmap column [list instance clock $listed_column] { lsearch -exact $columns $column }]
   if {-1 in $fields} {
-    error "$::env(VIEWS_SKEW_SCHEDULE) lacks one of the columns instance, clock and offset_ps"
+    error "$::env(VIEWS_SKEW_SCHEDULE) lacks one of the columns instance, clock and $listed_column"
   }
 
   set skew [open $::env(VIEWS_SKEW_OUT).new w]
@@ -160,7 +164,7 @@ if {[info exists ::env(VIEWS_SKEW_OUT)]} {
     }
     set mean [mean_clock_arrival $clock]
     foreach arrival $arrivals {
-      puts $skew [format "%s,%s,%s,%s,%.1f" $instance $clock $corner_name $listed [expr {$arrival - $mean}]]
+      puts $skew [format "%s,%s,%s,%s,%.1f,%s" $instance $clock $corner_name $listed [expr {$arrival - $mean}] $listed_as]
     }
   }
   close $skew

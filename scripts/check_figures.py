@@ -24,11 +24,20 @@ HOLD_SHARE = 7.0
 # by about 1.6% after the outline is frozen before it is derived again.
 UTILIZATION_BAND = 1.0
 
-# An offset may miss its listed value by half the unscheduled skew limit, as
-# far as an unscheduled sink at the middle of the window may lie from the mean.
-OFFSET_TOLERANCE = SKEW / 2
+# The skew schedule lists each offset at SS, the target that the tree is built
+# to, and at FF, where the same tree clocks the macros less early because every
+# delay of the tree shrinks with the corner. An offset may miss its listed
+# value by 10 ps at either corner: the tree builder moves a macro clock pin
+# whose SS arrival misses its target by more than that (macro_clock_miss of
+# the cts settings), and the FF error of the same tree is smaller still. The
+# band must stay well under the 20 to 25 ps by which one -50 ps value misses
+# the FF offsets, which half the unscheduled skew limit (30 ps) did not.
+OFFSET_TOLERANCE = 10.0
 
 CLOCKS = ("clk_core", "clk_mc")
+
+# Schedule column of each corner's listed offset
+CORNERS = (("SS", "offset_ss_ps"), ("FF", "offset_ff_ps"))
 
 
 def read_measured(path):
@@ -51,14 +60,19 @@ def read_schedule(path):
     rows = []
     with open(path, newline="") as file:
         lines = [line for line in file if line.strip() and not line.lstrip().startswith("#")]
-    for row in csv.DictReader(lines):
+    reader = csv.DictReader(lines)
+    missing = {"instance", "clock", "reason"}.union(column for _, column in CORNERS) - set(reader.fieldnames or ())
+    if missing:
+        raise ValueError(f"{path} lacks the columns {', '.join(sorted(missing))}")
+    for row in reader:
         rows.append(row)
     return rows
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--measured", required=True)
+    parser.add_argument("--measured", required=True, help="every figure, clock arrivals at SS")
+    parser.add_argument("--measured-ff", required=True, help="clock arrivals at FF")
     parser.add_argument("--schedule", default="constraints/skew_schedule.csv")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -77,6 +91,7 @@ def main():
 
     try:
         figures, sinks = read_measured(args.measured)
+        figures_ff, sinks_ff = read_measured(args.measured_ff)
         schedule = read_schedule(args.schedule)
     except (OSError, ValueError, csv.Error) as error:
         print(f"FAIL input {error}")
@@ -131,43 +146,54 @@ def main():
         judge(unannotated == 0, "parasitics", f"{unannotated:.0f} loaded drivers without extracted wires",
               "none, so that the arrivals are measured")
 
-    # Clock arrivals by domain
+    # Both files must measure the same layout, each at its own corner.
+    for label, measured, corner in (("SS", figures, "SS"), ("FF", figures_ff, "FF")):
+        if measured.get("corner") != corner:
+            judge(False, f"corner {label}", f"figures of corner {measured.get('corner', '?')}",
+                  f"the {label} figures are measured at {corner}")
+    if figures_ff.get("stage") != figures.get("stage"):
+        judge(False, "corner FF", f"stage {figures_ff.get('stage', '?')}", f"the stage of the SS figures, {figures.get('stage', '?')}")
+
     listed = {}
     for row in schedule:
         listed[(row["instance"].strip().replace("\\", ""), row["clock"].strip())] = row
 
-    arrivals = {clock: [] for clock in CLOCKS}
-    registers = {clock: [] for clock in CLOCKS}
-    unscheduled = {clock: [] for clock in CLOCKS}
-    gated = {clock: 0 for clock in CLOCKS}
-    macro_pins = {clock: 0 for clock in CLOCKS}
-    by_instance = {}
-    lost = []
-    for clock, kind, behind, instance, pin, arrival in sinks:
-        if clock not in arrivals or arrival == "unmeasured":
-            lost.append(f"{pin} ({clock})")
-            continue
-        time = float(arrival)
-        arrivals[clock].append(time)
-        if kind == "register":
-            registers[clock].append(time)
-        else:
-            macro_pins[clock] += 1
-        by_instance.setdefault((instance, clock), []).append((pin, time))
-        if (instance, clock) not in listed:
-            unscheduled[clock].append(time)
-            gated[clock] += behind
-    if lost:
-        unmeasured("clock_sinks", f"{len(lost)} sinks without a clock arrival, first {lost[0]}")
+    def arrivals_at(corner, sinks):
+        """Register means and macro pins of each clock at one corner."""
+        arrivals = {clock: [] for clock in CLOCKS}
+        registers = {clock: [] for clock in CLOCKS}
+        unscheduled = {clock: [] for clock in CLOCKS}
+        gated = {clock: 0 for clock in CLOCKS}
+        macro_pins = {clock: 0 for clock in CLOCKS}
+        by_instance = {}
+        lost = []
+        for clock, kind, behind, instance, pin, arrival in sinks:
+            if clock not in arrivals or arrival == "unmeasured":
+                lost.append(f"{pin} ({clock})")
+                continue
+            time = float(arrival)
+            arrivals[clock].append(time)
+            if kind == "register":
+                registers[clock].append(time)
+            else:
+                macro_pins[clock] += 1
+            by_instance.setdefault((instance, clock), []).append((pin, time))
+            if (instance, clock) not in listed:
+                unscheduled[clock].append(time)
+                gated[clock] += behind
+        if lost:
+            unmeasured(f"clock_sinks {corner}", f"{len(lost)} sinks without a clock arrival, first {lost[0]}")
+        means = {clock: sum(times) / len(times) for clock, times in registers.items() if times}
+        return arrivals, registers, unscheduled, gated, macro_pins, by_instance, means
 
-    means = {}
+    # Insertion delay and unscheduled skew at SS
+    arrivals, registers, unscheduled, gated, macro_pins, by_instance, means = arrivals_at("SS", sinks)
     for clock in CLOCKS:
         times = arrivals[clock]
         if not times or not registers[clock]:
             unmeasured(f"insertion {clock}", "no register clock pins")
             unmeasured(f"skew {clock}", "no register clock pins")
             continue
-        means[clock] = sum(registers[clock]) / len(registers[clock])
         mean = sum(times) / len(times)
         judge(max(times) <= INSERTION, f"insertion {clock}",
               f"max {max(times):.1f} ps, mean {mean:.1f} ps, {len(times)} sinks, {macro_pins[clock]} on macros",
@@ -179,33 +205,38 @@ def main():
         judge(max(spread) - min(spread) <= SKEW, f"skew {clock}",
               f"{max(spread) - min(spread):.1f} ps, {min(spread):.1f} to {max(spread):.1f} ps",
               f"at most {SKEW:.0f} ps, {len(spread)} unscheduled sinks, {gated[clock]} of them gated")
+    at_corner = {"SS": (by_instance, means)}
+    _, _, _, _, _, by_instance_ff, means_ff = arrivals_at("FF", sinks_ff)
+    at_corner["FF"] = (by_instance_ff, means_ff)
 
-    # Scheduled offsets against the registers' mean arrival
+    # Scheduled offsets against the registers' mean arrival, at each corner
     if not schedule:
         unmeasured("offsets", f"no rows in {args.schedule}")
     for (instance, clock), row in listed.items():
-        name = f"offset {instance}"
-        try:
-            target = float(row["offset_ps"])
-        except (TypeError, ValueError):
-            judge(False, name, f"offset '{row['offset_ps']}'", "a number of ps")
-            continue
         reason = (row.get("reason") or "").strip()
-        pins = by_instance.get((instance, clock))
-        if clock not in means or not pins:
-            judge(False, name, f"{instance} has no {clock} sink", "a listed instance must exist")
-            continue
-        for pin, time in pins:
-            offset = time - means[clock]
-            ok = (abs(offset - target) <= OFFSET_TOLERANCE and abs(offset) <= OFFSET_LIMIT
-                  and abs(target) <= OFFSET_LIMIT and reason != "")
-            judge(ok, name, f"{offset:+.1f} ps at {pin.split('/')[-1]}, listed {target:+.0f} ps"
-                  + ("" if reason else ", no reason"),
-                  f"listed +-{OFFSET_TOLERANCE:.0f} ps, at most {OFFSET_LIMIT:.0f} ps")
+        for corner, column in CORNERS:
+            name = f"offset {instance} {corner}"
+            try:
+                target = float(row[column])
+            except (TypeError, ValueError):
+                judge(False, name, f"{column} '{row[column]}'", "a number of ps")
+                continue
+            pins_at, means_at = at_corner[corner]
+            pins = pins_at.get((instance, clock))
+            if clock not in means_at or not pins:
+                judge(False, name, f"{instance} has no {clock} sink at {corner}", "a listed instance must exist")
+                continue
+            for pin, time in pins:
+                offset = time - means_at[clock]
+                ok = (abs(offset - target) <= OFFSET_TOLERANCE and abs(offset) <= OFFSET_LIMIT
+                      and abs(target) <= OFFSET_LIMIT and reason != "")
+                judge(ok, name, f"{offset:+.1f} ps at {pin.split('/')[-1]}, listed {target:+.0f} ps"
+                      + ("" if reason else ", no reason"),
+                      f"listed +-{OFFSET_TOLERANCE:.0f} ps, at most {OFFSET_LIMIT:.0f} ps")
 
     # Report
     header = [f"stage {figures.get('stage', '?')}", f"floorplan {figures.get('floorplan', '?')}",
-              f"schedule {args.schedule}"]
+              f"measured {args.measured} (SS), {args.measured_ff} (FF)", f"schedule {args.schedule}"]
     text = "\n".join(header + lines) + "\n"
     text += f"layout figures: {failures} failed\n" if failures else "layout figures: all passed\n"
     try:

@@ -9,6 +9,20 @@ set stage     $::env(FIGURES_STAGE)
 set floorplan $::env(FIGURES_FLOORPLAN)
 set measured  $::env(FIGURES_MEASURED)
 
+# The slow corner gives every figure. The fast corner gives the clock arrivals
+# alone, so that the skew schedule is judged at both corners; the areas and
+# counts do not depend on the corner.
+set corner slow
+if {[info exists ::env(FIGURES_CORNER)]} {
+  set corner $::env(FIGURES_CORNER)
+}
+if {$corner ni {slow fast}} {
+  puts "FAIL unknown corner $corner"
+  exit 1
+}
+set corner_name [dict get {slow SS fast FF} $corner]
+set full [expr {$corner eq "slow"}]
+
 set inputs [list $stage/karst_scr.def $stage/karst_scr.spef $floorplan/karst_scr.def $::env(FLOW_SDC)]
 foreach input $inputs {
   if {![file readable $input]} {
@@ -23,6 +37,7 @@ file delete -force $measured
 set out [open $measured.new w]
 puts $out "stage $stage"
 puts $out "floorplan $floorplan"
+puts $out "corner $corner_name"
 
 read_lef -tech $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -48,51 +63,54 @@ proc is_logic {master} {
 
 # The floorplan's DEF is read as text, since one session holds one design.
 # The core is the box around its rows.
-set cell_area  0.0
-set macro_area 0.0
-set section ""
-set core_box {}
-set file [open $floorplan/karst_scr.def]
-while {[gets $file line] >= 0} {
-  if {[regexp {^COMPONENTS } $line]} { set section components; continue }
-  if {[regexp {^END COMPONENTS} $line]} { set section ""; continue }
-  if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} continue
-  if {[regexp {^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)} $line -> x y nx ny sx sy]} {
-    set x1 [expr {$x + ($nx - 1) * $sx + round($site_width * $def_units)}]
-    set y1 [expr {$y + ($ny - 1) * $sy + round($row_height * $def_units)}]
-    if {$core_box eq ""} {
-      set core_box [list $x $y $x1 $y1]
+if {$full} {
+  set cell_area  0.0
+  set macro_area 0.0
+  set section ""
+  set core_box {}
+  set file [open $floorplan/karst_scr.def]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^COMPONENTS } $line]} { set section components; continue }
+    if {[regexp {^END COMPONENTS} $line]} { set section ""; continue }
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} continue
+    if {[regexp {^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)} $line -> x y nx ny sx sy]} {
+      set x1 [expr {$x + ($nx - 1) * $sx + round($site_width * $def_units)}]
+      set y1 [expr {$y + ($ny - 1) * $sy + round($row_height * $def_units)}]
+      if {$core_box eq ""} {
+        set core_box [list $x $y $x1 $y1]
+      }
+      lassign $core_box bx0 by0 bx1 by1
+      set core_box [list [expr {min($bx0, $x)}] [expr {min($by0, $y)}] [expr {max($bx1, $x1)}] [expr {max($by1, $y1)}]]
+      continue
     }
-    lassign $core_box bx0 by0 bx1 by1
-    set core_box [list [expr {min($bx0, $x)}] [expr {min($by0, $y)}] [expr {max($bx1, $x1)}] [expr {max($by1, $y1)}]]
-    continue
+    if {$section eq "components" && [regexp {^\s*- (\S+) (\S+)} $line -> name master_name]} {
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "unknown master $master_name in the floorplan"
+      }
+      if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+      } elseif {[is_logic $master]} {
+        set cell_area [expr {$cell_area + [master_area $master]}]
+      }
+    }
   }
-  if {$section eq "components" && [regexp {^\s*- (\S+) (\S+)} $line -> name master_name]} {
-    set master [$db findMaster $master_name]
-    if {$master eq "NULL"} {
-      error "unknown master $master_name in the floorplan"
-    }
-    if {[$master isBlock]} {
-      set macro_area [expr {$macro_area + [master_area $master]}]
-    } elseif {[is_logic $master]} {
-      set cell_area [expr {$cell_area + [master_area $master]}]
-    }
-  }
-}
-close $file
+  close $file
 
-if {$core_box ne ""} {
-  lassign $core_box x0 y0 x1 y1
-  puts $out [format "floorplan_core_area %.2f" [expr {($x1 - $x0) * ($y1 - $y0) / double($def_units * $def_units)}]]
+  if {$core_box ne ""} {
+    lassign $core_box x0 y0 x1 y1
+    puts $out [format "floorplan_core_area %.2f" [expr {($x1 - $x0) * ($y1 - $y0) / double($def_units * $def_units)}]]
+  }
+  puts $out [format "floorplan_cell_area %.2f" $cell_area]
+  puts $out [format "floorplan_macro_area %.2f" $macro_area]
 }
-puts $out [format "floorplan_cell_area %.2f" $cell_area]
-puts $out [format "floorplan_macro_area %.2f" $macro_area]
 
 # =============================================================================
 # Final layout
 # =============================================================================
 
-foreach lib [concat $slow_cell_libs $macro_libs] {
+# The macros have one typical view, which serves both corners.
+foreach lib [concat [set ${corner}_cell_libs] $macro_libs] {
   read_liberty $lib
 }
 read_def $stage/karst_scr.def
@@ -104,34 +122,36 @@ set block [ord::get_db_block]
 
 # Hold repair names every buffer and delay cell it inserts hold<N>, and no
 # other step uses that prefix.
-set logic_cells 0
-set slvt_cells 0
-set logic_area 0.0
-set hold_cells 0
-set hold_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![is_logic $master]} continue
-  set area [master_area $master]
-  incr logic_cells
-  set logic_area [expr {$logic_area + $area}]
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    incr slvt_cells
+if {$full} {
+  set logic_cells 0
+  set slvt_cells 0
+  set logic_area 0.0
+  set hold_cells 0
+  set hold_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![is_logic $master]} continue
+    set area [master_area $master]
+    incr logic_cells
+    set logic_area [expr {$logic_area + $area}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt_cells
+    }
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      incr hold_cells
+      set hold_area [expr {$hold_area + $area}]
+    }
   }
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
-    incr hold_cells
-    set hold_area [expr {$hold_area + $area}]
-  }
+  puts $out "logic_cells $logic_cells"
+  puts $out "slvt_cells $slvt_cells"
+  puts $out [format "cell_area %.2f" $logic_area]
+  puts $out "hold_cells $hold_cells"
+  puts $out [format "hold_area %.2f" $hold_area]
 }
-puts $out "logic_cells $logic_cells"
-puts $out "slvt_cells $slvt_cells"
-puts $out [format "cell_area %.2f" $logic_area]
-puts $out "hold_cells $hold_cells"
-puts $out [format "hold_area %.2f" $hold_area]
 flush $out
 
 # =============================================================================
-# Clock arrivals at SS with extracted wires
+# Clock arrivals at the corner with extracted wires
 # =============================================================================
 
 read_sdc $::env(FLOW_SDC)
