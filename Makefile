@@ -20,10 +20,11 @@ include tools/equivalence.mk
 include tools/checks.mk
 include scripts/figures.mk
 include scripts/views.mk
+include scripts/spares.mk
 include scripts/paths.mk
 -include protocol/model.mk
 
-.PHONY: all synth floorplan pdn scan_insert place scan_stitch place_detail cts route eco picture gds
+.PHONY: all synth floorplan pdn scan_insert place spare scan_stitch place_detail cts route eco picture gds
 .PHONY: check-floorplan check-floorplan-bad ci-flow print-ci-def clean-layout FORCE
 .PHONY: ci signoff check-flow-reports check-flow-reports-bad sim equivalence tools-present
 
@@ -102,13 +103,13 @@ $(BUILD)/pdn/done: $(BUILD)/pdn/inputs
 scan_insert: $(BUILD)/scan_insert/done
 
 $(BUILD)/scan_insert/inputs: $(BUILD)/pdn/done FORCE
-	$(call record_inputs,$< flow/scan_insert.tcl $(call STAGE_SETTINGS,scan.tcl) $(LAYOUT_COMMON))
+	$(call record_inputs,$< flow/scan_insert.tcl $(call STAGE_SETTINGS,scan.tcl spare.tcl) $(LAYOUT_COMMON))
 
 $(BUILD)/scan_insert/done: $(BUILD)/scan_insert/inputs
 	$(call run_layout,scan_insert,$(BUILD)/pdn/karst_scr.odb)
 
 # =============================================================================
-# Placement and scan chains
+# Placement, spare cells and scan chains
 # =============================================================================
 
 place: $(BUILD)/place/done
@@ -119,13 +120,24 @@ $(BUILD)/place/inputs: $(BUILD)/scan_insert/done FORCE
 $(BUILD)/place/done: $(BUILD)/place/inputs
 	$(call run_layout,place,$(BUILD)/scan_insert/karst_scr.odb)
 
+# Spare cell groups at fixed places over the globally placed cells, before
+# the chains are stitched, which leave them out
+spare: $(BUILD)/spare/done
+
+$(BUILD)/spare/inputs: $(BUILD)/place/done FORCE
+	$(call record_inputs,$< flow/spare.tcl flow/query.tcl $(call STAGE_SETTINGS,floorplan.tcl spare.tcl) $(LAYOUT_COMMON))
+
+$(BUILD)/spare/done: $(BUILD)/spare/inputs
+	$(call run_layout,spare,$(BUILD)/place/karst_scr.odb)
+	@cat $(BUILD)/spare/spare.rpt
+
 scan_stitch: $(BUILD)/scan_stitch/done
 
-$(BUILD)/scan_stitch/inputs: $(BUILD)/place/done FORCE
-	$(call record_inputs,$< flow/scan_stitch.tcl flow/query.tcl $(call STAGE_SETTINGS,scan.tcl) $(LAYOUT_COMMON))
+$(BUILD)/scan_stitch/inputs: $(BUILD)/spare/done FORCE
+	$(call record_inputs,$< flow/scan_stitch.tcl flow/query.tcl $(call STAGE_SETTINGS,scan.tcl spare.tcl) $(LAYOUT_COMMON))
 
 $(BUILD)/scan_stitch/done: $(BUILD)/scan_stitch/inputs
-	$(call run_layout,scan_stitch,$(BUILD)/place/karst_scr.odb)
+	$(call run_layout,scan_stitch,$(BUILD)/spare/karst_scr.odb)
 
 place_detail: $(BUILD)/place_detail/done
 
@@ -273,7 +285,7 @@ signoff:
 # =============================================================================
 
 clean-layout:
-	rm -rf $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan_insert $(BUILD)/place \
+	rm -rf $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan_insert $(BUILD)/place $(BUILD)/spare \
 	  $(BUILD)/scan_stitch $(BUILD)/place_detail $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/check_bad
 
 FORCE:

@@ -71,9 +71,46 @@ foreach {label colour patterns} $pin_groups {
   }
 }
 
+# =============================================================================
+# Spare groups
+# =============================================================================
+
+# Each group of spare cells is drawn as a box around its cells, at least 8
+# pixels wide, so that their spread shows.
+set spare_colour #30ff60
+set spare_boxes {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(g[0-9]+)_} [$inst getName] -> group]} continue
+  set box [$inst getBBox]
+  if {[dict exists $spare_boxes $group]} {
+    lassign [dict get $spare_boxes $group] gx0 gy0 gx1 gy1
+    dict set spare_boxes $group [list [expr {min($gx0, [$box xMin])}] [expr {min($gy0, [$box yMin])}] \
+      [expr {max($gx1, [$box xMax])}] [expr {max($gy1, [$box yMax])}]]
+  } else {
+    dict set spare_boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+puts $draw "fill '${spare_colour}60'"
+puts $draw "stroke '$spare_colour'"
+puts $draw "stroke-width 2"
+dict for {group box} $spare_boxes {
+  lassign $box gx0 gy0 gx1 gy1
+  set left   [expr {($gx0 / double($dbu) - $x0) * $scale}]
+  set right  [expr {($gx1 / double($dbu) - $x0) * $scale}]
+  set top    [expr {$height - ($gy1 / double($dbu) - $y0) * $scale}]
+  set bottom [expr {$height - ($gy0 / double($dbu) - $y0) * $scale}]
+  set grow_x [expr {max(0.0, (8 - ($right - $left)) / 2)}]
+  set grow_y [expr {max(0.0, (8 - ($bottom - $top)) / 2)}]
+  puts $draw [format "rectangle %.1f,%.1f %.1f,%.1f" [expr {$left - $grow_x}] [expr {$top - $grow_y}] \
+    [expr {$right + $grow_x}] [expr {$bottom + $grow_y}]]
+}
+puts $draw "stroke-width 0"
+puts $draw "stroke none"
+
 # a legend of the colours, in the south-east corner
+set legend_rows [expr {[llength $pin_groups] / 3 + ([dict size $spare_boxes] > 0)}]
 set legend_x [expr {$width - 230}]
-set legend_y [expr {$height - 44 - 22 * ([llength $pin_groups] / 3 - 1)}]
+set legend_y [expr {$height - 44 - 22 * ($legend_rows - 1)}]
 puts $draw "fill '#000000c0'"
 puts $draw [format "rectangle %d,%d %d,%d" [expr {$legend_x - 10}] [expr {$legend_y - 24}] [expr {$width - 30}] [expr {$height - 30}]]
 puts $draw "font-size 16"
@@ -82,5 +119,10 @@ foreach {label colour patterns} $pin_groups {
   puts $draw [format "rectangle %d,%d %d,%d" $legend_x [expr {$legend_y - 12}] [expr {$legend_x + 12}] $legend_y]
   puts $draw [format "text %d,%d '%s pins'" [expr {$legend_x + 20}] $legend_y $label]
   incr legend_y 22
+}
+if {[dict size $spare_boxes]} {
+  puts $draw "fill '$spare_colour'"
+  puts $draw [format "rectangle %d,%d %d,%d" $legend_x [expr {$legend_y - 12}] [expr {$legend_x + 12}] $legend_y]
+  puts $draw [format "text %d,%d '%d spare groups'" [expr {$legend_x + 20}] $legend_y [dict size $spare_boxes]]
 }
 close $draw

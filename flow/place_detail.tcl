@@ -70,6 +70,8 @@ foreach inst [$block getInsts] {
 set cell_area  0.0
 set macro_area 0.0
 set cells      0
+set spare_cells 0
+set spare_area  0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -78,6 +80,10 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
     incr cells
+  }
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
   }
 }
 set die  [$block getDieArea]
@@ -91,6 +97,8 @@ puts $summary [format "%-28s %10d" "cells, taps included" $cells]
 puts $summary [format "%-28s %10.1f um2" "cell area" $cell_area]
 puts $summary [format "%-28s %10.1f um2" "macro area" $macro_area]
 puts $summary [format "%-28s %10.1f %%" utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary [format "%-28s %10d" "spare cells" $spare_cells]
+puts $summary [format "%-28s %10.1f um2" "spare area" $spare_area]
 puts $summary [format "%-28s %10.1f ps" "setup WNS" [worst_slack -max]]
 puts $summary [format "%-28s %10.1f ps" "setup TNS" [total_negative_slack -max]]
 puts $summary [format "%-28s %10.1f ps" "hold WNS" [worst_slack -min]]

@@ -43,6 +43,9 @@ if {[file exists $stage_out/route_drc.rpt]} {
 set open_supply 0
 set cells 0
 set cell_area 0.0
+set macro_area 0.0
+set spare_cells 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   foreach iterm [$inst getITerms] {
@@ -50,15 +53,29 @@ foreach inst [$block getInsts] {
       incr open_supply
     }
   }
-  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
   if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
   incr cells
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
+  }
 }
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 
 set summary [open $stage_out/summary.rpt w]
 puts $summary [format "%-28s %10d" "cells, taps included" $cells]
 puts $summary [format "%-28s %10.1f um2" "cell area" $cell_area]
+puts $summary [format "%-28s %10.1f %%" utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary [format "%-28s %10d" "spare cells" $spare_cells]
+puts $summary [format "%-28s %10.1f um2" "spare area" $spare_area]
 puts $summary [format "%-28s %10d" "router violations" $drc_count]
 puts $summary [format "%-28s %10d" "antenna violations" $antenna_violations]
 puts $summary [format "%-28s %10.1f ps" "setup WNS" [worst_slack -max -corner slow]]

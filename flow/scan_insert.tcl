@@ -14,10 +14,13 @@ set scan_en  [[$block findBTerm scan_en] getNet]
 
 # The scan twin has the same D, CLK and QN pins and adds SE and SI, so each flop
 # is rebuilt under its own name with its nets. Flops with an asynchronous clear
-# (the reset synchronizers) have no twin and stay as they are.
+# (the reset synchronizers) have no twin and stay as they are. Spare cells,
+# which come in after global placement, are never swapped: their flops are
+# scan flops already, tied off and kept out of the chains.
 set swapped   0
 set unswapped {}
 foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]]} continue
   set master [$inst getMaster]
   if {![regexp {^(\w+?)_(ASAP7_75t_\w+)$} [$master getName] -> base flavour]} continue
   if {![dict exists $scan_swap $base]} {

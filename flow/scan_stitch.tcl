@@ -95,12 +95,20 @@ proc output_net {iterm} {
 set core_area [$block getCoreArea]
 set core_y0   [microns [$core_area yMin]]
 
+# Spare flops are scan flops too, but their inputs are tied and they stay
+# out of every chain, so that a metal-only fix can take one.
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   set domain [clock_port [$inst findITerm CLK]]
   dict lappend flops $domain $inst
 }
+puts "scan: $spare_flops spare flops left out of the chains"
 foreach domain [dict keys $flops] {
   if {![dict exists $scan_chains $domain]} {
     error "scan flops on clock $domain, which has no chains"
@@ -174,6 +182,7 @@ dict for {domain count} $scan_chains {
       [[lindex $members 0] getName] [[lindex $members end] getName]]
   }
 }
+puts $report [format "%-8s %6d flops  left out of the chains" spare $spare_flops]
 close $listing
 close $report
 global_connect

@@ -3,6 +3,6 @@
 # -----------------------------------------------------------------------------
 
 set settings_dir [file join [file dirname [info script]] settings]
-foreach stage {platform synthesis floorplan pdn place scan cts route eco} {
+foreach stage {platform synthesis floorplan pdn place scan spare cts route eco} {
   source [file join $settings_dir $stage.tcl]
 }
