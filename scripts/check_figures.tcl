@@ -232,12 +232,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A free spare flip-flop has its clock pin tied low, so no clock reaches it;
+# it is counted apart. One that a fix has put on a clock is a sink as any.
+set spare_sinks 0
 foreach pin $sinks {
   set iterm [sta::sta_to_db_pin $pin]
   set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "macro" : "register"}]
   set net [$iterm getNet]
   set behind [expr {$net ne "NULL" && [gated $net] ? "gated" : "direct"}]
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  if {[llength $clocks] == 0 && [string match $spare_prefix* [[$iterm getInst] getName]]} {
+    incr spare_sinks
+    continue
+  }
   if {[llength $clocks] == 0} {
     set clocks none
   }
@@ -252,6 +259,7 @@ foreach pin $sinks {
   }
 }
 
+puts $out "spare_clock_pins $spare_sinks"
 close $out
 file rename -force $measured.new $measured
 exit 0

@@ -67,8 +67,18 @@ set core [$block getCoreArea]
 set die  [$block getDieArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$area / $core_area}]
+
+# The spare cells come in after global placement, so the floorplan has none;
+# the placed design's are added to the same figure for comparison.
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [master_area [[$inst getMaster] getName]]}]
+  }
+}
 verdict [expr {abs($utilization - $core_utilization) <= 0.015}] utilization \
-  [format "%.1f%% of the core at the floorplan, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+  [format "%.1f%% of the core at the floorplan, target %.0f%%; %.1f%% with the %.1f um2 of spare cells" \
+    [expr {100 * $utilization}] [expr {100 * $core_utilization}] [expr {100 * ($area + $spare_area) / $core_area}] $spare_area]
 
 set die_w [um [$die dx]]
 set die_h [um [$die dy]]
@@ -390,11 +400,22 @@ dict for {clock count} $scan_chains {
   }
 }
 
-# Only flops with an asynchronous clear, the reset synchronizers, stay out.
+# Only flops with an asynchronous clear, the reset synchronizers, and the
+# spare flops stay out. A spare flop must never be on a chain: a metal-only
+# fix that takes one would break the chain.
 set outside {}
 set flops 0
+set spare_flops 0
+set spare_chained {}
 foreach inst [$block getInsts] {
   if {![is_flop $inst]} continue
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spare_flops
+    if {[dict exists $in_chain [$inst getName]]} {
+      lappend spare_chained [$inst getName]
+    }
+    continue
+  }
   incr flops
   if {[dict exists $in_chain [$inst getName]]} continue
   if {[[$inst getMaster] findMTerm RESETN] ne "NULL" || [[$inst getMaster] findMTerm SETN] ne "NULL"} continue
@@ -404,6 +425,8 @@ verdict [expr {[llength $chain_faults] == 0}] scan_chains \
   "$chain_count chains, each in one domain [join [lrange $chain_faults 0 9] {, }]"
 verdict [expr {[llength $outside] == 0}] scan_coverage \
   "[dict size $in_chain] of $flops flops in chains, [llength $outside] left out besides reset synchronizers [join [lrange $outside 0 9] {, }]"
+verdict [expr {[llength $spare_chained] == 0}] spare_flops \
+  "$spare_flops spare flops, [llength $spare_chained] in a chain [join [lrange $spare_chained 0 9] {, }]"
 
 # =============================================================================
 # Layers

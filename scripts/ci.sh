@@ -57,6 +57,7 @@ signoff run signoff/karst_scr.toml -j 2 --only faults --out build/signoff/ci_fau
   > "${faults_log}" 2>&1 &
 faults_pid=$!
 step floorplan_check make check-floorplan
+step spares make check-spares check-spares-bad
 step flow_reports make check-flow-reports
 step figures make THREADS="${threads}" check-figures
 step scan_shift make THREADS="${threads}" check-scan-shift

@@ -74,8 +74,10 @@ def trace_back(net, cells, pins, drivers):
 
 
 # The check fails on a register with an asynchronous set or clear on a chain,
-# or on a listed member that is not a scan flop. A stitch that differs from the
-# list is only counted, because the shift simulation judges it.
+# on a spare flop on a chain, or on a listed member that is not a scan flop. A
+# stitch that differs from the list is only counted, because the shift
+# simulation judges it. Spare flops are scan flops with every input tied and
+# their output open: they are never stitched, and are counted apart.
 def expect(args):
     cells, pins, drivers = read_netlist(args.netlist)
     chains = read_chains(args.chains)
@@ -87,7 +89,13 @@ def expect(args):
     for name in asynchronous:
         if name in listed:
             errors.append(f"register with asynchronous reset on a chain: {name}")
-    unchained = sorted(name for name, cell in cells.items() if cell.startswith("SDF") and name not in listed)
+    spares = sorted(name for name, cell in cells.items()
+                    if cell.startswith("SDF") and name.startswith(args.spare_prefix))
+    for name in spares:
+        if name in listed:
+            errors.append(f"spare flop on a chain: {name}")
+    unchained = sorted(name for name, cell in cells.items()
+                       if cell.startswith("SDF") and name not in listed and not name.startswith(args.spare_prefix))
 
     # expected length and inversion
     plusargs = []
@@ -126,6 +134,8 @@ def expect(args):
     print(f"{'side':<5} {'chain':>5} {'length':>7} {'inverters':>9} {'invert':>6} {'breaks':>6}")
     print("\n".join(lines))
     print(f"scan flops off the chains               {len(unchained):>6}")
+    print(f"spare scan flops, never stitched        {len(spares):>6} (on the chains: "
+          f"{sum(name in listed for name in spares)})")
     print(f"registers with asynchronous reset       {len(asynchronous):>6} (off the chains: "
           f"{sum(name not in listed for name in asynchronous)})")
     for name in asynchronous:
@@ -168,6 +178,7 @@ def main():
     command.add_argument("--netlist", required=True)
     command.add_argument("--chains", required=True)
     command.add_argument("--out", required=True, help="plusargs file for the testbench")
+    command.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     command.set_defaults(run=expect)
 
     command = commands.add_parser("swap", help="exchange the scan inputs of two flops of one chain")

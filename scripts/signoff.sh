@@ -35,6 +35,7 @@ step() {
 # Layout from the committed sources, then the project's own checks
 step layout make -j1 THREADS="${threads}" all
 step floorplan_check make check-floorplan
+step spares make check-spares
 step flow_reports make check-flow-reports
 step figures make THREADS="${threads}" check-figures
 step scan_shift make THREADS="${threads}" check-scan-shift
