@@ -16,7 +16,10 @@ SCAN_NETLIST ?= $(BUILD)/eco/karst_scr.v
 SCAN_CHAINS  ?= $(BUILD)/scan_stitch/chains.txt
 SCAN_DEPENDS ?= $(BUILD)/eco/done
 
-# The project models the clock gate, so the kit's model is left out.
+# The project models the clock gate, so the kit's model is left out. The
+# spare flip-flops (spare_*) are in no chain: their inputs are tied low, so
+# they are never clocked in the simulation, and scan_chains.py counts them
+# apart and fails where the stitch list puts one on a chain.
 # $(1) folder holding karst_scr.v and chains.txt
 define scan_shift_prepare
 	python3 scripts/cell_models.py --kit $(KIT_CELLS) --netlist $(1)/karst_scr.v \

@@ -34,6 +34,16 @@ source ${root}/flow/settings.tcl
 puts [join [concat \$slow_cell_libs \$macro_libs] " "]
 EOF
 )
+spare_prefix=$(tclsh <<EOF
+source ${root}/flow/settings.tcl
+puts \$spare_prefix
+EOF
+)
+spare_used=$(tclsh <<EOF
+source ${root}/flow/settings.tcl
+puts [join \$spare_used " "]
+EOF
+)
 lib_flags=()
 lib_list=""
 for lib in ${libraries}; do
@@ -125,6 +135,26 @@ cd "${out}"
 paired=0
 eqcheck --config paired.yaml > out_paired/run.txt 2>&1 || paired=$?
 echo "paired with the stage: $(grep -o 'Verdict: .*' out_paired/run.txt || tail -1 out_paired/run.txt)"
+
+# Spare cells stay in the netlist that is proved. Their inputs are tied and
+# their outputs open, so no compare point (output, register input or macro
+# pin) depends on them, and the paired job leaves their flip-flops unpaired.
+# A pass counts only when the unpaired flip-flops are exactly the free spare
+# flops of the netlist (those that no fix has taken, spare_used) and the
+# stage has none; the RTL job takes them as free registers that nothing reads.
+if [ "${paired}" -eq 0 ]; then
+  python3 - out_paired/report.json "${netlist}" "${spare_prefix}" "${spare_used}" <<'EOF' || paired=2
+import json, re, sys
+report, netlist, prefix, used = sys.argv[1:]
+golden, candidate = json.load(open(report))["registers"]["unpaired"]
+pattern = re.compile(r"^\s*(?:SDF|DFF)\w*\s+\\?(" + re.escape(prefix) + r"\S*)", re.M)
+spares = len(set(pattern.findall(open(netlist).read())) - set(used.split()))
+print(f"spare flops: {spares} free in the netlist, {candidate} registers of the netlist and {golden} of the stage unpaired")
+if golden != 0 or candidate != spares:
+    print("equivalence: the unpaired registers are not the spare flops, so the pass does not cover the netlist")
+    sys.exit(1)
+EOF
+fi
 
 # A difference found register by register decides the run. The free search
 # from reset would only spend its budget on it.
