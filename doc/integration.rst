@@ -365,7 +365,8 @@ memory side  2       1,042 or 1,043     ``scan_in_mc[1:0]``,              north
 ===========  ======  =================  ================================  ===============
 
 The chains are stitched by location after the first global placement, and
-the reset synchronizers stay outside them. A full load takes 3,496 shift
+the reset synchronizers and the spare flip-flops (section 10) stay outside
+them. A full load takes 3,496 shift
 cycles, 34.96 us at the 10-ns shift clock. In run 06 the shift simulation
 moved data through every chain at its stitched length.
 
@@ -512,8 +513,107 @@ equal to them. ``make check-views`` compares the models with the flat layout
 at a sample of ports of every interface, within 1% or 2 ps, and ``make
 check-views-bad`` must fail on a model with one hold arc moved by 5 ps.
 
-10. Open items
-==============
+10. Spare cells
+===============
+
+10.1 Where and what
+-------------------
+
+Release 1.0 has no spare cells. The layout that follows it carries 95
+groups of 16 spare cells, 1,520 cells and 184.2 um2 in all, 1% of the cell
+area after global placement (Karst-SCR specification, section 11.6). The
+figures of this section were measured on that layout, built with ``make eco
+THREADS=4`` on the commit that added the spare cells; no sign-off run has
+recorded it yet.
+
+Each group holds two INVx2, two BUFx2, two NAND2x1, two NOR2x1, one each of
+AO21x1, AOI21x1, OA21x2 and OAI21x1, one AO22x1 as the 2:1 multiplexer (the
+kit has no multiplexer cell; one of the inverters gives the inverted
+select), two SDFHx1 scan flip-flops and one TIELOx1, all RVT. A group covers
+about 4 x 1.6 um. The groups stand about twice as densely over the engines,
+the metadata cache and the ordering tracker as elsewhere. Half of the
+placed cells lie within 8.8 um of a group's centre, 95% within 17.4 um and
+all within 29.7 um (Manhattan distance), and the nearest neighbour of a
+group is 13.5 um away at the median.
+
+The cells are named ``spare_gNN_CELL_K``, such as ``spare_g07_nand2x1_1``,
+the tie cell ``spare_gNN_tie`` and its net ``spare_gNN_tie_lo``. The groups
+are numbered from the south-west corner, in bands 20 um tall from south to
+north and from west to east in each band. ``make spare-list`` writes
+``build/eco/spare_cells.csv`` from the final DEF, with each cell's group,
+cell, lower left corner in um from the die origin, orientation and state
+(free, or used by a fix); the ECO stage's target writes it too, and ``make
+views`` copies it to ``build/views/karst_scr_spare_cells.csv``.
+
+10.2 State in the layout
+------------------------
+
+Every input of a group, the flip-flops' CLK, D, SI and SE included, is tied
+low by the group's TIELOx1, and every output is left without a net. The
+cells and tie nets are under dont_touch, so no repair touched them, and the
+flip-flops are in no scan chain. ``make check-spares`` holds the final DEF,
+netlist and stitch list to this: each group has the cells of
+``flow/settings/spare.tcl``, the list equals the DEF, each free spare's
+inputs are on its group's tie cell and its outputs are open, and no spare is
+on a chain. ``make check-spares-bad`` plants a spare flop in core chain 0, a
+spare NAND driving a functional net and a list that lacks one row, and
+passes only when the check fails on each.
+
+The spare cells change no function and no timing path: their inputs are
+constants and their outputs drive nothing. The equivalence check keeps them
+in the netlist it proves, where they reach no compare point; its paired job
+leaves their 190 flip-flops unpaired, and the script accepts that only when
+the unpaired registers are exactly the free spare flip-flops. The scan shift
+simulation and the floorplan check count them apart from the chains. The
+sign-off command's structure check passes on the layout with no entry
+allowed for them, since open outputs have no net and tied inputs have a
+driver.
+
+They do move the other cells, and so the clock trees and the timing. The
+following table compares the figure check and the ECO stage of the layout
+with spare cells with those of the release layout, rebuilt from the same
+sources at the same thread count. Every figure stays within its bar. The
+other sections of this document give run 07's figures, and the views and
+port budgets of the layout with spare cells come from its own sign-off run.
+
+==================================  ==================  ==================
+Figure                              Release layout      With spare cells
+==================================  ==================  ==================
+setup SS, hold FF (ECO stage)       +20.2, +11.4 ps     +19.8, +13.3 ps
+mean arrival, clk_core and clk_mc   290.5, 126.2 ps     272.2, 128.2 ps
+latest sink, clk_core and clk_mc    313.2, 159.4 ps     298.6, 167.4 ps
+unscheduled skew, clk_core, clk_mc  38.7, 44.2 ps       41.1, 49.8 ps
+metadata macro offsets              -46.9 to -51.9 ps   -35.1 to -40.3 ps
+hold buffers, share of cell area    6.04%               5.96%
+==================================  ==================  ==================
+
+10.3 Use in a metal-only fix
+----------------------------
+
+A fix that is to keep the base layers uses spare cells as follows.
+
+1. Take the cells from the nearest group whose cells are free in the list.
+2. In the final database, take each input that the fix needs off the
+   group's tie net and put it on its net, and put the cell's output on the
+   loads that it is to drive, each taken off its old driver. No cell is
+   added, moved or resized; the tie cell keeps the inputs left over low.
+3. A flip-flop takes its clock from a leaf net of its domain's tree near the
+   group. With SE and SI left tied it loads D and stays out of the scan
+   chains, so scan does not test it; putting it on a chain changes that
+   chain's length and order.
+4. Delete the wires of the changed nets and route them again, as the ECO
+   stage does (``global_route -start_incremental``, ``-end_incremental`` and
+   ``detailed_route``), with the fill left in place.
+5. Name the cells taken in ``spare_used`` (``flow/settings/spare.tcl``). The
+   list then marks them used, and the spare check and the equivalence script
+   hold only the free ones to their ties.
+6. The sign-off command's ``frozen`` check with ``keep = ["base_layers"]``
+   against the released database proves that only metal and vias changed.
+   The fix changes the function, so the RTL takes the same change and the
+   equivalence checks compare with it.
+
+11. Open items
+===============
 
 The items of the following table are open at the time of writing.
 

@@ -1034,6 +1034,79 @@ the power of the logic comes from the activity of the workload run. The limit co
 points. The chip grid above them needs its own share of the drop, because the
 two drops add.
 
+11.6 Spare cells
+----------------
+
+Groups of spare cells in the base layers let a later fix be made in metal
+alone. Release 1.0 had none. The flow adds them after the first global
+placement, in a stage of their own (``flow/spare.tcl``, settings in
+``flow/settings/spare.tcl``), before the scan chains are stitched.
+
+The spare area is 1% of the cell area at that point (cells and taps, macros
+aside), so the number of groups follows the design when the RTL changes; all
+groups are alike. The following table gives one group. The kit has no
+multiplexer cell, so AO22x1 with one of the group's inverters on its select
+is the 2:1 multiplexer. The flip-flops are SDFHx1, the scan flip-flop that
+the scan step puts in for DFFHQNx1.
+
+====================  =====  ===================  ====================================
+Cell (RVT)            Count  Area each (um2)      Use
+====================  =====  ===================  ====================================
+INVx2                 2      0.058                inverter, multiplexer select
+BUFx2                 2      0.073                buffer
+NAND2x1               2      0.087                NAND2
+NOR2x1                2      0.087                NOR2
+AO21x1                1      0.087                AND-OR
+AOI21x1               1      0.117                AND-OR-invert
+OA21x2                1      0.102                OR-AND
+OAI21x1               1      0.117                OR-AND-invert
+AO22x1                1      0.131                2:1 multiplexer
+SDFHx1                2      0.365                scan flip-flop
+TIELOx1               1      0.044                tie cell of the group
+group                 16     1.939 in all
+====================  =====  ===================  ====================================
+
+The groups are spread by weighted bisection of the placed cells: the set of
+cells that is to hold n groups is cut across its longer side where the lower
+part holds the weight of floor(n/2) groups, down to one group a set, which
+stands at the cell nearest the set's weighted centre. Each group so serves
+the same weight of cells and never lands on a macro or a keep-out. The cells
+of the engines (``g_engine[*].u_engine``), the metadata cache (``u_meta``)
+and the ordering tracker with its commit queue (``u_order``), their
+registers by name and the gates that feed them, count three times their
+area, so the groups stand about twice as densely over those units as
+elsewhere. The placement itself shows where the units lie, and follows them
+when the RTL changes, where the fixed regions of section 11.2 would not.
+
+Every input of a group is tied low by the group's own TIELOx1, the kit's tie
+cell, as the flow ties every constant, and every output is left open. The
+spare cells and their tie nets are under dont_touch, so no repair sizes,
+buffers or removes them, and they keep their ``spare_`` names through to the
+final DEF and netlist. The spare flip-flops are never swapped or stitched
+and stay out of every scan chain. The following table gives the figures of
+the layout with spare cells, beside those without.
+
+===================================  ==================  ==================
+Figure                               Without             With spare cells
+===================================  ==================  ==================
+cell area after global placement     18,326.9 um2        18,326.9 um2
+groups, spare cells                  none                95, 1,520
+spare area                           none                184.2 um2 (1.01%)
+utilization at the floorplan         61.9%               61.9% (62.4% with
+                                                         the spare area)
+utilization after placement          70.9%               71.4%
+cell area after the ECO stage        20,090.1 um2        20,269.9 um2
+utilization after the ECO stage      75.2%               75.7%
+setup and hold, ECO stage            +20.2, +11.4 ps     +19.8, +13.3 ps
+===================================  ==================  ==================
+
+Utilization is that of the cells and macros over the core, as the floorplan
+check and the placement summary count it. 75 of the 95 groups stand on cells
+of the three units, which hold 65% of the cell area. The spare area is 0.91%
+of the final cell area. ``make spare-list`` writes the cells with their
+places, and ``make check-spares`` checks them (Karst-SCR integration notes,
+section 10).
+
 12. Clock trees
 ===============
 
@@ -1125,7 +1198,8 @@ chains and the memory-side domain 2, and every chain stays within one domain.
 The chains are stitched by location after the first global placement. The
 clock gates are ICG cells behind ``scr_clock_gate``, whose test enable is
 driven by ``scan_en``, and ``scan_en`` is given a buffer tree. The reset
-synchronizers stay outside the chains. A shift simulation runs through every
+synchronizers and the spare flip-flops (section 11.6) stay outside the
+chains. A shift simulation runs through every
 chain, and a short four-state simulation checks that no control output is
 unknown after reset. SLVT cells are at most 35% of cells.
 
@@ -1148,6 +1222,8 @@ size               synthesis                         about 80,000 cells and 19 m
 utilization        floorplan check                   62% at the start
 routing layers     floorplan check, routing          signals M1 to M7, power grid M8 and M9
 SLVT cells         the project's cell count          at most 35% of cells
+spare cells        spare stage, spare check          1% of the cell area after global placement, in like
+                                                     groups; inputs tied, outputs open, outside the chains
 insertion delay    the project's clock check         at most 380 ps per domain, clk_core from the corner pin
 unscheduled skew   the project's clock check         at most 60 ps per domain
 intentional skew   skew schedule                     at most 100 ps per offset, each with its reason;
