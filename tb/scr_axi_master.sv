@@ -73,6 +73,7 @@ module scr_axi_master (
   longint      w_cycles [$];
   longint      cycle         = 0;
   longint      ar_handshakes = 0;
+  longint      aw_handshakes = 0;
   bit          enabled       = 0;
 
   function automatic void push(axi_request request);
@@ -151,6 +152,7 @@ module scr_axi_master (
       ar_busy = arvalid && !arready;
       if (awvalid && awready) begin
         model.write_accepted(aw_queue.pop_front());
+        aw_handshakes++;
       end
       if (wvalid && wready) begin
         if (record_w) begin
@@ -158,7 +160,7 @@ module scr_axi_master (
         end
         w_beat++;
         if (w_beat == w_queue[0].beats()) begin
-          model.write_data_sent(w_queue.pop_front());
+          model.write_data_sent(w_queue.pop_front(), cycle);
           w_beat = 0;
         end
       end

@@ -22,6 +22,7 @@ package scr_ref_pkg;
     bit          observed_okay;
     bit          observed_error;
     int unsigned tag;
+    longint      held_cycle;
   } version_t;
 
   class read_record;
@@ -35,6 +36,7 @@ package scr_ref_pkg;
     bit          link_failed;
     bit          mismatched;
     bit          measure;
+    bit          held;
     longint      accept_cycle;
 
     function new(axi_request request);
@@ -47,6 +49,7 @@ package scr_ref_pkg;
       link_failed      = 0;
       mismatched       = 0;
       measure          = 0;
+      held             = 0;
       accept_cycle     = 0;
     endfunction
   endclass
@@ -97,7 +100,7 @@ package scr_ref_pkg;
     read_record  burst;
     write_record writes [$];
     write_record write_by_tag [int unsigned];
-    bit          data_sent [int unsigned];
+    longint      data_sent [int unsigned];
     bit          read_finished [int unsigned];
     int unsigned read_count;
     int unsigned next_tag;
@@ -113,6 +116,9 @@ package scr_ref_pkg;
     int          latency_of [int unsigned];
     bit          record_beats;
     longint      beat_cycles [$];
+    int unsigned held_reads;
+    longint      longest_wait;
+    string       longest_wait_text;
 
     function new();
       state_base       = '0;
@@ -127,6 +133,9 @@ package scr_ref_pkg;
       worst_latency    = -1;
       latency_samples  = 0;
       record_beats     = 0;
+      held_reads       = 0;
+      longest_wait     = 0;
+      longest_wait_text = "";
     endfunction
 
     // ------------------------------------------------------------------------
@@ -190,6 +199,9 @@ package scr_ref_pkg;
     // Requests
     // ------------------------------------------------------------------------
 
+    // A write holds data from the edge after its last W beat until it
+    // commits, and a read accepted meanwhile waits for it, so the newest such
+    // write is the oldest version that the read may return.
     function automatic void read_accepted(axi_request request, longint cycle);
       read_record record = new(request);
       record.accept_cycle = cycle;
@@ -197,6 +209,16 @@ package scr_ref_pkg;
       if (!record.error_burst) begin
         touch(record.tile);
         record.first_version = floor[record.tile];
+        for (int index = floor[record.tile] + 1; index < versions[record.tile].size(); index++) begin
+          version_t version = versions[record.tile][index];
+          if (version.known && !version.done && !version.undefined && version.held_cycle < cycle) begin
+            record.first_version = index;
+            record.held          = 1;
+          end
+        end
+        if (record.held) begin
+          held_reads++;
+        end
       end
       record.measure = request.measure && !(reads.exists(request.id) && reads[request.id].size() != 0);
       reads[request.id].push_back(record);
@@ -211,8 +233,9 @@ package scr_ref_pkg;
       if (record.kind == WRITE_NORMAL) begin
         touch(record.tile);
         pending.data     = request.tile_data();
-        pending.known    = data_sent.exists(request.tag);
-        pending.may_fail = mc_in_reset;
+        pending.known      = data_sent.exists(request.tag);
+        pending.held_cycle = data_sent.exists(request.tag) ? data_sent[request.tag] : 0;
+        pending.may_fail   = mc_in_reset;
         pending.tag      = request.tag;
         versions[record.tile].push_back(pending);
         record.version = versions[record.tile].size() - 1;
@@ -223,15 +246,16 @@ package scr_ref_pkg;
     endfunction
 
     // last W beat taken
-    function automatic void write_data_sent(axi_request request);
+    function automatic void write_data_sent(axi_request request, longint cycle);
       write_record record;
       if (!write_by_tag.exists(request.tag)) begin
-        data_sent[request.tag] = 1;
+        data_sent[request.tag] = cycle;
         return;
       end
       record = write_by_tag[request.tag];
       if (record.kind == WRITE_NORMAL) begin
-        versions[record.tile][record.version].known = 1;
+        versions[record.tile][record.version].known      = 1;
+        versions[record.tile][record.version].held_cycle = cycle;
       end
     endfunction
 
@@ -348,11 +372,15 @@ package scr_ref_pkg;
       // end of burst
       record.beat++;
       if (last || record.beat >= beats) begin
-        finish_read(record, response);
+        finish_read(record, response, cycle);
       end
     endfunction
 
-    function automatic void finish_read(read_record record, logic [1:0] response);
+    function automatic void finish_read(read_record record, logic [1:0] response, longint cycle);
+      if (cycle - record.accept_cycle > longest_wait) begin
+        longest_wait      = cycle - record.accept_cycle;
+        longest_wait_text = $sformatf("%s, accepted in cycle %0d", record.request.describe(), record.accept_cycle);
+      end
       void'(reads[record.request.id].pop_front());
       burst = null;
       read_count--;
