@@ -365,6 +365,52 @@ module karst_scr_tb;
   end
 
   // ==========================================================================
+  // Port records
+  // ==========================================================================
+
+  bit          record_ports = 0;
+  real         aw_times [$];
+  logic [26:0] aw_tiles [$];
+  real         command_times  [$];
+  bit          command_writes [$];
+  logic [27:0] command_blocks [$];
+
+  always @(posedge clk_core) begin
+    if (record_ports && rst_core_n && axi_awvalid && axi_awready) begin
+      aw_times.push_back($realtime);
+      aw_tiles.push_back(tile_of(axi_awaddr));
+    end
+  end
+
+  always @(posedge clk_mc) begin
+    if (record_ports && rst_mc_n && mc_cmd_valid && mc_cmd_ready) begin
+      command_times.push_back($realtime);
+      command_writes.push_back(mc_cmd_write);
+      command_blocks.push_back(mc_cmd_addr);
+    end
+  end
+
+  function automatic void start_port_records();
+    aw_times.delete();
+    aw_tiles.delete();
+    command_times.delete();
+    command_writes.delete();
+    command_blocks.delete();
+    record_ports = 1;
+  endfunction
+
+  // reads of the state table, which only fills and prefetches issue
+  function automatic int fills_recorded();
+    int count = 0;
+    foreach (command_blocks[at]) begin
+      if (!command_writes[at] && command_blocks[at][27:19] == model.state_base[33:25]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
 
@@ -551,10 +597,14 @@ module karst_scr_tb;
     end
   endfunction
 
-  function automatic void read_pool(int ids);
-    foreach (pool[index]) begin
-      void'(read_of(8'(index % ids), pool[index]));
+  function automatic void read_list(logic [26:0] tiles [$], int ids);
+    foreach (tiles[index]) begin
+      void'(read_of(8'(index % ids), tiles[index]));
     end
+  endfunction
+
+  function automatic void read_pool(int ids);
+    read_list(pool, ids);
   endfunction
 
   // the stored form of every settled tile, after a flush
@@ -592,16 +642,38 @@ module karst_scr_tb;
   endfunction
 
   // rewrite every tile that a reset left undefined or reserved
-  task automatic restore_pool(string what);
-    foreach (pool[index]) begin
+  task automatic restore_list(logic [26:0] tiles [$], string what);
+    foreach (tiles[index]) begin
       version_t latest;
-      if (model.settled(pool[index], latest) && (latest.undefined || latest.error)) begin
-        void'(write_of(8'(index % 4), pool[index], random.any_tile()));
+      if (model.settled(tiles[index], latest) && (latest.undefined || latest.error)) begin
+        void'(write_of(8'(index % 4), tiles[index], random.any_tile()));
       end
     end
     wait_quiet(what);
     flush(0, what);
   endtask
+
+  task automatic restore_pool(string what);
+    restore_list(pool, what);
+  endtask
+
+  // tiles whose last write a memory-side reset cut off
+  function automatic int reserved_count(logic [26:0] tiles [$]);
+    int count = 0;
+    foreach (tiles[index]) begin
+      version_t latest;
+      if (model.settled(tiles[index], latest) && latest.error) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void sparse_writes(logic [26:0] tiles [$], int ids);
+    foreach (tiles[index]) begin
+      void'(write_of(8'(index % ids), tiles[index], random.tile_with(random.range(1, SPARSE_LIMIT))));
+    end
+  endfunction
 
   task automatic random_traffic(int count, int error_percent, int config_percent, int max_gap);
     for (int op = 0; op < count; op++) begin
@@ -811,52 +883,322 @@ module karst_scr_tb;
   // write_rate: sustained sparse-tile writes with AW and W kept full
   // --------------------------------------------------------------------------
 
-  // One sparse write to every tile of the pool, then read-back and a check
+  localparam real WRITE_RATE_TARGET = 45.0;
+
+  // One sparse write to every tile of the list, then read-back and a check
   // of the stored forms. Gives the W bytes taken per cycle in a window that
-  // leaves out the first line and the last 16 writes.
-  task automatic write_stream(string what, output real throughput);
+  // leaves out the first 32 writes and the last 16. The ports are recorded
+  // during the writes alone.
+  task automatic write_stream(string what, logic [26:0] tiles [$], output real throughput);
     int     first = 64;
-    int     last  = first + (2 * pool.size() - 32 - first) / (2 * ENGINES) * (2 * ENGINES);
+    int     last  = first + (2 * tiles.size() - 32 - first) / (2 * ENGINES) * (2 * ENGINES);
     longint first_cycle;
     longint last_cycle;
 
     u_axi.w_cycles.delete();
     u_axi.record_w = 1;
-    foreach (pool[index]) begin
-      void'(write_of(8'(index % 16), pool[index], random.tile_with(random.range(1, SPARSE_LIMIT))));
-    end
+    start_port_records();
+    sparse_writes(tiles, 16);
     wait_quiet(what, 40000);
     u_axi.record_w = 0;
+    record_ports   = 0;
 
     first_cycle = u_axi.w_cycles[first];
     last_cycle  = u_axi.w_cycles[last];
     throughput  = real'((last - first) * 64) / real'(last_cycle - first_cycle);
-    note($sformatf("%s: %0.2f B a cycle, W beats %0d to %0d in %0d cycles", what, throughput, first, last,
-                   last_cycle - first_cycle));
+    note($sformatf("%s: %0.2f B a cycle, W beats %0d to %0d in %0d cycles, %0d fills", what, throughput, first,
+                   last, last_cycle - first_cycle, fills_recorded()));
 
-    read_pool(16);
-    wait_quiet({what, ", read-back"});
+    read_list(tiles, 16);
+    wait_quiet({what, ", read-back"}, 40000);
     flush(0, {what, ", flush"});
     check_memory(what);
   endtask
 
+  // With every engine free, W must take the beats of the first tiles in
+  // consecutive cycles, since AW takes a burst every two cycles.
+  task automatic check_w_bursts(int first_line);
+    for (int round = 0; round < 4; round++) begin
+      int span;
+      u_axi.w_cycles.delete();
+      u_axi.record_w = 1;
+      for (int index = 0; index < ENGINES; index++) begin
+        void'(write_of(8'(index), tile_at(first_line + round, 4 * index + round),
+                       random.tile_with(random.range(1, SPARSE_LIMIT))));
+      end
+      wait_quiet("W burst from idle");
+      u_axi.record_w = 0;
+      span = int'(u_axi.w_cycles[2 * ENGINES - 1] - u_axi.w_cycles[0]) + 1;
+      note($sformatf("W burst from idle %0d: %0d beats in %0d cycles", round, 2 * ENGINES, span));
+      if (span != 2 * ENGINES) begin
+        fail($sformatf("W burst from idle: the %0d beats of %0d writes took %0d cycles, expected one beat every cycle",
+                       2 * ENGINES, ENGINES, span));
+      end
+    end
+  endtask
+
+  // Each line of a sequential stream must be fetched before the first
+  // write-back to it, and from the second line on before the stream's first
+  // AW to it. Fills of lines that share a state-table block look alike at the
+  // port, so they are counted per block.
+  function automatic void check_write_prefetch(string what, int first_line, int lines);
+    int late   = 0;
+    int behind = 0;
+    int first_late   = -1;
+    int first_behind = -1;
+    for (int line = first_line; line < first_line + lines; line++) begin
+      logic [21:0] index       = line_of_tile(tile_at(line, 0));
+      logic [33:0] entry       = model.state_base + {9'b0, index, 3'b0};
+      int          needed      = 0;
+      int          before_aw   = 0;
+      int          before_back = 0;
+      real         first_aw    = -1.0;
+      real         first_back  = -1.0;
+
+      for (int other = first_line; other <= line; other++) begin
+        logic [21:0] other_index = line_of_tile(tile_at(other, 0));
+        if (other_index[21:3] == index[21:3]) begin
+          needed++;
+        end
+      end
+      foreach (aw_tiles[at]) begin
+        if (first_aw < 0.0 && line_of_tile(aw_tiles[at]) == index) begin
+          first_aw = aw_times[at];
+        end
+      end
+      foreach (command_blocks[at]) begin
+        if (first_back < 0.0 && command_writes[at] && line_of_tile(command_blocks[at][27:1]) == index) begin
+          first_back = command_times[at];
+        end
+      end
+      foreach (command_blocks[at]) begin
+        if (!command_writes[at] && command_blocks[at] == entry[33:6]) begin
+          before_aw   += command_times[at] < first_aw ? 1 : 0;
+          before_back += command_times[at] < first_back ? 1 : 0;
+        end
+      end
+
+      if (first_aw < 0.0 || first_back < 0.0 || before_back < needed) begin
+        late++;
+        if (first_late < 0) begin
+          first_late = line;
+        end
+      end
+      if (line != first_line && before_aw < needed) begin
+        behind++;
+        if (first_behind < 0) begin
+          first_behind = line;
+        end
+      end
+    end
+    note($sformatf("%s: %0d of %0d lines fetched before their first write-back, %0d of %0d ahead of the stream",
+                   what, lines - late, lines, lines - 1 - behind, lines - 1));
+    if (late != 0) begin
+      fail($sformatf("%s: %0d of %0d lines fetched only after their first write-back, the first line %0d",
+                     what, late, lines, first_late));
+    end
+    if (behind != 0) begin
+      fail($sformatf("%s: %0d of %0d lines not fetched before the stream's first AW to them, the first line %0d",
+                     what, behind, lines - 1, first_behind));
+    end
+  endfunction
+
+  // distinct uncached lines, clear of the state table and the other tests
+  function automatic void random_tiles(ref logic [26:0] tiles [$], input int count);
+    bit taken [logic [21:0]];
+    while (tiles.size() < count) begin
+      logic [26:0] tile = 27'(random.next());
+      if (tile_free(tile, model.state_base) && tile[26:16] != TILE_BASE[26:16] && !taken.exists(tile[26:5])) begin
+        taken[tile[26:5]] = 1;
+        tiles.push_back(tile);
+      end
+    end
+  endfunction
+
   // The first pass meets each line uncached, as a sequential stream does.
-  // The second rewrites the same tiles with their lines in the cache.
+  // The second rewrites the same tiles with their lines in the cache, and the
+  // third writes tiles of random lines.
   task automatic test_write_rate();
-    real streamed;
-    real resident;
+    logic [26:0] sequential [$];
+    logic [26:0] scattered  [$];
+    real         streamed;
+    real         resident;
+    real         spread;
 
     u_hbm.latency_ns = 75.0;
     set_base('0);
+    check_w_bursts(330);
+
     for (int line = 300; line < 316; line++) begin
       for (int slot = 0; slot < 32; slot++) begin
-        pool.push_back(tile_at(line, slot));
+        sequential.push_back(tile_at(line, slot));
+      end
+    end
+    write_stream("writes to uncached lines", sequential, streamed);
+    check_write_prefetch("writes to uncached lines", 300, 16);
+
+    write_stream("rewrites of cached lines", sequential, resident);
+    if (fills_recorded() != 0) begin
+      fail($sformatf("rewrites of cached lines: %0d fills issued, expected none", fills_recorded()));
+    end
+
+    random_tiles(scattered, 256);
+    write_stream("writes to random uncached lines", scattered, spread);
+
+    $display("FIGURE sparse_write_bytes_per_cycle %0.2f", streamed);
+    $display("FIGURE sparse_write_cached_bytes_per_cycle %0.2f", resident);
+    $display("FIGURE sparse_write_random_bytes_per_cycle %0.2f", spread);
+    if (streamed < WRITE_RATE_TARGET) begin
+      fail($sformatf("sequential sparse writes to uncached lines: %0.2f B a cycle, target at least %0.1f",
+                     streamed, WRITE_RATE_TARGET));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // mixed: a write stream with reads of its own and neighbouring tiles
+  // --------------------------------------------------------------------------
+
+  localparam int MIXED_WAIT_LIMIT = 2500;
+
+  // Reads follow the AW front: the tiles just accepted, whose writes may
+  // hold data, the next ones, not yet accepted, and those of the line before.
+  task automatic read_near_front(logic [26:0] op_tiles [$], longint aw_start);
+    int offsets [6] = '{-1, -2, -6, 0, 1, -32};
+    int count       = 0;
+    while (u_axi.aw_handshakes - aw_start < op_tiles.size()) begin
+      if (u_axi.ar_queue.size() < 2) begin
+        int at = int'(u_axi.aw_handshakes - aw_start) + offsets[random.below(6)];
+        at = at < 0 ? 0 : at >= op_tiles.size() ? op_tiles.size() - 1 : at;
+        void'(read_of(8'(16 + count % 8), op_tiles[at]));
+        count++;
+      end
+      tick();
+    end
+    note($sformatf("mixed stream: %0d reads issued beside %0d writes", count, op_tiles.size()));
+  endtask
+
+  // At the B of a CONTROL flush every older write is in memory, state and
+  // data. Tiles with a younger write outstanding are left out.
+  task automatic check_at_flush_responses(int unsigned tags [$]);
+    foreach (tags[index]) begin
+      while (!model.write_by_tag.exists(tags[index])) begin
+        tick();
+      end
+      while (model.write_by_tag.exists(tags[index])) begin
+        tick();
+      end
+      check_memory($sformatf("at the B of CONTROL write %0d in the stream", index));
+    end
+  endtask
+
+  // The first half is measured. The second adds writes with a strobe low and
+  // CONTROL writes, a flush and then a flush with invalidate.
+  task automatic test_mixed();
+    localparam int FIRST_LINE = 400;
+    localparam int LINES      = 8;
+    logic [26:0] stream   [$];
+    logic [26:0] op_tiles [$];
+    int unsigned flush_tags [$];
+    int          measured_ops = 0;
+    int          spoiled_count = 0;
+    longint      aw_start;
+    longint      first_cycle;
+    longint      last_cycle;
+    int          read_beats = 0;
+    real         write_rate;
+    real         read_rate;
+
+    set_base('0);
+    for (int line = FIRST_LINE; line < FIRST_LINE + LINES; line++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        stream.push_back(tile_at(line, slot));
+      end
+    end
+    pool = stream;
+    preload_pool(75);
+
+    u_axi.w_cycles.delete();
+    u_axi.record_w = 1;
+    model.beat_cycles.delete();
+    model.record_beats = 1;
+    aw_start = u_axi.aw_handshakes;
+
+    // writes
+    foreach (stream[index]) begin
+      bit    later = index >= stream.size() / 2;
+      tile_t data;
+      case (index % 8)
+        5:       data = random.tile_with(random.range(SPARSE_LIMIT + 1, 64));
+        6:       data = later ? '0 : random.tile_with(random.range(1, SPARSE_LIMIT));
+        default: data = random.tile_with(random.range(1, SPARSE_LIMIT));
+      endcase
+      void'(write_of(8'(index % 8), stream[index], data));
+      op_tiles.push_back(stream[index]);
+
+      // a second write of a recent tile, while the first may still hold data
+      if (index >= 3 && index % 16 == 7) begin
+        void'(write_of(8'(index % 8), stream[index - 3], random.tile_with(random.range(1, SPARSE_LIMIT))));
+        op_tiles.push_back(stream[index - 3]);
+      end
+
+      if (later && index % 13 == 4) begin
+        axi_request spoiled = make_write(8'(index % 8), address_of(stream[index - 1]), random.tile_with(64));
+        spoiled.strobe[random.below(2)][random.below(64)] = 1'b0;
+        issue(spoiled);
+        op_tiles.push_back(stream[index - 1]);
+        spoiled_count++;
+      end
+
+      if (index == stream.size() / 2 + 32 || index == stream.size() / 2 + 96) begin
+        axi_request control = config_request(OFFSET_CONTROL, flush_tags.size() == 0 ? 64'd1 : 64'd3);
+        issue(control);
+        flush_tags.push_back(control.tag);
+        op_tiles.push_back(stream[index]);
+      end
+
+      if (index == stream.size() / 2 - 1) begin
+        measured_ops = op_tiles.size();
       end
     end
 
-    write_stream("writes to uncached lines", streamed);
-    write_stream("rewrites of cached lines", resident);
-    $display("FIGURE sparse_write_bytes_per_cycle %0.2f", streamed);
+    fork
+      read_near_front(op_tiles, aw_start);
+      check_at_flush_responses(flush_tags);
+    join
+    wait_quiet("mixed stream", 60000);
+    u_axi.record_w     = 0;
+    model.record_beats = 0;
+
+    // rates over the first half, from the 32nd write to the 16th before its end
+    first_cycle = u_axi.w_cycles[64];
+    last_cycle  = u_axi.w_cycles[2 * measured_ops - 32];
+    foreach (model.beat_cycles[beat]) begin
+      if (model.beat_cycles[beat] > first_cycle && model.beat_cycles[beat] <= last_cycle) begin
+        read_beats++;
+      end
+    end
+    write_rate = real'((2 * measured_ops - 32 - 64) * 64) / real'(last_cycle - first_cycle);
+    read_rate  = real'(read_beats * 64) / real'(last_cycle - first_cycle);
+    $display("FIGURE mixed_write_bytes_per_cycle %0.2f", write_rate);
+    $display("FIGURE mixed_read_bytes_per_cycle %0.2f", read_rate);
+    note($sformatf("mixed stream: %0d reads held by a write of their tile, %0d writes with a strobe low, longest read %0d cycles (%s)",
+                   model.held_reads, spoiled_count, model.longest_wait, model.longest_wait_text));
+
+    if (model.held_reads == 0) begin
+      fail("mixed stream: no read was accepted while a write of its tile held data");
+    end
+    if (model.longest_wait > MIXED_WAIT_LIMIT) begin
+      fail($sformatf("mixed stream: %s waited %0d cycles for its last beat, limit %0d", model.longest_wait_text,
+                     model.longest_wait, MIXED_WAIT_LIMIT));
+    end
+
+    read_pool(8);
+    wait_quiet("mixed stream, read-back");
+    flush(0, "mixed stream, flush");
+    check_memory("mixed stream");
+    flush(1, "mixed stream, invalidate");
+    read_pool(8);
+    wait_quiet("mixed stream, read-back from memory");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1161,6 +1503,44 @@ module karst_scr_tb;
     u_hbm.wdata_hold = 0;
     wait_quiet("DR-3 writes");
 
+    // every tracker entry taken with no write committing: AW is held off at
+    // the 16th, and zero-tile reads of the same line still complete
+    begin
+      axi_request probes [$];
+      longint     accepted;
+      int         answered = 0;
+      void'(read_of(8'd0, tile_at(95, 31)));
+      wait_quiet("cache line 95");
+      accepted = u_axi.aw_handshakes;
+      u_hbm.wdata_hold = 1;
+      for (int slot = 0; slot < 20; slot++) begin
+        void'(write_of(8'(slot % 4), tile_at(95, slot), random.tile_with(random.range(1, SPARSE_LIMIT))));
+      end
+      cycles(100);
+      for (int slot = 24; slot < 31; slot++) begin
+        probes.push_back(read_of(8'd5, tile_at(95, slot)));
+      end
+      cycles(200);
+      foreach (probes[index]) begin
+        answered += model.read_complete(probes[index].tag) ? 1 : 0;
+      end
+      note($sformatf("tracker full: %0d writes accepted, %0d of %0d reads of other tiles answered",
+                     u_axi.aw_handshakes - accepted, answered, probes.size()));
+      if (u_axi.aw_handshakes - accepted != 16) begin
+        fail($sformatf("tracker full: %0d writes accepted with none committing, expected 16",
+                       u_axi.aw_handshakes - accepted));
+      end
+      if (answered != probes.size()) begin
+        fail($sformatf("tracker full: %0d of %0d zero-tile reads of other tiles answered", answered, probes.size()));
+      end
+      u_hbm.wdata_hold = 0;
+      wait_quiet("writes after a full tracker");
+      for (int slot = 0; slot < 20; slot++) begin
+        void'(read_of(8'(slot % 4), tile_at(95, slot)));
+      end
+      wait_quiet("read-back after a full tracker");
+    end
+
     // writes commit under a continuous read stream (DR-5)
     for (int round = 0; round < 8; round++) begin
       void'(write_of(8'(round % 2), tile_at(round % 2 == 0 ? 60 : 100 + round, 28 + round % 4), random.any_tile()));
@@ -1400,6 +1780,22 @@ module karst_scr_tb;
       read_pool(8);
       wait_quiet("read-back after core reset");
     end
+
+    // a fast sequential write stream cut by the reset
+    for (int round = 0; round < 3; round++) begin
+      logic [26:0] stream [$];
+      for (int index = 0; index < 48; index++) begin
+        stream.push_back(tile_at(190 + 2 * round + index / 32, index % 32));
+      end
+      sparse_writes(stream, 4);
+      cycles(random.range(40, 100));
+      reset_with_access(1, 0, tile_at(187, round), $sformatf("core reset in a write stream %0d", round),
+                        0.15 + 0.2 * real'(round));
+      wait_quiet("after core reset in a write stream");
+      restore_list(stream, "restore the write stream");
+      read_list(stream, 4);
+      wait_quiet("read-back of the write stream");
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1441,6 +1837,36 @@ module karst_scr_tb;
       restore_pool("rewrite reserved tiles");
       read_pool(8);
       wait_quiet("read-back after rewrite");
+    end
+
+    // A fast sequential write stream cut by the reset: writes issued and not
+    // committed answer SLVERR and leave state 3, the rest complete.
+    begin
+      int cut = 0;
+      for (int round = 0; round < 4; round++) begin
+        logic [26:0] stream [$];
+        for (int index = 0; index < 48; index++) begin
+          stream.push_back(tile_at(230 + 2 * round + index / 32, index % 32));
+        end
+        sparse_writes(stream, 4);
+        cycles(random.range(40, 100));
+        reset_with_access(0, 1, tile_at(212, round), $sformatf("memory-side reset in a write stream %0d", round),
+                          0.25 + 0.1 * real'(round));
+        wait_quiet("after memory-side reset in a write stream");
+        note($sformatf("memory-side reset in a write stream %0d: %0d of %0d writes cut off", round,
+                       reserved_count(stream), stream.size()));
+        cut += reserved_count(stream);
+        read_list(stream, 4);
+        wait_quiet("read-back of the cut write stream");
+        flush(0, "flush after the cut write stream");
+        check_memory("after a memory-side reset in a write stream");
+        restore_list(stream, "rewrite the cut write stream");
+        read_list(stream, 4);
+        wait_quiet("read-back of the rewritten stream");
+      end
+      if (cut == 0) begin
+        fail("memory-side resets in write streams: no write was cut off, so the streams did not reach the reset");
+      end
     end
 
     flush(1, "flush and invalidate");
@@ -1643,6 +2069,7 @@ module karst_scr_tb;
         "smoke":        test_smoke();
         "workload":     test_workload();
         "write_rate":   test_write_rate();
+        "mixed":        test_mixed();
         "latency":      test_latency();
         "ordering":     test_ordering();
         "backpressure": test_backpressure();
