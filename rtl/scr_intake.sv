@@ -183,7 +183,6 @@ module scr_intake (
   logic        aw_take;
   logic        aw_pop;
   logic        aw_held;
-  logic        aw_fresh;
   logic        aw_held_next;
 
   logic [7:0]  aw_pin_id;
@@ -210,11 +209,9 @@ module scr_intake (
     if (!rst_n) begin
       awready_q <= 1'b0;
       aw_held   <= 1'b0;
-      aw_fresh  <= 1'b0;
     end else begin
       awready_q <= link_run & ~aw_pause & ~aw_full & ~aw_held_next & (burst_count_next != 3'(BURST_DEPTH));
       aw_held   <= aw_held_next;
-      aw_fresh  <= aw_take;
     end
   end
 
@@ -250,23 +247,27 @@ module scr_intake (
   // Burst FIFO
   // --------------------------------------------------------------------------
 
-  // One entry per accepted AW, written in the cycle after the handshake and
-  // read by the W assembly. The beat count is awlen + 1 whatever wlast says.
+  // One entry per accepted AW, written from the pins at the handshake so that
+  // W can start at once, and read by the W assembly. The legality is decoded
+  // at the head. The beat count is awlen + 1 whatever wlast says.
 
-  logic [7:0] burst_len  [BURST_DEPTH];
-  logic       burst_fail [BURST_DEPTH];
+  logic [7:0] burst_len    [BURST_DEPTH];
+  logic [2:0] burst_size   [BURST_DEPTH];
+  logic [1:0] burst_type   [BURST_DEPTH];
+  logic [6:0] burst_offset [BURST_DEPTH];
   logic [1:0] burst_write_ptr;
   logic [1:0] burst_read_ptr;
   logic       burst_valid;
   logic [7:0] burst_head_len;
   logic       burst_head_bad;
 
-  assign burst_push       = aw_fresh;
+  assign burst_push       = aw_take;
   assign burst_count_next = burst_count + 3'(burst_push) - 3'(burst_pop);
 
   assign burst_valid    = burst_count != 3'd0;
   assign burst_head_len = burst_len[burst_read_ptr];
-  assign burst_head_bad = burst_fail[burst_read_ptr];
+  assign burst_head_bad = burst_bad(burst_len[burst_read_ptr], burst_size[burst_read_ptr], burst_type[burst_read_ptr],
+                                    burst_offset[burst_read_ptr]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -286,8 +287,10 @@ module scr_intake (
 
   always_ff @(posedge clk) begin
     if (burst_push) begin
-      burst_len[burst_write_ptr]  <= aw_pin_len;
-      burst_fail[burst_write_ptr] <= aw_pin_kind == KIND_ERROR;
+      burst_len[burst_write_ptr]    <= axi_awlen;
+      burst_size[burst_write_ptr]   <= axi_awsize;
+      burst_type[burst_write_ptr]   <= axi_awburst;
+      burst_offset[burst_write_ptr] <= axi_awaddr[6:0];
     end
   end
 
@@ -384,7 +387,7 @@ module scr_intake (
   assign main_final = beat_final;
   assign skid_final = w_skid_valid & (beat_index + 8'd1 == burst_head_len);
   assign skid_fault = ~(&w_skid_strb) | ~w_skid_last;
-  assign aw_behind  = aw_held & ~aw_fresh & (burst_count == 3'd1);
+  assign aw_behind  = aw_held & (burst_count == 3'd1);
 
   assign wt_held       = burst_valid & w_held & (main_final | skid_final) & ~head_held & ~aw_behind;
   assign wt_held_error = burst_fault | beat_fault | (~main_final & skid_fault);
