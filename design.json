@@ -62,15 +62,15 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=smoke,flush",
+   "+test=smoke,flush,early_data",
    "+test=workload",
-   "+test=write_rate",
+   "+test=write_rate,mixed_stream",
    "+test=latency",
-   "+test=ordering",
-   "+test=backpressure",
-   "+test=errors",
+   "+test=ordering,armed_reads,same_edge",
+   "+test=backpressure,victim_hint",
+   "+test=errors,error_retire,config_order",
    "+test=reset_core +verilator+rand+reset+2",
-   "+test=reset_mc +verilator+rand+reset+2",
+   "+test=reset_mc,lost_writes,reset_fill +verilator+rand+reset+2",
    "+test=reset_both +verilator+rand+reset+2",
    "+test=random +seed=1",
    "+test=random +seed=2"

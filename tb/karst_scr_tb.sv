@@ -1566,6 +1566,815 @@ module karst_scr_tb;
   endtask
 
   // ==========================================================================
+  // Write path review scenarios
+  // ==========================================================================
+
+  // Probe reads use IDs from 240 up, which no other test takes, so that
+  // their tiles can be captured whole at the R port.
+  localparam logic [7:0] PROBE_ID = 8'd240;
+
+  typedef struct {
+    logic [7:0]  id;
+    logic [33:0] address;
+    longint      accepted;
+    real         accepted_ns;
+    longint      answered;
+    logic [1:0]  response;
+    bit          done;
+  } port_write_t;
+
+  typedef struct {
+    tile_t      data;
+    logic [1:0] response;
+    longint     accepted;
+  } port_read_t;
+
+  typedef struct {
+    bit          write;
+    logic [27:0] address;
+    logic [7:0]  mask;
+    real         issued_ns;
+    real         done_ns;
+  } port_command_t;
+
+  longint        port_cycle = 0;
+  port_write_t   port_writes [$];
+  int            port_next_answer = 0;
+  longint        aw_beats = 0;
+  longint        w_beats = 0;
+  bit            w_record = 0;
+  longint        w_handshakes [$];
+  port_read_t    port_reads [logic [7:0]][$];
+  longint        probe_accepted [logic [7:0]][$];
+  int unsigned   probe_beat = 0;
+  tile_t         probe_data;
+  logic [1:0]    probe_response;
+
+  port_command_t port_commands [$];
+  int            reads_open [$];
+  int            writes_open [$];
+  int            lasts_early = 0;
+
+  // AXI side: writes with their B, W beats against AW beats, probe tiles
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      port_writes.delete();
+      port_next_answer = 0;
+      aw_beats         = 0;
+      w_beats          = 0;
+      port_reads.delete();
+      probe_accepted.delete();
+      probe_beat       = 0;
+    end else begin
+      port_cycle++;
+      if (axi_awvalid && axi_awready) begin
+        port_write_t entry = '{default: '0};
+        entry.id          = axi_awid;
+        entry.address     = axi_awaddr;
+        entry.accepted    = port_cycle;
+        entry.accepted_ns = $realtime;
+        port_writes.push_back(entry);
+        aw_beats += longint'(axi_awlen) + 1;
+      end
+      if (axi_wvalid && axi_wready) begin
+        w_beats++;
+        if (w_record) begin
+          w_handshakes.push_back(port_cycle);
+        end
+        assert (w_beats <= aw_beats + 2)
+          else fail($sformatf("W beat %0d taken with %0d beats of accepted AW bursts, more than two ahead of its AW",
+                              w_beats, aw_beats));
+      end
+      if (axi_bvalid && axi_bready && port_next_answer < port_writes.size()) begin
+        port_writes[port_next_answer].answered = port_cycle;
+        port_writes[port_next_answer].response = axi_bresp;
+        port_writes[port_next_answer].done     = 1;
+        port_next_answer++;
+      end
+      if (axi_arvalid && axi_arready && axi_arid >= PROBE_ID) begin
+        probe_accepted[axi_arid].push_back(port_cycle);
+      end
+      if (axi_rvalid && axi_rready && axi_rid >= PROBE_ID) begin
+        if (probe_beat == 0) begin
+          probe_data     = '0;
+          probe_response = RESP_OKAY;
+        end
+        probe_data[512 * (probe_beat % 2) +: 512] = axi_rdata;
+        probe_response |= axi_rresp;
+        probe_beat++;
+        if (axi_rlast) begin
+          port_read_t entry;
+          entry.data     = probe_data;
+          entry.response = probe_response;
+          entry.accepted = probe_accepted.exists(axi_rid) && probe_accepted[axi_rid].size() != 0
+                           ? probe_accepted[axi_rid].pop_front() : -1;
+          port_reads[axi_rid].push_back(entry);
+          probe_beat = 0;
+        end
+      end
+    end
+  end
+
+  // Memory side: commands with the time of their return or their last
+  // write beat. The controller drops both at its reset.
+  always @(posedge clk_mc or negedge rst_mc_n) begin
+    if (!rst_mc_n) begin
+      reads_open.delete();
+      writes_open.delete();
+      lasts_early = 0;
+    end else begin
+      if (mc_cmd_valid && mc_cmd_ready) begin
+        port_command_t command;
+        command.write     = mc_cmd_write;
+        command.address   = mc_cmd_addr;
+        command.mask      = mc_cmd_qword_mask;
+        command.issued_ns = $realtime;
+        command.done_ns   = 0.0;
+        port_commands.push_back(command);
+        if (!mc_cmd_write) begin
+          reads_open.push_back(port_commands.size() - 1);
+        end else if (lasts_early != 0) begin
+          port_commands[$].done_ns = $realtime;
+          lasts_early--;
+        end else begin
+          writes_open.push_back(port_commands.size() - 1);
+        end
+      end
+      if (mc_wdata_valid && mc_wdata_ready && mc_wdata_last) begin
+        if (writes_open.size() != 0) begin
+          port_commands[writes_open.pop_front()].done_ns = $realtime;
+        end else begin
+          lasts_early++;
+        end
+      end
+      if (mc_rdata_valid && mc_rdata_ready && mc_rdata_last && reads_open.size() != 0) begin
+        port_commands[reads_open.pop_front()].done_ns = $realtime;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Helpers
+  // --------------------------------------------------------------------------
+
+  // block of the state table that holds a tile's line
+  function automatic logic [27:0] line_block(logic [33:0] base, logic [26:0] tile);
+    return {base[33:25], line_of_tile(tile)[21:3]};
+  endfunction
+
+  function automatic logic [7:0] line_mask(logic [26:0] tile);
+    return 8'(1) << line_of_tile(tile)[2:0];
+  endfunction
+
+  function automatic int find_command(bit write, logic [27:0] address, int from, int occurrence = 0);
+    for (int index = from; index < port_commands.size(); index++) begin
+      if (port_commands[index].write == write && port_commands[index].address == address) begin
+        if (occurrence == 0) begin
+          return index;
+        end
+        occurrence--;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int core_cycles(real span_ns);
+    return int'(span_ns / core_period_ns);
+  endfunction
+
+  // The W beats of a write wait for a tag that no read carries, until the
+  // test opens it with release_data.
+  function automatic int unsigned hold_data(axi_request request);
+    int unsigned gate = model.new_tag();
+    request.hold_for_read = int'(gate);
+    return gate;
+  endfunction
+
+  function automatic void release_data(int unsigned gate);
+    model.read_finished[gate] = 1;
+  endfunction
+
+  function automatic void check_response(string what, int index, logic [1:0] expected);
+    if (index >= port_writes.size() || !port_writes[index].done) begin
+      fail($sformatf("%s: write %0d has no B", what, index));
+    end else if (port_writes[index].response != expected) begin
+      fail($sformatf("%s: write of %h answered %s, expected %s", what, port_writes[index].address,
+                     port_writes[index].response == RESP_OKAY ? "OKAY" : "SLVERR",
+                     expected == RESP_OKAY ? "OKAY" : "SLVERR"));
+    end
+  endfunction
+
+  task automatic wait_reads(string what, int limit);
+    int waited = 0;
+    while (model.read_count != 0 || u_axi.ar_queue.size() != 0) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: reads not answered after %0d cycles; outstanding:%s%s", what, limit,
+                       model.pending_text(), memory_side_text()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(string what, int count, int limit);
+    int waited = 0;
+    while (port_writes.size() < count) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: AW not accepted after %0d cycles", what, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // config_order: hints and updates held behind a STATE_BASE write (W-1)
+  // --------------------------------------------------------------------------
+
+  // The old table holds all ones at the line of the write, so a line
+  // fetched at the old base turns the other 31 tiles into state 3.
+  task automatic test_config_order();
+    logic [26:0] target = tile_at(230, 4);
+    logic [27:0] old_block = line_block('0, target);
+    axi_request  base_write;
+    int unsigned gate;
+    int          first_write;
+    int          first_command;
+
+    u_hbm.latency_ns = 40.0;
+    u_hbm.write_block(old_block, '1);
+    for (int slot = 0; slot < 32; slot++) begin
+      tile_t data = random.any_tile();
+      u_hbm.preload_tile(MOVED_BASE, tile_at(230, slot), data);
+      model.preload(tile_at(230, slot), data);
+    end
+
+    first_write   = port_writes.size();
+    first_command = port_commands.size();
+    base_write    = config_request(OFFSET_BASE, 64'(MOVED_BASE));
+    gate          = hold_data(base_write);
+    issue(base_write);
+    void'(write_of(8'd1, target, random.tile_with(9)));
+    wait_accepted("STATE_BASE write", first_write + 1, 200);
+    cycles(20);
+    release_data(gate);
+    wait_quiet("STATE_BASE write and a younger write");
+
+    if (port_writes[first_write + 1].accepted != port_writes[first_write].accepted + 2) begin
+      note($sformatf("the younger write's AW came %0d cycles after the STATE_BASE write's",
+                     port_writes[first_write + 1].accepted - port_writes[first_write].accepted));
+    end
+    for (int index = first_command; index < port_commands.size(); index++) begin
+      if (!port_commands[index].write && port_commands[index].address == old_block
+          && port_commands[index].issued_ns > port_writes[first_write].accepted_ns) begin
+        fail($sformatf("line %h fetched at the old STATE_BASE (block %h) while the STATE_BASE write was open",
+                       line_of_tile(target), old_block));
+      end
+    end
+    check_response("STATE_BASE write", first_write, RESP_OKAY);
+    check_response("write behind the STATE_BASE write", first_write + 1, RESP_OKAY);
+
+    for (int slot = 0; slot < 32; slot++) begin
+      void'(read_of(8'(slot % 8), tile_at(230, slot)));
+    end
+    wait_quiet("reads of the line at the new base");
+    flush(0, "flush at the new base");
+    check_memory("new base");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // lost_writes: every write answered once after a memory-side reset (W-2)
+  // --------------------------------------------------------------------------
+
+  // The controller holds the write data, so the sparse and dense writes are
+  // issued and can not commit. The zero-tile write wrote nothing, and the
+  // last write gets its W data only after the link runs again.
+  task automatic test_lost_writes();
+    u_hbm.latency_ns = 40.0;
+    for (int slot = 0; slot < 32; slot++) begin
+      preload(tile_at(240, slot), random.any_tile());
+    end
+    void'(read_of(8'd0, tile_at(240, 1)));
+    wait_quiet("cache line 240");
+
+    for (int round = 0; round < 4; round++) begin
+      logic [26:0] sparse_tile = tile_at(240, 4 * round);
+      logic [26:0] dense_tile  = tile_at(240, 4 * round + 1);
+      logic [26:0] zero_tile   = tile_at(240, 4 * round + 2);
+      logic [26:0] late_tile   = tile_at(240, 4 * round + 3);
+      axi_request  late;
+      int unsigned gate;
+      int          first_write   = port_writes.size();
+      int          first_command = port_commands.size();
+      int          waited        = 0;
+      string       what          = $sformatf("lost writes %0d", round);
+
+      u_hbm.wdata_hold = 1;
+      void'(write_of(8'd1, sparse_tile, random.tile_with(random.range(1, SPARSE_LIMIT))));
+      void'(write_of(8'd2, dense_tile, random.tile_with(random.range(SPARSE_LIMIT + 1, 64))));
+      void'(write_of(8'd3, zero_tile, '0));
+      late = make_write(8'd4, address_of(late_tile), random.tile_with(random.range(1, 64)));
+      gate = hold_data(late);
+      issue(late);
+
+      while (find_command(1, {sparse_tile, 1'b0}, first_command) < 0
+             || find_command(1, {dense_tile, 1'b0}, first_command) < 0 || port_writes.size() < first_write + 4) begin
+        tick();
+        waited++;
+        if (waited > 2000) begin
+          fail($sformatf("%s: sparse and dense writes not issued to memory after %0d cycles%s", what, waited,
+                         memory_side_text()));
+          finish_run();
+        end
+      end
+      cycles(3 * round);
+
+      assert_resets(0, 1, 0.2 + 0.15 * real'(round));
+      release_resets(0, 1);
+      release_data(gate);
+      wait_quiet(what);
+
+      check_response({what, ", sparse write cut off"}, first_write, RESP_SLVERR);
+      check_response({what, ", dense write cut off"}, first_write + 1, RESP_SLVERR);
+      check_response({what, ", zero-tile write"}, first_write + 2, RESP_OKAY);
+      check_response({what, ", write with W after the reset"}, first_write + 3, RESP_OKAY);
+
+      for (int slot = 0; slot < 4; slot++) begin
+        void'(read_of(8'(slot), tile_at(240, 4 * round + slot)));
+      end
+      wait_quiet({what, ", read-back"});
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_fill: B of committed writes whose update lost its fill (W-6)
+  // --------------------------------------------------------------------------
+
+  // The first write's line is fetched by its hint and then evicted by reads
+  // of seven other lines of its set while its W data is held, so that its
+  // state update has to fetch the line again. The memory-side reset then
+  // falls while that fill is out.
+  task automatic test_reset_fill();
+    u_hbm.latency_ns = 80.0;
+    for (int slot = 0; slot < 32; slot++) begin
+      preload(tile_at(251, slot), random.any_tile());
+    end
+    void'(read_of(8'd0, tile_at(251, 1)));
+    wait_quiet("cache line 251");
+
+    for (int round = 0; round < 2; round++) begin
+      int          victim_line = 250 + 2 * round;
+      logic [26:0] first_tile  = tile_at(victim_line, 6);
+      logic [26:0] behind [3];
+      axi_request  first;
+      int unsigned gate;
+      int          first_write;
+      int          first_command;
+      int          fill = -1;
+      int          waited = 0;
+      longint      link_cycle;
+      string       what = $sformatf("reset during an update fill %0d", round);
+
+      behind[0] = tile_at(251, 8 * round + 2);
+      behind[1] = tile_at(251, 8 * round + 3);
+      behind[2] = tile_at(251, 8 * round + 4);
+      first_write = port_writes.size();
+      first = make_write(8'd1, address_of(first_tile), random.tile_with(random.range(1, SPARSE_LIMIT)));
+      gate  = hold_data(first);
+      issue(first);
+      cycles(20);
+      void'(write_of(8'd2, behind[0], random.tile_with(random.range(1, SPARSE_LIMIT))));
+      void'(write_of(8'd3, behind[1], '0));
+      void'(write_of(8'd1, behind[2], random.tile_with(64)));
+      wait_accepted(what, first_write + 4, 200);
+      cycles(200);
+
+      for (int way = 1; way < 8; way++) begin
+        void'(read_of(8'(way), tile_at(victim_line + 256 * way, 3)));
+      end
+      wait_reads({what, ", reads of the set"}, 3000);
+
+      first_command = port_commands.size();
+      release_data(gate);
+      while (fill < 0 || find_command(1, {first_tile, 1'b0}, first_command) < 0
+             || port_commands[find_command(1, {first_tile, 1'b0}, first_command)].done_ns == 0.0
+             || find_command(1, {behind[2], 1'b0}, first_command) < 0
+             || port_commands[find_command(1, {behind[2], 1'b0}, first_command)].done_ns == 0.0) begin
+        tick();
+        waited++;
+        fill = find_command(0, line_block(model.state_base, first_tile), first_command);
+        if (waited > 1000) begin
+          fail($sformatf("%s: %s", what, fill < 0 ? "the update did not fetch its line again"
+                                                  : "the writes did not reach memory"));
+          finish_run();
+        end
+      end
+      cycles(10);
+      if (port_commands[fill].done_ns != 0.0) begin
+        fail($sformatf("%s: the fill returned before the reset, the case is not reached", what));
+      end
+
+      assert_resets(0, 1, 0.3);
+      release_resets(0, 1);
+      waited = 0;
+      while (!axi_arready) begin
+        tick();
+        waited++;
+        if (waited > 200) begin
+          fail($sformatf("%s: AR not ready %0d cycles after the reset", what, waited));
+          finish_run();
+        end
+      end
+      link_cycle = port_cycle;
+      wait_quiet(what);
+
+      for (int index = first_write; index < first_write + 4; index++) begin
+        check_response(what, index, RESP_OKAY);
+        if (port_writes[index].done && port_writes[index].answered < link_cycle) begin
+          fail($sformatf("%s: B of the write to %h %0d cycles before the link ran again, while an older update waited for its fill",
+                         what, port_writes[index].address, link_cycle - port_writes[index].answered));
+        end
+      end
+      void'(read_of(8'd4, first_tile));
+      foreach (behind[index]) begin
+        void'(read_of(8'd4, behind[index]));
+      end
+      wait_quiet({what, ", read-back"});
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // armed_reads: a read in the cycle after the last W beat (W-3)
+  // --------------------------------------------------------------------------
+
+  // The lines are cached by a first pass, so the probe reads hit and would
+  // be dispatched before their write pairs with an engine. Every fifth
+  // write of the second pass is probed, which covers each engine turn.
+  task automatic test_armed_reads();
+    int unsigned probe_of [int unsigned];
+    tile_t       expected [$];
+    longint      last_beat [$];
+    int          prompt = 0;
+    int          waited = 0;
+
+    u_hbm.latency_ns = 75.0;
+    for (int line = 320; line < 323; line++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        pool.push_back(tile_at(line, slot));
+      end
+    end
+    foreach (pool[index]) begin
+      void'(write_of(8'(index % 16), pool[index], random.tile_with(random.range(1, SPARSE_LIMIT))));
+    end
+    wait_quiet("first pass");
+
+    port_reads.delete(PROBE_ID);
+    foreach (pool[index]) begin
+      axi_request request = write_of(8'(index % 16), pool[index], random.tile_with(random.range(1, SPARSE_LIMIT)));
+      if (index >= 10 && index % 5 == 0) begin
+        probe_of[request.tag] = index;
+      end
+    end
+    while (u_axi.w_queue.size() != 0) begin
+      if (axi_wvalid && axi_wready && axi_wlast && u_axi.w_beat == 1 && probe_of.exists(u_axi.w_queue[0].tag)) begin
+        void'(read_of(PROBE_ID, tile_of(u_axi.w_queue[0].address)));
+        expected.push_back(u_axi.w_queue[0].tile_data());
+        last_beat.push_back(port_cycle + 1);
+        probe_of.delete(u_axi.w_queue[0].tag);
+      end
+      tick();
+      waited++;
+      if (waited > 5000) begin
+        fail("armed reads: write stream not finished");
+        finish_run();
+      end
+    end
+    wait_quiet("rewrites with probe reads");
+
+    if (!port_reads.exists(PROBE_ID) || port_reads[PROBE_ID].size() != expected.size()) begin
+      fail($sformatf("armed reads: %0d probe reads issued, %0d answered", expected.size(),
+                     port_reads.exists(PROBE_ID) ? port_reads[PROBE_ID].size() : 0));
+      return;
+    end
+    foreach (expected[index]) begin
+      port_read_t seen = port_reads[PROBE_ID][index];
+      prompt += seen.accepted == last_beat[index] + 1;
+      if (seen.response != RESP_OKAY || seen.data != expected[index]) begin
+        fail($sformatf("read accepted %0d cycles after the last W beat of a write of its tile returned %s %s, expected the new tile %s",
+                       seen.accepted - last_beat[index], seen.response == RESP_OKAY ? "OKAY" : "SLVERR",
+                       beat_head(seen.data[511:0]), beat_head(expected[index][511:0])));
+      end
+    end
+    note($sformatf("armed reads: %0d probes, %0d accepted in the cycle after the last W beat", expected.size(),
+                   prompt));
+    if (prompt < expected.size() / 2) begin
+      fail($sformatf("armed reads: only %0d of %0d probes accepted in the cycle after the last W beat", prompt,
+                     expected.size()));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // same_edge: AR and AW of one tile on one edge (W-8)
+  // --------------------------------------------------------------------------
+
+  // Either version is allowed, a mixture of the two is not. The new tile
+  // changes the state in every round, so that a read that decodes one
+  // version's bytes with the other's state is seen.
+  task automatic test_same_edge();
+    localparam logic [7:0] SAME_ID = PROBE_ID + 8'd1;
+    tile_t current [32];
+    int    older = 0;
+
+    u_hbm.latency_ns = 30.0;
+    for (int slot = 0; slot < 32; slot++) begin
+      current[slot] = random.tile_with(slot % 2 == 0 ? 64 : random.range(1, SPARSE_LIMIT));
+      preload(tile_at(330, slot), current[slot]);
+    end
+    void'(read_of(8'd0, tile_at(330, 1)));
+    wait_quiet("cache line 330");
+    port_reads.delete(SAME_ID);
+
+    for (int round = 0; round < 24; round++) begin
+      int          slot        = 2 + round;
+      logic [26:0] tile        = tile_at(330, slot);
+      tile_t       fresh;
+      int          first_write = port_writes.size();
+      port_read_t  seen;
+
+      case (round % 4)
+        0:       fresh = random.tile_with(random.range(1, SPARSE_LIMIT));
+        1:       fresh = random.tile_with(64);
+        2:       fresh = '0;
+        default: fresh = random.tile_with(random.range(SPARSE_LIMIT + 1, 63));
+      endcase
+      if (state_of(fresh) == state_of(current[slot])) begin
+        fresh = state_of(fresh) == STATE_DENSE ? random.tile_with(3) : random.tile_with(64);
+      end
+
+      w_handshakes.delete();
+      w_record = 1;
+      void'(read_of(SAME_ID, tile));
+      void'(write_of(8'd9, tile, fresh));
+      wait_quiet("same-edge round");
+      w_record = 0;
+
+      seen = port_reads[SAME_ID][round];
+      if (seen.accepted != port_writes[first_write].accepted || w_handshakes.size() != 2
+          || w_handshakes[0] != seen.accepted || w_handshakes[1] != seen.accepted + 1) begin
+        fail($sformatf("same edge %0d: AR at %0d, AW at %0d, W beats at %0d and %0d, not the case under test", round,
+                       seen.accepted, port_writes[first_write].accepted,
+                       w_handshakes.size() > 0 ? w_handshakes[0] : -1, w_handshakes.size() > 1 ? w_handshakes[1] : -1));
+      end
+      if (seen.response != RESP_OKAY || (seen.data != current[slot] && seen.data != fresh)) begin
+        fail($sformatf("same edge %0d: read of tile %h (%s to %s) returned neither version: %s", round, tile,
+                       state_name(state_of(current[slot])), state_name(state_of(fresh)), beat_head(seen.data[511:0])));
+      end
+      older += seen.data == current[slot] && current[slot] != fresh;
+      current[slot] = fresh;
+    end
+    note($sformatf("same edge: %0d of 24 reads returned the old version", older));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // victim_hint: a write hint for the line in the victim register (W-4)
+  // --------------------------------------------------------------------------
+
+  // Line V is made dirty, then reads of other lines of its set evict it
+  // while the controller holds write data, so its eviction stays pending.
+  // A write hint for V must not take a miss register whose fill would wait
+  // for that eviction and hold every later fill behind it.
+  task automatic test_victim_hint();
+    localparam int VICTIM = 260;
+    logic [26:0] victim_tile = tile_at(VICTIM, 7);
+    logic [26:0] demand_tile = tile_at(270, 5);
+    int          first_command;
+    int          eviction = -1;
+    int          demand;
+    int          waited = 0;
+
+    u_hbm.latency_ns = 25.0;
+    void'(write_of(8'd1, victim_tile, random.tile_with(12)));
+    wait_quiet("dirty line V");
+
+    u_hbm.wdata_hold = 1;
+    first_command = port_commands.size();
+    for (int way = 1; way < 8 && eviction < 0; way++) begin
+      void'(read_of(8'(way), tile_at(VICTIM + 256 * way, 3)));
+      wait_reads("reads of the set of V", 2000);
+      cycles(30);
+      eviction = find_command(1, line_block(model.state_base, victim_tile), first_command);
+    end
+    if (eviction < 0) begin
+      fail("victim hint: line V was not evicted by seven other lines of its set");
+      u_hbm.wdata_hold = 0;
+      wait_quiet("victim hint");
+      return;
+    end
+    if (port_commands[eviction].mask != line_mask(victim_tile)) begin
+      fail($sformatf("victim hint: eviction of V with qword mask %h, expected %h", port_commands[eviction].mask,
+                     line_mask(victim_tile)));
+    end
+
+    void'(write_of(8'd2, tile_at(VICTIM, 12), random.tile_with(20)));
+    cycles(10);
+    first_command = port_commands.size();
+    void'(read_of(8'd3, demand_tile));
+    demand = -1;
+    while (demand < 0 && waited < 100) begin
+      tick();
+      waited++;
+      demand = find_command(0, line_block(model.state_base, demand_tile), first_command);
+    end
+    if (demand < 0) begin
+      fail("victim hint: the demand fill of line M was not sent within 100 cycles while the eviction of V waited for its data");
+    end else begin
+      note($sformatf("victim hint: demand fill of M sent %0d cycles after its read, eviction of V pending", waited));
+    end
+    if (port_commands[eviction].done_ns != 0.0) begin
+      fail("victim hint: the eviction of V committed early, the case is not reached");
+    end
+
+    cycles(300 - waited);
+    u_hbm.wdata_hold = 0;
+    wait_quiet("victim hint");
+    void'(read_of(8'd4, victim_tile));
+    void'(read_of(8'd4, tile_at(VICTIM, 12)));
+    void'(read_of(8'd4, demand_tile));
+    wait_quiet("victim hint, read-back");
+    flush(0, "victim hint, flush");
+    check_memory("victim hint");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // error_retire: normal and strobe-error writes under a toggling BREADY (W-5)
+  // --------------------------------------------------------------------------
+
+  task automatic test_error_retire();
+    int waited = 0;
+
+    u_hbm.latency_ns = 30.0;
+    for (int slot = 0; slot < 32; slot++) begin
+      preload(tile_at(280, slot), random.any_tile());
+      preload(tile_at(281, slot), random.any_tile());
+      pool.push_back(tile_at(280, slot));
+      pool.push_back(tile_at(281, slot));
+    end
+    void'(read_of(8'd0, tile_at(280, 1)));
+    void'(read_of(8'd0, tile_at(281, 1)));
+    wait_quiet("cache lines 280 and 281");
+
+    // tiles of pool pairs: even ones written whole, odd ones with a strobe low
+    for (int pair = 0; pair < 32; pair++) begin
+      axi_request bad = make_write(8'(pair % 4), address_of(pool[2 * pair + 1]), random.tile_with(64));
+      bad.strobe[pair % 2][(pair * 7) % 64] = 1'b0;
+      void'(write_of(8'(pair % 4), pool[2 * pair], random.tile_with(random.range(1, SPARSE_LIMIT))));
+      issue(bad);
+    end
+    while (u_axi.busy() || model.writes.size() != 0) begin
+      cycles(7);
+      waited += 7;
+      u_axi.bready_percent = u_axi.bready_percent == 0 ? 100 : 0;
+      if (waited > 6000) begin
+        fail($sformatf("error retire: writes not answered after %0d cycles; outstanding:%s", waited,
+                       model.pending_text()));
+        finish_run();
+      end
+    end
+    u_axi.bready_percent = 100;
+    read_pool(8);
+    wait_quiet("error retire, read of every tile", 3000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // early_data: W before its AW and long after it (W-7)
+  // --------------------------------------------------------------------------
+
+  // The bench's W check above allows two beats ahead of the AW bursts
+  // accepted so far. Here AW is withheld for a few cycles while W is
+  // offered, and then W is held 40 cycles behind its AW.
+  task automatic test_early_data();
+    int lead [3] = '{4, 12, 30};
+
+    u_hbm.latency_ns = 30.0;
+    for (int slot = 0; slot < 32; slot++) begin
+      pool.push_back(tile_at(290, slot));
+    end
+
+    foreach (lead[round]) begin
+      longint aw_before = aw_beats;
+      longint w_before  = w_beats;
+      u_axi.aw_gap_percent = 100;
+      for (int op = 0; op < 3; op++) begin
+        void'(write_of(8'(op), pool[3 * round + op], random.any_tile()));
+      end
+      cycles(lead[round]);
+      if (aw_beats != aw_before) begin
+        fail($sformatf("early data %0d: AW taken while it was withheld", round));
+      end
+      note($sformatf("early data: %0d W beats taken %0d cycles ahead of their AW", w_beats - w_before, lead[round]));
+      u_axi.aw_gap_percent = 0;
+      wait_quiet($sformatf("W %0d cycles ahead of AW", lead[round]));
+    end
+
+    for (int round = 0; round < 3; round++) begin
+      axi_request  late = make_write(8'd5, address_of(pool[10 + 2 * round]), random.any_tile());
+      int unsigned gate = hold_data(late);
+      int          first_write = port_writes.size();
+      issue(late);
+      void'(write_of(8'd6, pool[11 + 2 * round], random.any_tile()));
+      wait_accepted("W 40 cycles behind AW", first_write + 1, 200);
+      cycles(40);
+      release_data(gate);
+      wait_quiet("W 40 cycles behind AW");
+    end
+    read_pool(4);
+    wait_quiet("early data, read-back");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // mixed_stream: sequential writes beside sequential reads (W-9)
+  // --------------------------------------------------------------------------
+
+  // The fill of each line of the write stream must be sent before the
+  // first write of the line has reached memory, and from the fourth line on
+  // it must also have returned by then, because the update of that write
+  // needs the line. At the start the read stream's demand miss and its
+  // prefetches hold the miss registers, and a probe past the last free ones
+  // is dropped (specification, section 8.5), so the first lines may wait.
+  // Fills of one state table block serve its eight lines in line order,
+  // because neither stream comes back to a line.
+  task automatic test_mixed_stream();
+    localparam int WRITE_LINE = 340;
+    localparam int READ_LINE  = 400;
+    localparam int LINES      = 16;
+    int     first = 64;
+    int     last  = first + (2 * 32 * LINES - 32 - first) / (2 * ENGINES) * (2 * ENGINES);
+    int     first_command;
+    int     fills_before [logic [27:0]];
+    int     late = 0;
+    real    throughput;
+    longint first_cycle;
+    longint last_cycle;
+
+    u_hbm.latency_ns = 75.0;
+    for (int line = READ_LINE; line < READ_LINE + LINES; line++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        preload(tile_at(line, slot), random.tile_with(random.range(1, SPARSE_LIMIT)));
+      end
+    end
+
+    first_command = port_commands.size();
+    u_axi.w_cycles.delete();
+    u_axi.record_w = 1;
+    for (int line = 0; line < LINES; line++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        void'(write_of(8'(slot % 16), tile_at(WRITE_LINE + line, slot), random.tile_with(random.range(1, SPARSE_LIMIT))));
+        void'(read_of(8'(16 + slot % 16), tile_at(READ_LINE + line, slot)));
+      end
+    end
+    wait_quiet("write stream beside a read stream", 60000);
+    u_axi.record_w = 0;
+
+    first_cycle = u_axi.w_cycles[first];
+    last_cycle  = u_axi.w_cycles[last];
+    throughput  = real'((last - first) * 64) / real'(last_cycle - first_cycle);
+    note($sformatf("write stream beside a read stream: %0.2f B a cycle (target 45 for a write stream alone), W beats %0d to %0d in %0d cycles",
+                   throughput, first, last, last_cycle - first_cycle));
+
+    for (int line = 0; line < LINES; line++) begin
+      logic [26:0] tile  = tile_at(WRITE_LINE + line, 0);
+      logic [27:0] block = line_block(model.state_base, tile);
+      int          fill;
+      int          write;
+      if (!fills_before.exists(block)) begin
+        fills_before[block] = 0;
+      end
+      fill  = find_command(0, block, first_command, fills_before[block]);
+      write = find_command(1, {tile, 1'b0}, first_command);
+      fills_before[block]++;
+      if (write < 0 || port_commands[write].done_ns == 0.0) begin
+        fail($sformatf("write stream: no memory write of tile %h", tile));
+      end else if (fill < 0 || port_commands[fill].issued_ns > port_commands[write].done_ns) begin
+        fail($sformatf("write stream: line %h not fetched before its first write reached memory", line_of_tile(tile)));
+      end else if (port_commands[fill].done_ns == 0.0 || port_commands[fill].done_ns > port_commands[write].done_ns) begin
+        late++;
+        if (line < 3) begin
+          note($sformatf("write stream start: line %h returned %0d cycles after its first write reached memory",
+                         line_of_tile(tile), core_cycles(port_commands[fill].done_ns - port_commands[write].done_ns)));
+        end else begin
+          fail($sformatf("write stream: line %h returned %0d cycles after its first write reached memory (fill sent %0d cycles before that write)",
+                         line_of_tile(tile), core_cycles(port_commands[fill].done_ns - port_commands[write].done_ns),
+                         core_cycles(port_commands[write].done_ns - port_commands[fill].issued_ns)));
+        end
+      end
+    end
+    note($sformatf("write stream: %0d of %0d lines fetched before their first write reached memory", LINES - late,
+                   LINES));
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1652,6 +2461,15 @@ module karst_scr_tb;
         "reset_mc":     test_reset_mc();
         "reset_both":   test_reset_both();
         "random":       test_random();
+        "config_order": test_config_order();
+        "lost_writes":  test_lost_writes();
+        "reset_fill":   test_reset_fill();
+        "armed_reads":  test_armed_reads();
+        "same_edge":    test_same_edge();
+        "victim_hint":  test_victim_hint();
+        "error_retire": test_error_retire();
+        "early_data":   test_early_data();
+        "mixed_stream": test_mixed_stream();
         default:        fail($sformatf("unknown test %s", names[index]));
       endcase
 
