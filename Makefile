@@ -142,7 +142,7 @@ $(BUILD)/scan_stitch/done: $(BUILD)/scan_stitch/inputs
 place_detail: $(BUILD)/place_detail/done
 
 $(BUILD)/place_detail/inputs: $(BUILD)/scan_stitch/done FORCE
-	$(call record_inputs,$< flow/place_detail.tcl flow/query.tcl $(call STAGE_SETTINGS,synthesis.tcl place.tcl) $(LAYOUT_COMMON))
+	$(call record_inputs,$< flow/place_detail.tcl flow/query.tcl flow/scan_enable.tcl $(call STAGE_SETTINGS,synthesis.tcl place.tcl scan.tcl) $(LAYOUT_COMMON))
 
 $(BUILD)/place_detail/done: $(BUILD)/place_detail/inputs
 	$(call run_layout,place_detail,$(BUILD)/scan_stitch/karst_scr.odb)

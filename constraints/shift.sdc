@@ -34,8 +34,13 @@ set_timing_derate -late  -cell_delay 1.10 $typical_only_macros
 # Mode
 # =============================================================================
 
-# Scan enable is held high while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
+# The mode covers the shift cycles and scan_en's changes around a capture, so
+# scan_en is not held: the tester lowers it for a capture cycle and raises it
+# after, and each change is timed at every scan enable (scan ports below). A
+# capture at the 10-ns shift clock is timed here too, since the scan flops'
+# data inputs keep a check that scan_en does not switch off, and it meets by
+# nanoseconds; the capture at speed, with scan_en at 0, is the functional
+# mode's.
 
 # =============================================================================
 # Drivers and loads
@@ -63,6 +68,16 @@ set_output_delay {*}$shift_core_outside -max $tester_scan_out_setup       [get_p
 set_output_delay {*}$shift_core_outside -min [expr {-$tester_scan_out_hold}] [get_ports scan_out_core*]
 set_output_delay {*}$shift_mc_outside   -max $tester_scan_out_setup       [get_ports scan_out_mc*]
 set_output_delay {*}$shift_mc_outside   -min [expr {-$tester_scan_out_hold}] [get_ports scan_out_mc*]
+
+# scan_en drives the scan enables of both domains' flops and the test enables
+# of their clock gates. It has the tester budget against each shift clock, the
+# second one added, so that the core-domain enables are timed against
+# clk_shift_core and the memory-side ones against clk_shift_mc, setup at SS and
+# hold at FF.
+set_input_delay  {*}$shift_core_outside -min $tester_scan_en_min [get_ports scan_en]
+set_input_delay  {*}$shift_core_outside -max $tester_scan_en_max [get_ports scan_en]
+set_input_delay  {*}$shift_mc_outside   -min $tester_scan_en_min -add_delay [get_ports scan_en]
+set_input_delay  {*}$shift_mc_outside   -max $tester_scan_en_max -add_delay [get_ports scan_en]
 
 # =============================================================================
 # AXI4 and memory-side ports
@@ -98,3 +113,10 @@ set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_shift_core] -to [g
 set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_shift_mc]   -to [get_clocks clk_shift_core]
 set_false_path -hold -from [get_clocks clk_shift_core] -to [get_clocks clk_shift_mc]
 set_false_path -hold -from [get_clocks clk_shift_mc]   -to [get_clocks clk_shift_core]
+
+# scan_en's delay against one shift clock also reaches the other domain's
+# enables, where the bounds above would count its 3-ns budget into one core
+# period. Those enables are timed against the delay on their own clock, so
+# this pairing is bounded by the shift period alone, still without hold.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_shift_core] -through [get_ports scan_en] -to [get_clocks clk_shift_mc]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_shift_mc]   -through [get_ports scan_en] -to [get_clocks clk_shift_core]

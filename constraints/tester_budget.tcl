@@ -16,3 +16,10 @@ set tester_scan_in_max   3000
 # (setup) and needs the previous value held 100 ps after the edge (hold).
 set tester_scan_out_setup 4000
 set tester_scan_out_hold  100
+
+# The tester lowers scan_en for a capture cycle and raises it after, each time
+# no earlier than the shift edge and no later than 3,000 ps after it. Both
+# domains' shift clocks count it from their own mean arrival (interface
+# description, section 2.1).
+set tester_scan_en_min   0
+set tester_scan_en_max   3000

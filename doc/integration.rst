@@ -373,13 +373,14 @@ moved data through every chain at its stitched length.
 7.2 Shift clocks and tester budget
 ----------------------------------
 
-In shift mode the test controller drives a 10-ns clock on both clock pins,
-and ``scan_en`` is 1. The two pins keep separate clocks (clk_shift_core and
-clk_shift_mc), with 35 ps of setup and 8 ps of hold uncertainty, because
-their trees are not balanced against each other. Each scan port is timed
-against the shift clock of its domain, counted from the mean clock arrival at
-that domain's registers, with the tester budget of the following table. The
-shift mode is timed at SS for setup and at FF for hold.
+In shift mode the test controller drives a 10-ns clock on both clock pins.
+``scan_en`` is 1 while the chains shift and 0 for a capture cycle. The two
+pins keep separate clocks (clk_shift_core and clk_shift_mc), with 35 ps of
+setup and 8 ps of hold uncertainty, because their trees are not balanced
+against each other. Each scan port is timed against the shift clock of its
+domain, counted from the mean clock arrival at that domain's registers, with
+the tester budget of the following table; ``scan_en`` is timed against both
+(section 7.3). The shift mode is timed at SS for setup and at FF for hold.
 
 =======================  =========  =========================================
 Item                     Value      Meaning
@@ -388,6 +389,8 @@ scan input, earliest     0 ps       input changes no earlier than the edge
 scan input, latest       3,000 ps   input is valid 3 ns after the edge
 scan output, strobe      4,000 ps   output is sampled 4 ns before the next edge
 scan output, hold        100 ps     previous value is held 100 ps after the edge
+scan enable, earliest    0 ps       ``scan_en`` changes no earlier than the edge
+scan enable, latest      3,000 ps   ``scan_en`` is valid 3 ns after the edge
 =======================  =========  =========================================
 
 In the functional mode the scan ports are only bounded to one core period,
@@ -398,14 +401,65 @@ timed the shift mode with it at SS and FF.
 7.3 Scan enable
 ---------------
 
-``scan_en`` is held by case analysis in both modes, 0 in func and 1 in shift,
-so no timing check covers a change of it. It drives the scan enables of the
-scan flip-flops and the test enables of the clock gates. In run 07 it reaches
-these 30,199 pins between 64 ps and 2,441 ps after its pin at SS, through up
-to 27 buffers and inverters, measured with a timing query on the flow's
-extraction. The test controller must therefore change ``scan_en`` only while
-both shift clocks are stopped, and leave it at least 2.5 ns to settle before
-the next edge. Its arrival at FF has not been measured.
+``scan_en`` drives the scan enables of the 30,047 scan flip-flops and the
+test enables of the 152 clock gates, 30,199 pins. The functional mode holds
+it at 0 by case analysis. The shift mode leaves it free: the tester lowers it
+after a shift edge for a capture cycle and raises it after the capture edge,
+with the shift clocks running, and each change is timed at every one of these
+pins, setup at SS and hold at FF.
+
+Its budget is the scan inputs' one, 0 to 3,000 ps after the shift edge
+(``constraints/tester_budget.tcl``), set against each shift clock and counted
+from that clock's mean register arrival, so that the core-domain pins are
+timed against clk_shift_core and the memory-side ones against clk_shift_mc.
+The tester must change ``scan_en`` no earlier than the later of the two mean
+arrivals and no later than 3 ns after the earlier one. Its delay against one
+clock also reaches the other domain's pins; those pairings are bounded by
+the shift period alone (``set_max_delay 10000 -ignore_clock_latency``), with
+no hold relation, since the delay on the pins' own clock times them.
+
+The shift mode covers the shift cycles and the changes of ``scan_en`` around
+a capture. The kit's scan flip-flops keep a check on their data inputs that
+does not depend on ``scan_en`` (release 1.0 timed them in the shift mode
+as well), so a capture at the 10-ns shift clock is timed there too. It meets
+with nanoseconds to spare: the worst setup of a path on a shift clock is
++5.4 ns at SS, at a scan output. A capture at speed is the functional
+mode's: ``scan_en`` is 0 there, and the data paths through the scan
+multiplexers are timed at 714 ps and 1,250 ps. The crossings and the
+functional ports keep their bounds of one core period in both modes.
+
+The layout gives ``scan_en`` a buffer tree of its own
+(``flow/scan_enable.tcl``, built in the placement stage ahead of the
+repairs, which leave its cells and nets as they are). The pins are halved by
+place down to groups of 29 or 30, each driven by a BUFx6f at its centre; a
+buffer drives each block of eight groups above that, up to a trunk at the
+centre of all pins, and a root buffer at the port reaches the trunk through
+two repeaters: 1,174 buffers and eight of them on every way from the pin.
+The following table gives its figures on the flow's extraction of the final
+stage (``make check-figures``), the arrivals counted from the ``scan_en``
+pin, early at the least and late at the most.
+
+==========  ====================  ===========  ============  ===========
+Corner      Arrival at the pins   Spread       Setup slack   Hold slack
+==========  ====================  ===========  ============  ===========
+SS          403 to 593 ps         189 ps       +6,041 ps     +336 ps
+FF          214 to 357 ps         143 ps       +6,417 ps     +170 ps
+==========  ====================  ===========  ============  ===========
+
+The slacks are those of the tester budget in the shift mode; the worst setup
+is that of the bound across the domains. On sign-off's extraction of the
+same layout the arrivals are 396 to 577 ps at SS and 210 to 351 ps at FF,
+setup +6,045 ps (+6,301 ps against a pin's own clock) and hold +166 ps at
+FF, and sign-off's slack check passes in both modes. The flow's repairs see
+hold at these pins with the same budget, as at the scan ports
+(``flow/scan_ports.tcl``), but the tree's nets are kept from them, so a miss
+would stand in the repair's report rather than be padded; with the tree's
+latency over a clock skew under 50 ps there is none. In
+release 1.0, where the electrical repair had buffered ``scan_en`` as a chain
+of up to 27 cells that reached the pins 64 ps to 2,441 ps after the pin at
+SS, the same budget reads -15.7 ps of hold at FF. The figure check holds
+each corner's slacks to 0, every pin to a setup and a hold check, and the
+latest arrival to 1,000 ps.
 
 8. Neighbours
 =============
@@ -626,7 +680,6 @@ sustained sparse writes                    16.5 B per core cycle for lines not c
                                            (Karst-SCR specification, section 6.1)
 macro timing views                         typical only, so every figure that rests on a macro
                                            is an estimate (section 6.3)
-``scan_en`` changes                        not timed in either mode (section 7.3)
 static drop at SS                          not analysed; sign-off analyses it at TT
 macro layouts                              empty cells in the GDS, to be filled by the chip
                                            (section 9)

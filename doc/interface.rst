@@ -35,7 +35,7 @@ clk_core           in   1                      core clock, 1.4 GHz, shift clock 
 clk_mc             in   1                      controller clock, 800 MHz, asynchronous to clk_core
 rst_core_n         in   1      asynchronous    core reset, active low
 rst_mc_n           in   1      asynchronous    memory-side reset, active low, shared with the controller
-scan_en            in   1      shift clocks    1 selects scan shift
+scan_en            in   1      shift clocks    1 selects scan shift, 0 a capture cycle
 scan_in_core       in   8      clk_shift_core  scan inputs of the core-domain chains
 scan_out_core      out  8      clk_shift_core  scan outputs of the core-domain chains
 scan_in_mc         in   2      clk_shift_mc    scan inputs of the memory-side chains
@@ -49,6 +49,11 @@ In shift mode the tester drives both clock pins with a 10-ns shift clock
 (clk_shift_core on clk_core, clk_shift_mc on clk_mc). The scan ports are timed
 against the shift clock of their domain, counted from the mean clock arrival
 at that domain's registers, with the tester budget in the following table.
+``scan_en`` reaches the scan flip-flops and clock gates of both domains, so
+its budget counts from the mean arrival of each shift clock in turn: the
+core-domain enables are timed against clk_shift_core and the memory-side ones
+against clk_shift_mc. The tester must therefore change it no earlier than the
+later of the two mean arrivals and no later than 3 ns after the earlier one.
 
 =======================  =========  =========================================
 Item                     Value      Meaning
@@ -57,11 +62,18 @@ scan input, earliest     0 ps       input changes no earlier than the edge
 scan input, latest       3,000 ps   input is valid 3 ns after the edge
 scan output, strobe      4,000 ps   output is sampled 4 ns before the next edge
 scan output, hold        100 ps     previous value is held 100 ps after the edge
+scan enable, earliest    0 ps       ``scan_en`` changes no earlier than the edge
+scan enable, latest      3,000 ps   ``scan_en`` is valid 3 ns after the edge
 =======================  =========  =========================================
 
 The shift mode is timed at SS for setup and at FF for hold with this budget.
-In the functional mode the chains are idle, so the scan ports are only
-bounded to one core period there, with no hold requirement.
+The tester lowers ``scan_en`` after a shift edge for a capture cycle and
+raises it after the capture edge, each change within the budget above; the
+clocks need not stop for it. A buffer tree carries ``scan_en`` to its 30,199
+pins (integration notes, section 7.3). The functional mode holds ``scan_en``
+at 0 and times the capture cycle at speed. In the functional mode the chains
+are idle, so the scan ports are only bounded to one core period there, with
+no hold requirement.
 
 2.2 AXI write channels
 ----------------------

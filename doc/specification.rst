@@ -709,7 +709,8 @@ clk_shift_mc    clk_mc    10 ns     test controller, shift mode only
 The block has two modes, ``func`` (the main mode) and ``shift``. In shift mode
 the test controller drives its 100-MHz shift clock on both clock pins. The two
 pins keep separate clock objects there, because their trees are not balanced
-against each other, and every chain stays within one domain.
+against each other, and every chain stays within one domain. ``scan_en`` is 0
+in func; in shift it is timed as it switches for capture cycles (section 13).
 
 9.3 Reset structure
 -------------------
@@ -1197,11 +1198,14 @@ The design has full scan with muxed scan flip-flops. The core domain has 8
 chains and the memory-side domain 2, and every chain stays within one domain.
 The chains are stitched by location after the first global placement. The
 clock gates are ICG cells behind ``scr_clock_gate``, whose test enable is
-driven by ``scan_en``, and ``scan_en`` is given a buffer tree. The reset
-synchronizers and the spare flip-flops (section 11.6) stay outside the
-chains. A shift simulation runs through every
-chain, and a short four-state simulation checks that no control output is
-unknown after reset. SLVT cells are at most 35% of cells.
+driven by ``scan_en``. ``scan_en`` is given a balanced buffer tree of its
+own, and the shift mode times its changes around a capture cycle at every
+scan enable and test enable, against a tester budget of 0 to 3 ns after the
+shift edge on the shift clock of each domain; the functional mode holds it
+at 0. The reset synchronizers and the spare flip-flops (section 11.6) stay outside
+the chains. A shift simulation
+runs through every chain, and a short four-state simulation checks that no
+control output is unknown after reset. SLVT cells are at most 35% of cells.
 
 14. Targets
 ===========

@@ -8,12 +8,21 @@ source [file dirname [info script]]/query.tcl
 set_dont_use $dont_use
 
 # =============================================================================
+# Scan enable tree
+# =============================================================================
+
+# scan_en gets a balanced buffer tree of its own before the repairs, which
+# leave its cells as they are (scan_enable.tcl).
+source [file dirname [info script]]/scan_enable.tcl
+scan_enable_tree $stage_out/scan_enable.rpt
+
+# =============================================================================
 # Repair and legalize
 # =============================================================================
 
-# Scan enable and the stitched chains are new nets here, so slew, load and
-# fan-out are repaired before the cells are made legal. Sign-off wants a buffer
-# at every port that switches.
+# The stitched chains are new nets here, so slew, load and fan-out are
+# repaired before the cells are made legal. Sign-off wants a buffer at every
+# port that switches; scan_en has its tree's root.
 buffer_ports
 
 # buffer_ports passes over the reset inputs, whose only loads are the

@@ -39,6 +39,14 @@ CLOCKS = ("clk_core", "clk_mc")
 # Schedule column of each corner's listed offset
 CORNERS = (("SS", "offset_ss_ps"), ("FF", "offset_ff_ps"))
 
+# scan_en in the shift mode (scripts/check_scan_enable.tcl), at SS and FF. Its
+# latest arrival from the pin is held to a tenth of the 10-ns shift period, so
+# that the tester's 3-ns budget, the tree and the setup time stay well inside
+# the cycle, and a tree that loses its shape (release 1.0 had a chain that took
+# up to 2,441 ps) fails.
+SCAN_ENABLE_CORNERS = ("ss", "ff")
+SCAN_ENABLE_LATENCY = 1000.0
+
 
 def read_measured(path):
     figures = {}
@@ -54,6 +62,17 @@ def read_measured(path):
         else:
             figures[fields[0]] = fields[1]
     return figures, sinks
+
+
+def read_scan_enable(paths):
+    """{corner: {name: value}} from lines 'scan_enable CORNER NAME VALUE'."""
+    found = {}
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            fields = line.split()
+            if len(fields) == 4 and fields[0] == "scan_enable":
+                found.setdefault(fields[1], {})[fields[2]] = fields[3]
+    return found
 
 
 def read_schedule(path):
@@ -75,6 +94,8 @@ def main():
     parser.add_argument("--measured-ff", required=True, help="clock arrivals at FF")
     parser.add_argument("--schedule", default="constraints/skew_schedule.csv")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--scan-enable", action="append", default=[],
+                        help="scan_en figures of the shift mode, one file or more")
     args = parser.parse_args()
 
     lines = []
@@ -93,6 +114,7 @@ def main():
         figures, sinks = read_measured(args.measured)
         figures_ff, sinks_ff = read_measured(args.measured_ff)
         schedule = read_schedule(args.schedule)
+        scan_enable = read_scan_enable(args.scan_enable)
     except (OSError, ValueError, csv.Error) as error:
         print(f"FAIL input {error}")
         return 1
@@ -233,6 +255,42 @@ def main():
                 judge(ok, name, f"{offset:+.1f} ps at {pin.split('/')[-1]}, listed {target:+.0f} ps"
                       + ("" if reason else ", no reason"),
                       f"listed +-{OFFSET_TOLERANCE:.0f} ps, at most {OFFSET_LIMIT:.0f} ps")
+
+    # scan_en at every scan enable in the shift mode, at SS and FF
+    for corner in SCAN_ENABLE_CORNERS if args.scan_enable else ():
+        own = scan_enable.get(corner, {})
+
+        def value(key):
+            try:
+                return float(own[key])
+            except (KeyError, ValueError):
+                return None
+
+        sinks_count = value("sinks")
+        counts = [value(key) for key in ("sinks_not_found", "untimed_setup", "untimed_hold", "inverted_sinks")]
+        if sinks_count is None or None in counts:
+            unmeasured(f"scan_en coverage {corner}", "sinks of scan_en")
+        else:
+            missing, no_setup, no_hold, inverted = counts
+            judge(sinks_count > 0 and not any(counts), f"scan_en coverage {corner}",
+                  f"{sinks_count:.0f} pins ({own.get('flop_enables', '?')} flops, {own.get('gate_enables', '?')} gates), "
+                  f"{no_setup:.0f}/{no_hold:.0f} untimed",
+                  "every pin timed for setup and hold, none inverted")
+        for kind in ("setup", "hold"):
+            slack = value(f"{kind}_slack")
+            if slack is None:
+                unmeasured(f"scan_en {kind} {corner}", f"no {kind} check on scan_en")
+            else:
+                judge(slack >= 0, f"scan_en {kind} {corner}", f"{slack:+.1f} ps at {own.get(kind + '_pin', '?')}",
+                      "at least 0 against the tester budget")
+        early, late = value("latency_min"), value("latency_max")
+        if None in (early, late):
+            unmeasured(f"scan_en latency {corner}", "arrivals at the scan enables")
+        else:
+            judge(late <= SCAN_ENABLE_LATENCY, f"scan_en latency {corner}",
+                  f"{early:.1f} to {late:.1f} ps, spread {late - early:.1f} ps, "
+                  f"{own.get('buffers', '?')} buffers in {own.get('levels', '?')} levels",
+                  f"latest at most {SCAN_ENABLE_LATENCY:.0f} ps from the pin")
 
     # Report
     header = [f"stage {figures.get('stage', '?')}", f"floorplan {figures.get('floorplan', '?')}",

@@ -61,6 +61,16 @@ output_ns = [-0.1, 4.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
+# scan_en switches in shift mode around each capture cycle and carries the
+# tester budget against the shift clock of each domain (interface description,
+# section 2.1): it changes 0 to 3 ns after the shift edge.
+[[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in_core*", "scan_out_core*", "scan_in_mc*", "scan_out_mc*"]
