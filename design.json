@@ -64,11 +64,11 @@
   "plusargs": [
    "+test=smoke,flush,early_data",
    "+test=workload",
-   "+test=write_rate,mixed_stream",
+   "+test=write_rate,mixed,mixed_stream",
    "+test=latency",
    "+test=ordering,armed_reads,same_edge",
    "+test=backpressure,victim_hint",
-   "+test=errors,error_retire,config_order",
+   "+test=errors,error_retire,config_order,quiet_writes",
    "+test=reset_core +verilator+rand+reset+2",
    "+test=reset_mc,lost_writes,reset_fill +verilator+rand+reset+2",
    "+test=reset_both +verilator+rand+reset+2",

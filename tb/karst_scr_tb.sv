@@ -2731,6 +2731,27 @@ module karst_scr_tb;
   // is dropped (specification, section 8.5), so the first lines may wait.
   // Fills of one state table block serve its eight lines in line order,
   // because neither stream comes back to a line.
+  // Only normal tile writes give a prefetch hint, so illegal bursts and
+  // configuration writes on an idle block reach no memory at all.
+  task automatic test_quiet_writes();
+    start_port_records();
+    for (int round = 0; round < 8; round++) begin
+      issue(bad_request(tile_at(900 + 4 * round, 0), round, 1));
+      wait_quiet($sformatf("illegal write %0d", round));
+      cycles(300);
+      issue(config_request(OFFSET_CONTROL, 64'd0));
+      wait_quiet($sformatf("empty CONTROL write %0d", round));
+      cycles(300);
+    end
+    record_ports = 0;
+    if (command_times.size() != 0) begin
+      fail($sformatf("%0d memory commands after illegal and configuration writes alone, the first to block %h",
+                     command_times.size(), command_blocks[0]));
+    end else begin
+      note("8 illegal and 8 configuration writes issued no memory command");
+    end
+  endtask
+
   task automatic test_mixed_stream();
     localparam int WRITE_LINE = 340;
     localparam int READ_LINE  = 400;
@@ -2897,6 +2918,7 @@ module karst_scr_tb;
         "error_retire": test_error_retire();
         "early_data":   test_early_data();
         "mixed_stream": test_mixed_stream();
+        "quiet_writes": test_quiet_writes();
         default:        fail($sformatf("unknown test %s", names[index]));
       endcase
 

@@ -71,6 +71,7 @@ module scr_axi_master (
   axi_request  w_queue  [$];
   int unsigned w_beat        = 0;
   longint      w_cycles [$];
+  longint      aw_cycles [$];
   longint      cycle         = 0;
   longint      ar_handshakes = 0;
   longint      aw_handshakes = 0;
@@ -151,8 +152,11 @@ module scr_axi_master (
       w_busy  = wvalid && !wready;
       ar_busy = arvalid && !arready;
       if (awvalid && awready) begin
-        model.write_accepted(aw_queue.pop_front());
+        model.write_accepted(aw_queue.pop_front(), cycle);
         aw_handshakes++;
+        if (record_w) begin
+          aw_cycles.push_back(cycle);
+        end
       end
       if (wvalid && wready) begin
         if (record_w) begin

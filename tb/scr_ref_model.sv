@@ -100,7 +100,7 @@ package scr_ref_pkg;
     read_record  burst;
     write_record writes [$];
     write_record write_by_tag [int unsigned];
-    longint      data_sent [int unsigned];
+    bit          data_sent [int unsigned];
     bit          read_finished [int unsigned];
     int unsigned read_count;
     int unsigned next_tag;
@@ -199,9 +199,9 @@ package scr_ref_pkg;
     // Requests
     // ------------------------------------------------------------------------
 
-    // A write holds data from the edge after its last W beat until it
-    // commits, and a read accepted meanwhile waits for it, so the newest such
-    // write is the oldest version that the read may return.
+    // A write holds data from the edge after both its AW and its last W beat
+    // until it commits, and a read accepted meanwhile waits for it, so the
+    // newest such write is the oldest version that the read may return.
     function automatic void read_accepted(axi_request request, longint cycle);
       read_record record = new(request);
       record.accept_cycle = cycle;
@@ -225,18 +225,18 @@ package scr_ref_pkg;
       read_count++;
     endfunction
 
-    function automatic void write_accepted(axi_request request);
+    function automatic void write_accepted(axi_request request, longint cycle);
       write_record record = new(request, write_sequence);
       version_t    pending = '{default: '0};
       write_sequence++;
       record.may_fail = mc_in_reset;
       if (record.kind == WRITE_NORMAL) begin
         touch(record.tile);
-        pending.data     = request.tile_data();
+        pending.data       = request.tile_data();
         pending.known      = data_sent.exists(request.tag);
-        pending.held_cycle = data_sent.exists(request.tag) ? data_sent[request.tag] : 0;
+        pending.held_cycle = cycle;
         pending.may_fail   = mc_in_reset;
-        pending.tag      = request.tag;
+        pending.tag        = request.tag;
         versions[record.tile].push_back(pending);
         record.version = versions[record.tile].size() - 1;
       end
@@ -249,13 +249,15 @@ package scr_ref_pkg;
     function automatic void write_data_sent(axi_request request, longint cycle);
       write_record record;
       if (!write_by_tag.exists(request.tag)) begin
-        data_sent[request.tag] = cycle;
+        data_sent[request.tag] = 1;
         return;
       end
       record = write_by_tag[request.tag];
       if (record.kind == WRITE_NORMAL) begin
-        versions[record.tile][record.version].known      = 1;
-        versions[record.tile][record.version].held_cycle = cycle;
+        versions[record.tile][record.version].known = 1;
+        if (cycle > versions[record.tile][record.version].held_cycle) begin
+          versions[record.tile][record.version].held_cycle = cycle;
+        end
       end
     endfunction
 
