@@ -364,15 +364,24 @@ sparse write rate is at least 45 B per core cycle, the compressors' rate less
 about 6%, for a sequential stream whose lines are not cached.
 
 The bench's write_rate run keeps AW and W full and B ready. Its figures are
-given in the following table.
+given in the following table, from the simulation of the release 1.1 RTL.
 
-===============================================  =============
-Stream                                           B per cycle
-===============================================  =============
-sequential, lines not cached                     WR_SEQ
-sequential, lines cached                         WR_CACHED
-random tiles, lines not cached                   WR_RANDOM
-===============================================  =============
+=================================================  =============
+Stream                                             B per cycle
+=================================================  =============
+sequential, lines not cached                       47.92
+sequential, lines cached                           48.00
+random tiles, lines not cached                     2.96
+sequential writes beside a sequential read stream  43.23
+=================================================  =============
+
+A stream at random addresses needs a fill for almost every tile, and updates
+are applied in order, so each waits for its own line. The probes of its
+hints may not take the last two of the eight miss registers, and about 75
+ns of controller round trip for each fill then bounds that stream to a few
+bytes a cycle. A write stream beside a read stream shares the macro slot and
+the command channel with the reads, and read prefetches go ahead of write
+hints.
 
 Release 1.0 measured 16.5 B a cycle (31.5 cached), because the commit head
 merged one state update at a time, in about four cycles, and an update whose
