@@ -91,3 +91,55 @@ DR-17   The plan's claim that 64 read-FIFO beats in     low       The 91 ns is t
         block's own stages.                                       take about 78 ns. Karst-SCR specification,
                                                                   section 6.3, states 75 ns for full rate.
 ======  ==============================================  ========  ==========================================  ==============================
+
+Release 1.1 write path
+======================
+
+The design of the faster write path (Karst-SCR specification, sections 3.4,
+6.1, 8.5 and 8.7) was read against the release 1.0 RTL that it changes,
+hunting failures at limits, errors and mode changes. The reading ran beside
+the first RTL commits of the change, and its fixes went into the RTL before
+the layout was rebuilt. It gave the cases W-1 to W-10 of the following table.
+The directed scenarios named in parentheses run inside the named bench run.
+
+======  ==============================================  ========  ==========================================  ==============================
+Case    Failing case                                    Severity  Fix or reason for none                      Covered by
+======  ==============================================  ========  ==========================================  ==============================
+W-1     A write hint of a write younger than a          high      The send pointer stops at every             ``errors`` (config_order)
+        STATE_BASE write fetched its line at the old              configuration write, and no hint is taken
+        base, and an update could pass the STATE_BASE             while a configuration write is between AW
+        write, so the new table took a line of stale              and completion.
+        states.
+W-2     A write cut off by a memory-side reset was      high      Every settled write is sent, a lost one     ``reset_mc`` (lost_writes)
+        neither committed nor in error, so a send rule            with state 3, and answered SLVERR.
+        of committed writes alone stopped at it and
+        every later B stopped.
+W-3     With the compressors as the limit, a tile       medium    The entry is armed in the cycle after the   ``ordering`` (armed_reads),
+        waited for its engine after its last W beat,              burst's last beat is in the W buffer, with  assertion held_before_pair
+        and a read accepted then returned the old                 the data errors of the beats still there.
+        version, against the interface's promise.
+W-4     A probe of a line held in the victim register   medium    Probes skip the victim line, as the         ``backpressure``
+        took a miss register whose fill waited for the            specification stated for prefetches.        (victim_hint), assertion
+        eviction, and held every later fill behind it.                                                        a_probe_skips_victim
+W-5     With updates sent ahead of the head, a done     medium    A four-entry list of updates in flight      ``errors`` (error_retire),
+        that freed the tracker entry of the head would            names the entry of each done. Done pulses   assertions update_expected and
+        free the wrong entry.                                     are at least two cycles apart, so a write   a_done_apart
+                                                                  in error at the head frees its entry in a
+                                                                  free cycle.
+W-6     During a memory-side reset the B of a           low       None in the block. The interface states     ``reset_mc`` (reset_fill)
+        committed write waits when an older update                it.
+        needs a fill, as in release 1.0.
+W-7     W beats are taken before their AW, one in       low       None. The interface states that up to two   ``smoke`` (early_data)
+        release 1.0 and two with the W buffer, against            beats may be taken before their AW.
+        the interface's text.
+W-8     The interface gave no outcome for an AR and an  low       The interface gives it: old or new          ``ordering`` (same_edge)
+        AW of one tile on the same edge.                          version.
+W-9     Write hints were lost when a slot-1 hint        low       The slot-0 request is kept across hints of  ``write_rate`` (mixed_stream),
+        replaced a slot-0 hint, when a read prefetch              one line, a cut sequence starts again, and  43.23 B a cycle beside a read
+        cut a hint sequence, and when four probes did             the probe count has three bits.             stream
+        not fit the count.
+W-10    The AW kind decode after the pin register       low       None needed if timing is met.               sign-off timing of the layout
+        lengthens the path into the AW hold-off
+        register.
+======  ==============================================  ========  ==========================================  ==============================
+

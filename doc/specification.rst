@@ -297,7 +297,7 @@ macros are therefore clocked 50 ps early, a listed offset of the skew schedule
 (section 12.3). The worst estimate then needs 676 ps and keeps 38 ps. The
 offset is paid by the address and write-data paths into the macros, which
 have about 200 ps to spare and keep about 150 ps. It also lowers the hold
-requirement at the macro inputs, by 25 to 30 ps at FF, where hold is
+requirement at the macro inputs, by 19 to 24 ps at FF, where hold is
 analysed, since the same tree clocks the macros only that early at FF
 (section 12.3). The offset is half of the 100-ps limit on intentional skew.
 
@@ -1162,13 +1162,13 @@ Clock pin                     SS      FF      Reason
 ============================  ======  ======  ==================================
 ``u_meta.u_data_lo.u_macro``  -50 ps  -25 ps  compare stage (section 5.3)
 ``u_meta.u_data_hi.u_macro``  -50 ps  -25 ps  compare stage (section 5.3)
-``u_meta.u_tag.u_macro``      -50 ps  -30 ps  compare stage (section 5.3)
+``u_meta.u_tag.u_macro``      -50 ps  -20 ps  compare stage (section 5.3)
 ============================  ======  ======  ==================================
 
 The SS offset is the target: the compare stage needs it at SS, and the tree
 is built to it. The FF offset is what the same tree gives at FF, as measured
-on the layout of release 1.0 (-24.6, -24.6 and -29.6 ps, against -46.9,
--46.9 and -51.9 ps at SS). One buffered tree cannot keep an offset's size
+on the layout of release 1.1 (-23.7, -23.2 and -19.0 ps, against -45.2,
+-44.7 and -40.4 ps at SS). Release 1.0 gave -24.6, -24.6 and -29.6 ps at FF. One buffered tree cannot keep an offset's size
 across corners, because every delay in it shrinks at FF. The mean arrival at
 the registers falls from 290.5 to 192.1 ps (0.661 of its SS value), and the
 arrival at the metadata macros from 243.6 to 167.5 ps (0.688) and from 238.7

@@ -20,9 +20,10 @@ OFFSET_LIMIT = 100.0
 HOLD_SHARE = 7.0
 
 # The core is sized to 62% and rounded to whole sites and rows, which moves
-# the figure by under 0.2 points. The rest of the band lets the cell area move
-# by about 1.6% after the outline is frozen before it is derived again.
-UTILIZATION_BAND = 1.0
+# the figure by under 0.2 points. The rest of the band, that of the floorplan
+# check, lets the cell area grow in the frozen outline, as the release 1.1
+# write path did to 63.3% (specification, section 11.1).
+UTILIZATION_BAND = 1.5
 
 # The skew schedule lists each offset at SS, the target that the tree is built
 # to, and at FF, where the same tree clocks the macros less early because every
