@@ -936,6 +936,11 @@ die area                                           38,068 um2
 Outside the macros the cell density is about 52%, which leaves room for the
 pin channels and the keep-outs around the macros.
 
+The write path of release 1.1 and its spare cells were laid out in the same
+frozen outline. Synthesis gives 94,263 cells, and cells and macros take
+23,017.8 um2 at the floorplan, 63.3% of the core (63.8% with the spare
+cells). Outside the macros the cell density is then about 54%.
+
 11.2 Regions
 ------------
 
@@ -1094,26 +1099,27 @@ spare cells and their tie nets are under dont_touch, so no repair sizes,
 buffers or removes them, and they keep their ``spare_`` names through to the
 final DEF and netlist. The spare flip-flops are never swapped or stitched
 and stay out of every scan chain. The following table gives the figures of
-the layout with spare cells, beside those without.
+the release 1.1 layout (run 09).
 
-===================================  ==================  ==================
-Figure                               Without             With spare cells
-===================================  ==================  ==================
-cell area after global placement     18,326.9 um2        18,326.9 um2
-groups, spare cells                  none                95, 1,520
-spare area                           none                184.2 um2 (1.01%)
-utilization at the floorplan         61.9%               61.9% (62.4% with
-                                                         the spare area)
-utilization after placement          70.9%               71.4%
-cell area after the ECO stage        20,090.1 um2        20,269.9 um2
-utilization after the ECO stage      75.2%               75.7%
-setup and hold, ECO stage            +20.2, +11.4 ps     +19.8, +13.3 ps
-===================================  ==================  ==================
+===================================  ====================
+Figure                               Release 1.1
+===================================  ====================
+cell area after global placement     18,910.4 um2
+groups, spare cells                  98, 1,568
+groups on the three dense units      71
+spare area                           190.0 um2 (1.00%)
+utilization at the floorplan         63.3% (63.8% with
+                                     the spare area)
+cell area after the ECO stage        20,872.3 um2
+utilization after the ECO stage      77.3%
+setup and hold, ECO stage (flow)     +16.2, +10.4 ps
+===================================  ====================
 
 Utilization is that of the cells and macros over the core, as the floorplan
-check and the placement summary count it. 75 of the 95 groups stand on cells
-of the three units, which hold 65% of the cell area. The spare area is 0.91%
-of the final cell area. ``make spare-list`` writes the cells with their
+check and the placement summary count it. The spare area is 0.91% of the
+final cell area. A trial of the spare cells on the release 1.0 netlist moved
+the flow's setup and hold after the ECO stage from +20.2 and +11.4 ps to
++19.8 and +13.3 ps. ``make spare-list`` writes the cells with their
 places, and ``make check-spares`` checks them (Karst-SCR integration notes,
 section 10).
 
@@ -1232,7 +1238,8 @@ hold uncertainty   constraints                       8 ps
 I/O delay          sign-off port budgets             AXI 320 ps, memory side 500 ps, in and out
 size               synthesis                         about 80,000 cells and 19 macros, engine count
                                                      nearest to it at the first synthesis
-utilization        floorplan check                   62% at the start
+utilization        floorplan check                   62% at the start, within 1.5 points in the frozen
+                                                     outline
 routing layers     floorplan check, routing          signals M1 to M7, power grid M8 and M9
 SLVT cells         the project's cell count          at most 35% of cells
 spare cells        spare stage, spare check          1% of the cell area after global placement, in like
@@ -1246,6 +1253,8 @@ hold buffers       the project's hold-buffer check   under 7% of cell area
 latency            latency run                       zero-tile hit, first beat within 6 cycles of acceptance
 throughput         workload run                      at least 16 B per engine and cycle of all-sparse reads,
                                                      48 B per core cycle at 3 engines, 64 B at 4
+write rate         write_rate run                    at least 45 B per core cycle of sparse writes, a
+                                                     sequential stream whose lines are not cached
 engines            workload run                      3, within the accepted 2 to 4
 static IR drop     sign-off power grid analysis      at most 3% per rail
 modes              sign-off                          func and shift, with the skew schedule applied
