@@ -23,9 +23,12 @@ supply pins on M9, timing models at SS and FF, the constraints of both modes
 and the skew schedule (section 9).
 
 Every figure in this document names the run that gave it. The runs are listed
-in the following table. Run 07 is the signed-off layout, and run 08, the
-release run, rebuilt it unchanged (the same DEF) and repeated its figures.
-Where run 07 has no figure, the figure of run 06 is given.
+in the following table. Run 09 is release 1.1, the layout that the chip
+takes. The flow builds its layout deterministically from the release
+commit, so the layout figures of run 09 are those of the release 1.1 layout,
+and its sign-off figures are those of run 09's sign-off. Runs 06 to 08 are
+the runs of release 1.0, and their figures appear only where this document
+compares release 1.1 with release 1.0.
 
 =====  ============  ==================================================
 Run    Commit        Source of its figures
@@ -39,11 +42,24 @@ Run    Commit        Source of its figures
                      release bars from a clean checkout, which rebuilt
                      run 07's layout unchanged (SIGNOFF PASS, 31 checks
                      passed, nothing pending)
+09     @RELCOMMIT@   release 1.1: one make signoff call with the
+                     release bars from a clean checkout, which built
+                     the layout of the release 1.1 netlist from
+                     synthesis to GDS on the frozen outline, ran the
+                     own checks, built the views and ran the whole
+                     sign-off in both modes (@SO_VERDICT@)
 =====  ============  ==================================================
 
-A few figures of run 07 were measured with timing queries on the final
-stage and its extraction, outside the flow's reports. The text says so where
-they appear.
+A few figures of run 09 come from its path report, outside the flow's
+reports and the sign-off summary. The text says so where they appear.
+
+Release 1.1 differs from release 1.0 in five ways that concern the chip. The
+write path sustains sparse writes at the compressors' rate (section 8.3).
+The layout carries groups of spare cells for fixes in metal alone (section
+10). ``scan_en`` has a buffer tree of its own and is timed in the shift mode
+(section 7.3). The skew schedule lists each offset at SS and at FF (section
+3.3). The pins were placed anew, so the chip must route to the abstract of
+release 1.1 (section 2.2).
 
 2. Outline and pins
 ===================
@@ -62,7 +78,7 @@ carry its power grid (section 5).
 
 The 2,326 signal pins lie on the south, north and west edges, and the east
 edge has none. The following table gives each group with its span along the
-edge, measured on pin centres from the die origin in the layout of run 07.
+edge, measured on pin centres from the die origin in the layout of run 09.
 
 =====  ======================================  =====  ======================  =====
 Edge   Group                                   Pins   Span (um)               Layer
@@ -71,7 +87,7 @@ south  clk_core, rst_core_n                    2      x 6.060 to 6.156        M5
 south  AXI AW, W and AR                        693    x 6.252 to 118.860      M5
 south  AXI R and B                             537    x 118.956 to 235.596    M5
 north  command and write data                  556    x 59.532 to 112.812     M5
-north  clk_mc, rst_mc_n, memory-side scan      6      x 113.004 to 124.812    M5
+north  clk_mc, rst_mc_n, memory-side scan      6      x 112.908 to 124.812    M5
 north  read data                               515    x 124.908 to 235.308    M5
 west   scan_en, core-domain scan               17     y 2.220 to 15.660       M4
 =====  ======================================  =====  ======================  =====
@@ -79,10 +95,19 @@ west   scan_en, core-domain scan               17     y 2.220 to 15.660       M4
 Each pin is a 0.024 x 0.084 um rectangle that reaches 0.084 um into the die
 from its edge. Neighbouring pins are at least 0.096 um apart, which is every
 second track of M5 (0.048 um) on the north and south edges and of M4 on the
-west edge. Most of each group is at that pitch, with gaps of two or three
-tracks in places. The pin placer sets the positions within these regions at
-every floorplan, so the chip takes them from the abstract of the signed-off
-layout.
+west edge. Most of each group is at that pitch, with gaps of one to three
+empty pin positions in places. The pin placer sets the positions within
+these regions at every floorplan, so the chip takes them from the abstract
+of the signed-off layout.
+
+The pin positions changed from release 1.0. The floorplan of release 1.1
+placed the pins anew from its netlist, on the same edges and in the same
+regions, and the spans of the groups stay those of release 1.0 but for the
+memory-side clock and scan group, which now starts 0.096 um further west.
+Within the groups, 2,044 of the 2,326 pins moved, by 5.9 um at the median
+and by up to 55.7 um, compared with the abstract of release 1.0 (run 08).
+The chip must therefore route to the abstract of release 1.1 (section 9).
+The flow has no pin file that would keep the positions of a release.
 
 3. Clocks
 =========
@@ -116,27 +141,29 @@ frequency relation between clk_core and clk_mc.
 The port budgets of both interfaces count from the mean clock arrival at the
 block's registers (section 8). The chip therefore balances the clock of each
 neighbour's registers against that mean arrival, not against the latest sink.
-The following table gives the arrivals of run 07, taken midway between the
-early and the late arrival with the flow's extraction. The SS column comes
-from the figure check. The FF column was measured with the figure check's
-script on the FF libraries. The check now measures FF as well, where it
-judges the offsets of the skew schedule alone (section 3.3).
+The following table gives the arrivals of run 09, taken midway between the
+early and the late arrival with the flow's extraction, as the figure check
+measures them at SS and at FF. The check judges the insertion delay and the
+unscheduled skew at SS, and at FF it judges the offsets of the skew schedule
+alone (section 3.3).
 
 =============================  ===============  ===============  ===============  ===============
 Figure (ps)                    clk_core, SS     clk_core, FF     clk_mc, SS       clk_mc, FF
 =============================  ===============  ===============  ===============  ===============
-mean arrival at the registers  290.5            192.1            126.0            80.8
-register arrivals              274.5 to 302.4   177.1 to 203.2   115.2 to 136.9   71.2 to 89.5
-latest sink, macros included   313.2            214.5            159.4            108.0
-unscheduled skew               38.7             37.3             44.2             36.9
-sinks (of them macro pins)     27,983 (19)      27,983 (19)      2,103 (16)       2,103 (16)
+mean arrival at the registers  286.2            193.6            108.4            69.7
+register arrivals              272.2 to 298.6   177.5 to 210.0   99.7 to 118.5    64.2 to 77.0
+latest sink, macros included   311.0            222.7            147.3            101.7
+unscheduled skew               38.8             45.3             47.5             37.4
+sinks (of them macro pins)     28,731 (19)      28,731 (19)      2,103 (16)       2,103 (16)
 =============================  ===============  ===============  ===============  ===============
 
 The limits are 380 ps of insertion delay and 60 ps of unscheduled skew for
-each clock. Run 06 measured 312.5 ps and 35.5 ps on clk_core and 155.1 ps and
-39.4 ps on clk_mc at SS. The clock check of run 06's sign-off, which holds the
-registers at the ports near the mean arrival, passed with a port skew of
-10.6 ps.
+each clock at SS, and run 09 meets both with 69.0 ps and 12.5 ps to spare.
+The release 1.0 layout (run 07) measured 313.2 ps and 38.7 ps on clk_core
+and 159.4 ps and 44.2 ps on clk_mc at SS, with the mean arrivals at 290.5 ps
+and 126.0 ps. The clock check of run 09's sign-off, which holds the
+registers at the ports near the mean arrival, gives a port skew of
+@SO_PORT_SKEW@.
 
 3.3 Skew schedule
 -----------------
@@ -147,31 +174,34 @@ scheduled at zero. An offset counts from the mean arrival at the registers
 of the same clock, at the same corner. The schedule lists each offset at SS
 and at FF. The SS offset is the target that the tree is built to. The FF
 offset is what the same tree gives at FF: every delay of the tree shrinks
-at FF, the registers' mean arrival to 0.661 of its SS value and the macros'
-arrival to 0.68 to 0.69, so the macros are clocked only about half as early.
+at FF, the registers' mean arrival to 0.676 of its SS value and the macros'
+arrival to 0.70 to 0.71, so the macros are clocked only about half as early.
 One buffered tree cannot keep -50 ps at both corners (specification,
 section 12.3). The figure check measures the offsets at both corners and
 accepts each within 10 ps of its listed value and at most 100 ps from the
-mean. The following table gives the offsets of run 07, measured as in
-section 3.2. A rebuild of the same layout (the same DEF) gave the same
-figures in the figure check of both corners, to the tenth of a ps.
+mean. The following table gives the offsets of run 09, measured as in
+section 3.2.
 
 ============================  ======  ======  =============  =============
-Clock pin                     Listed  Listed  Run 07, SS     Run 07, FF
+Clock pin                     Listed  Listed  Run 09, SS     Run 09, FF
                               SS      FF
 ============================  ======  ======  =============  =============
-``u_meta.u_data_lo.u_macro``  -50 ps  -25 ps  -46.9 ps       -24.6 ps
-``u_meta.u_data_hi.u_macro``  -50 ps  -25 ps  -46.9 ps       -24.6 ps
-``u_meta.u_tag.u_macro``      -50 ps  -30 ps  -51.9 ps       -29.6 ps
+``u_meta.u_data_lo.u_macro``  -50 ps  -25 ps  -45.2 ps       -23.7 ps
+``u_meta.u_data_hi.u_macro``  -50 ps  -25 ps  -44.7 ps       -23.2 ps
+``u_meta.u_tag.u_macro``      -50 ps  -20 ps  -40.4 ps       -19.0 ps
 ============================  ======  ======  =============  =============
 
-Run 06 measured -47.9 to -52.4 ps at SS. The constraints state no clock
-latency for these pins: every mode is timed with the clock trees
-propagated, in the flow and at sign-off, so setup at SS and hold at FF see
-each corner's offset as the tree gives it. The compare stage's setup is
-timed at SS with the SS offset; its hold relief at the macro inputs at FF
-is the 25 to 30 ps of the FF offset. The skew schedule handed off gives both
-corners (section 9).
+The macros' clock pins arrive at 241.0, 241.5 and 245.8 ps at SS and at
+169.9, 170.4 and 174.6 ps at FF in run 09. Release 1.0 listed -30 ps at FF
+for the tag macro, and its layout (run 07) measured -46.9, -46.9 and
+-51.9 ps at SS and -24.6, -24.6 and -29.6 ps at FF.
+
+The constraints state no clock latency for these pins. Every mode is timed
+with the clock trees propagated, in the flow and at sign-off, so setup at SS
+and hold at FF see each corner's offset as the tree gives it. The compare
+stage's setup is timed at SS with the SS offset, and its hold relief at the
+macro inputs at FF is the FF offset, 19.0 to 23.7 ps in run 09. The skew
+schedule handed off gives both corners (section 9).
 
 4. Resets
 =========
@@ -188,7 +218,7 @@ table gives the minimum lengths, which the Karst-SCR specification, section
 Reset       Entry point                Domain    Clock cycles    Length
 ==========  =========================  ========  ==============  ==========
 rst_core_n  south edge, x 6.156 um     clk_core  4 of clk_core   2,856 ps
-rst_mc_n    north edge, x 114.828 um   clk_mc    4 of clk_mc     5,000 ps
+rst_mc_n    north edge, x 115.596 um   clk_mc    4 of clk_mc     5,000 ps
 ==========  =========================  ========  ==============  ==========
 
 Both clocks must run during a reset of either domain. The path from each
@@ -233,7 +263,7 @@ signal. The block does not check this, and the testbench models it.
 
 The block's grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9
 mesh, and M7 carries no supply (Karst-SCR specification, section 11.5). The
-following table gives the mesh as laid out in run 07. A pitch is that of one
+following table gives the mesh as laid out in run 09. A pitch is that of one
 net, and each VDD strap lies 2.6 um from its VSS neighbour, centre to centre.
 
 =====  ==========  ======  ========  ================  ===================================
@@ -255,15 +285,17 @@ above them must hold the drop within its own share.
 Sign-off analyses the static drop at TT (0.7 V), with the power of the logic
 from the activity of the workload run. The limit is 3% of the supply on each
 rail, 21 mV, and it counts the drops of the block and of the chip together.
-The following table gives the drop of run 07's sign-off and what remains
+The following table gives the drop of run 09's sign-off and what remains
 for the chip.
 
-=====  ===============  ===========  ===============================
-Rail   Drop, run 07     Share        Left of 3% for the chip
-=====  ===============  ===========  ===============================
-VDD    11.0 mV          1.57%        10.0 mV (1.43%)
-VSS    11.4 mV          1.63%        9.6 mV (1.37%)
-=====  ===============  ===========  ===============================
+=====  =====================  =====================  ===============================
+Rail   Drop, run 09           Share                  Left of 3% for the chip
+=====  =====================  =====================  ===============================
+VDD    @SO_IR_VDD@            @SO_IR_VDD_SHARE@      @SO_IR_VDD_LEFT@
+VSS    @SO_IR_VSS@            @SO_IR_VSS_SHARE@      @SO_IR_VSS_LEFT@
+=====  =====================  =====================  ===============================
+
+Release 1.0 (run 07) dropped 11.0 mV on VDD and 11.4 mV on VSS.
 
 At the SS supply of 0.63 V, 3% would be 18.9 mV. The drop at SS has not been
 analysed.
@@ -271,9 +303,9 @@ analysed.
 5.3 Power
 ---------
 
-The block drew 177.0 mW in the workload in run 07's sign-off. The analysis
-adds the powers of the following table to the macros' Liberty power, 27.2 mW
-in all.
+The block drew @SO_POWER@ in the workload in run 09's sign-off, against
+177.0 mW in release 1.0 (run 07). The analysis adds the powers of the
+following table to the macros' Liberty power, 27.2 mW in all.
 
 =================  =====  ============  ==========
 Macro              Count  Added power   Total
@@ -313,17 +345,19 @@ uncertainty.
 6.2 Timing of the layout
 ------------------------
 
-The following table gives the worst slacks of run 07 in sign-off and in the
-flow's own report. The worst path of each class is given in the run 07
+The following table gives the worst slacks of run 09 in sign-off and in the
+flow's own report. The worst path of each class is given in the run 09
 record.
 
-============================  ====================  ========================
-Figure                        Run 07, sign-off      Run 07, flow
-============================  ====================  ========================
-setup, worst slack            +14.5 ps (SS)         +20.2 ps (SS)
-hold, worst slack             +12.6 ps (FF)         +11.4 ps (FF)
-router violations, antennas   0, 0                  0, 0
-============================  ====================  ========================
+============================  ======================  ========================
+Figure                        Run 09, sign-off        Run 09, flow
+============================  ======================  ========================
+setup, worst slack            @SO_SETUP_SS@ (SS)      +16.2 ps (SS)
+hold, worst slack             @SO_HOLD_FF@ (FF)       +10.4 ps (FF)
+router violations, antennas   @SO_VIOLATIONS@         0, 0
+============================  ======================  ========================
+
+Release 1.0 (run 07) had +14.5 ps of setup and +12.6 ps of hold in sign-off.
 
 6.3 Estimates
 -------------
@@ -335,7 +369,8 @@ therefore an estimate. These figures are the following:
 - every internal path that starts or ends at a macro, which includes the
   compare stage and the ports of the FIFO macros,
 - the setup arc of ``mc_wdata_ready``, which reaches the read enables of the
-  write-data FIFO macros (found on run 07 by a fan-out query),
+  write-data FIFO macros (found by a fan-out query on the release 1.0
+  layout, run 07),
 - the offsets of the skew schedule, which follow from the metadata macros'
   clock-to-output and setup times,
 - the macro power of the drop analysis (section 5.3).
@@ -351,13 +386,13 @@ no macro.
 
 The block has 10 scan chains, eight in the core domain and two in the
 memory-side domain, and every chain stays within one domain. The following
-table gives the chains of run 07 from its stitch report.
+table gives the chains of run 09 from its stitch report.
 
 ===========  ======  =================  ================================  ===============
 Domain       Chains  Flip-flops         Ports                             Edge
 ===========  ======  =================  ================================  ===============
-core         8       3,495 or 3,496     ``scan_in_core[7:0]``,            west
-                     each, 27,962 in    ``scan_out_core[7:0]``
+core         8       3,588 or 3,589     ``scan_in_core[7:0]``,            west
+                     each, 28,710 in    ``scan_out_core[7:0]``
                      all
 memory side  2       1,042 or 1,043     ``scan_in_mc[1:0]``,              north
                      each, 2,085 in     ``scan_out_mc[1:0]``
@@ -365,10 +400,11 @@ memory side  2       1,042 or 1,043     ``scan_in_mc[1:0]``,              north
 ===========  ======  =================  ================================  ===============
 
 The chains are stitched by location after the first global placement, and
-the reset synchronizers and the spare flip-flops (section 10) stay outside
-them. A full load takes 3,496 shift
-cycles, 34.96 us at the 10-ns shift clock. In run 06 the shift simulation
-moved data through every chain at its stitched length.
+the reset synchronizers and the 196 spare flip-flops (section 10) stay
+outside them. A full load takes 3,589 shift cycles, 35.89 us at the 10-ns
+shift clock, against 3,496 cycles in release 1.0. The shift simulation of
+run 09 moved data through every chain at its stitched length, and no spare
+flip-flop is on a chain.
 
 7.2 Shift clocks and tester budget
 ----------------------------------
@@ -394,72 +430,71 @@ scan enable, latest      3,000 ps   ``scan_en`` is valid 3 ns after the edge
 =======================  =========  =========================================
 
 In the functional mode the scan ports are only bounded to one core period,
-with no hold requirement. The tester budget entered the constraints after run
-06. The layout of run 07 is repaired for hold to it, and run 07's sign-off
-timed the shift mode with it at SS and FF.
+with no hold requirement. The layout of run 09 is repaired for hold to the
+tester budget, and run 09's sign-off times the shift mode with it at SS and
+FF.
 
 7.3 Scan enable
 ---------------
 
-``scan_en`` drives the scan enables of the 30,047 scan flip-flops and the
-test enables of the 152 clock gates, 30,199 pins. The functional mode holds
-it at 0 by case analysis. The shift mode leaves it free: the tester lowers it
-after a shift edge for a capture cycle and raises it after the capture edge,
-with the shift clocks running, and each change is timed at every one of these
-pins, setup at SS and hold at FF.
+``scan_en`` drives the scan enables of the 30,795 scan flip-flops and the
+test enables of the 152 clock gates, 30,947 pins in run 09. The functional
+mode holds it at 0 by case analysis. The shift mode leaves it free. The
+tester lowers it after a shift edge for a capture cycle and raises it after
+the capture edge, with the shift clocks running, and each change is timed at
+every one of these pins, setup at SS and hold at FF.
 
-Its budget is the scan inputs' one, 0 to 3,000 ps after the shift edge
-(``constraints/tester_budget.tcl``), set against each shift clock and counted
-from that clock's mean register arrival, so that the core-domain pins are
-timed against clk_shift_core and the memory-side ones against clk_shift_mc.
-The tester must change ``scan_en`` no earlier than the later of the two mean
+Its budget is that of the scan inputs, 0 to 3,000 ps after the shift edge
+(section 7.2). The budget is set against each shift clock and counted from
+that clock's mean register arrival, so that the core-domain pins are timed
+against clk_shift_core and the memory-side ones against clk_shift_mc. The
+tester must change ``scan_en`` no earlier than the later of the two mean
 arrivals and no later than 3 ns after the earlier one. Its delay against one
-clock also reaches the other domain's pins; those pairings are bounded by
-the shift period alone (``set_max_delay 10000 -ignore_clock_latency``), with
-no hold relation, since the delay on the pins' own clock times them.
+clock also reaches the other domain's pins. Those pairings are bounded by
+the shift period alone, with no hold relation, since the delay on the pins'
+own clock times them.
 
 The shift mode covers the shift cycles and the changes of ``scan_en`` around
 a capture. The kit's scan flip-flops keep a check on their data inputs that
-does not depend on ``scan_en`` (release 1.0 timed them in the shift mode
-as well), so a capture at the 10-ns shift clock is timed there too. It meets
-with nanoseconds to spare: the worst setup of a path on a shift clock is
-+5.4 ns at SS, at a scan output. A capture at speed is the functional
-mode's: ``scan_en`` is 0 there, and the data paths through the scan
-multiplexers are timed at 714 ps and 1,250 ps. The crossings and the
-functional ports keep their bounds of one core period in both modes.
+does not depend on ``scan_en``, so a capture at the 10-ns shift clock is
+timed in the shift mode too, as it was in release 1.0. In run 09 the worst
+setup of a path captured by a shift clock is @SO_SHIFT_CAPTURE_SETUP@ at
+SS, from the path report of run 09. A capture at speed is timed in the
+functional mode, where ``scan_en`` is 0 and the data paths through the scan
+multiplexers are timed at 714 ps and 1,250 ps. The crossings and the functional ports keep their
+bounds of one core period in both modes.
 
-The layout gives ``scan_en`` a buffer tree of its own
-(``flow/scan_enable.tcl``, built in the placement stage ahead of the
-repairs, which leave its cells and nets as they are). The pins are halved by
-place down to groups of 29 or 30, each driven by a BUFx6f at its centre; a
-buffer drives each block of eight groups above that, up to a trunk at the
-centre of all pins, and a root buffer at the port reaches the trunk through
-two repeaters: 1,174 buffers and eight of them on every way from the pin.
+The layout gives ``scan_en`` a buffer tree of its own, built in the
+placement stage ahead of the repairs, which leave its cells and nets as they
+are. The pins are halved by place down to 1,024 groups of 30 or 31 pins,
+each driven by a BUFx6f at its centre. A buffer drives each block of eight
+groups above that, up to a trunk at the centre of all pins, and a root
+buffer at the port reaches the trunk through two repeaters. The tree has
+1,174 buffers in run 09, and every way from the pin passes eight of them.
 The following table gives its figures on the flow's extraction of the final
-stage (``make check-figures``), the arrivals counted from the ``scan_en``
-pin, early at the least and late at the most.
+stage, as the figure check measures them, with the arrivals counted from the
+``scan_en`` pin, early at the least and late at the most.
 
-==========  ====================  ===========  ============  ===========
-Corner      Arrival at the pins   Spread       Setup slack   Hold slack
-==========  ====================  ===========  ============  ===========
-SS          403 to 593 ps         189 ps       +6,041 ps     +336 ps
-FF          214 to 357 ps         143 ps       +6,417 ps     +170 ps
-==========  ====================  ===========  ============  ===========
+==========  ======================  ===========  =============  ===========
+Corner      Arrival at the pins     Spread       Setup slack    Hold slack
+==========  ======================  ===========  =============  ===========
+SS          408.3 to 632.9 ps       224.6 ps     +6,041.6 ps    +337.1 ps
+FF          224.3 to 392.7 ps       168.3 ps     +6,417.3 ps    +179.1 ps
+==========  ======================  ===========  =============  ===========
 
-The slacks are those of the tester budget in the shift mode; the worst setup
-is that of the bound across the domains. On sign-off's extraction of the
-same layout the arrivals are 396 to 577 ps at SS and 210 to 351 ps at FF,
-setup +6,045 ps (+6,301 ps against a pin's own clock) and hold +166 ps at
-FF, and sign-off's slack check passes in both modes. The flow's repairs see
-hold at these pins with the same budget, as at the scan ports
-(``flow/scan_ports.tcl``), but the tree's nets are kept from them, so a miss
-would stand in the repair's report rather than be padded; with the tree's
-latency over a clock skew under 50 ps there is none. In
-release 1.0, where the electrical repair had buffered ``scan_en`` as a chain
-of up to 27 cells that reached the pins 64 ps to 2,441 ps after the pin at
-SS, the same budget reads -15.7 ps of hold at FF. The figure check holds
-each corner's slacks to 0, every pin to a setup and a hold check, and the
-latest arrival to 1,000 ps.
+The slacks are those of the tester budget in the shift mode, and the worst
+setup is that of the bound across the domains. On sign-off's extraction,
+run 09's slack check of the shift mode gives @SO_SHIFT_SETUP_SS@ of setup
+at SS and @SO_SHIFT_HOLD_FF@ of hold at FF. The flow's repairs see hold at
+these pins with the same budget, as at the scan ports, but the tree's nets
+are kept from them, so a miss would stand in the repair's report rather
+than be padded. With the tree's latency over a clock skew under 50 ps there
+is none. The figure check holds each corner's slacks to 0, every pin to a
+setup and a hold check, and the latest arrival to 1,000 ps.
+
+In release 1.0 (run 08), the electrical repair had buffered ``scan_en`` as a
+chain of up to 27 cells that reached the pins 64 ps to 2,441 ps after the
+pin at SS. That layout misses the same budget's hold at FF by 15.7 ps.
 
 8. Neighbours
 =============
@@ -470,7 +505,7 @@ latest arrival to 1,000 ps.
 The abutting NoC router drives the AXI4 slave on the south edge, on
 clk_core. Every AXI input and output has 320 ps of external delay (maximum)
 and 0 ps (minimum), counted from the mean clock arrival at the block's
-registers, 290.5 ps after the clk_core pin at SS in run 07. The router's
+registers, 286.2 ps after the clk_core pin at SS in run 09. The router's
 registers must be clocked at that arrival. An AXI input must then be valid
 at its pin within 320 ps of the edge and must not change before the edge.
 For an AXI output, the router has 320 ps from the block's pin to the setup of
@@ -487,7 +522,7 @@ because B answers only OKAY and SLVERR.
 The HBM controller of the channel drives the memory-side port on the north
 edge, on clk_mc. Every memory-side input and output has 500 ps of external
 delay (maximum) and 0 ps (minimum), counted from the mean clock arrival at
-the block's registers, 126.0 ps after the clk_mc pin at SS in run 07. That
+the block's registers, 108.4 ps after the clk_mc pin at SS in run 09. That
 leaves about 715 ps inside the block at 1,250 ps.
 
 ``mc_cmd_ready`` and ``mc_wdata_ready`` drive the load enables of their
@@ -498,27 +533,77 @@ write only the qwords of the mask, return read beats in command order, share
 ``rst_mc_n`` (section 4.3) and return a read's first beat within 75 ns for
 the full sparse read rate (Karst-SCR interface, section 5.4).
 
-8.3 Drivers, loads and margins
+8.3 Throughput
+--------------
+
+The three engines give 48 B of sparse read response per core cycle, 16 B
+each, and the three compressors take sparse writes at the same rate. The
+write path of release 1.1 keeps the compressors busy on a sequential stream.
+The following table gives the sustained rates of sparse writes with AW and W
+kept full and B ready, from the simulation of the release 1.1 RTL
+(Karst-SCR specification, section 6.1).
+
+=====================================================  ================
+Stream                                                 B per core cycle
+=====================================================  ================
+sequential writes, lines not cached                    47.92
+sequential writes, lines cached                        48.00
+writes to random tiles, lines not cached               2.96
+sequential writes beside a sequential read stream      43.23
+=====================================================  ================
+
+Writes at random addresses need a fill of their own line for almost every
+tile, and each waits for its fill since updates apply in order, so the
+controller's round trip bounds them to a few bytes a cycle. Writes beside
+reads share the metadata macro's slot and the command channel with the
+reads, and read prefetches go ahead of write hints. The mixed run of the
+bench sustained 45.24 B of writes per cycle beside 18.25 B of reads to the
+same lines. Release 1.0 sustained 16.5 B of sequential writes per cycle,
+and 31.5 B with the lines cached.
+
+A write stream at the compressors' rate loads the controller as an
+all-sparse read stream does, as the following table gives for three engines
+(Karst-SCR specification, section 6.2). Each sparse tile writes one beat,
+and each line of 32 tiles adds its fill on the read channel and, once it is
+evicted, one beat of write-back.
+
+===============================  ================  ================
+Figure at 3 engines              Sparse reads      Sparse writes
+===============================  ================  ================
+tile data                        48 B a cycle      48 B a cycle
+data beats per second            525 million       525 million
+data channel load                65.6%             65.6%
+data channel load with lines     about 68%         about 68%
+command channel load             about 68%         about 70%
+===============================  ================  ================
+
+Reads and writes share the command channel, so a mixed stream is bounded by
+one command per clk_mc cycle in all. The controller may lower
+``mc_wdata_ready`` and ``mc_cmd_ready`` at any time (Karst-SCR interface,
+section 5.4). A controller that takes fewer beats or commands than the table
+gives lowers the write rate and changes nothing else.
+
+8.4 Drivers, loads and margins
 ------------------------------
 
 The budgets assume that every input is driven by a BUFx2_ASAP7_75t_R and
 that every output drives 4.0 fF. The following table gives the slack that
-run 07 leaves on each interface, measured with a timing query on the flow's
-extraction. With sign-off's parasitics the AXI inputs keep +14.5 ps of setup
-and +16.2 ps of hold (path report of run 07).
+run 09 leaves on each interface with sign-off's parasitics, from the path
+report of run 09. The worst path of each interface is given in the run 09
+record. The setup of ``mc_wdata_ready`` reaches the write-data FIFO macros,
+so its figure is an estimate (section 6.3).
 
-======================  ======  ===========  ==========  ========================
-Interface               Budget  Setup at SS  Hold at FF  Worst setup path
-======================  ======  ===========  ==========  ========================
-AXI inputs              320 ps  +15.1 ps     +17.9 ps    ``axi_awlen[5]`` to an
-                                                         intake register
-AXI outputs             320 ps  +72.2 ps     +52.2 ps    R data register to
-                                                         ``axi_rdata[295]``
-memory-side inputs      500 ps  +196.3 ps    +13.1 ps    ``mc_wdata_ready`` to a
-                                                         FIFO macro, an estimate
-memory-side outputs     500 ps  +203.4 ps    +51.8 ps    reset synchronizer to
-                                                         ``mc_rdata_ready``
-======================  ======  ===========  ==========  ========================
+======================  ======  ========================  ========================
+Interface               Budget  Setup at SS               Hold at FF
+======================  ======  ========================  ========================
+AXI inputs              320 ps  @SO_AXI_IN_SETUP@         @SO_AXI_IN_HOLD@
+AXI outputs             320 ps  @SO_AXI_OUT_SETUP@        @SO_AXI_OUT_HOLD@
+memory-side inputs      500 ps  @SO_MC_IN_SETUP@          @SO_MC_IN_HOLD@
+memory-side outputs     500 ps  @SO_MC_OUT_SETUP@         @SO_MC_OUT_HOLD@
+======================  ======  ========================  ========================
+
+In release 1.0 (run 07) the AXI inputs kept +14.5 ps of setup and +16.2 ps
+of hold with sign-off's parasitics.
 
 9. Hand-off views
 =================
@@ -544,15 +629,19 @@ File                            Content
 ``karst_scr_shift_ss.sdc``,
 ``karst_scr_shift_ff.sdc``
 ``karst_scr_skew.csv``          skew schedule as signed off, one row for each
-                                clock pin and corner: the offset listed at that
-                                corner beside the one measured there, and
+                                clock pin and corner, with the offset listed at
+                                that corner beside the one measured there, and
                                 whether it is the tree's target (SS) or its
                                 consequence (FF)
+``karst_scr_spare_cells.csv``   spare cells with their group, cell, place and
+                                state (section 10)
 ==============================  ===================================================
 
-The views of release 1.0 are those of run 08 (commit 8e3aeb2); its
-sign-off proved the committed abstract and models equal to the ones that it
-built.
+The views of release 1.1 are those of run 09. They were built from the
+layout of run 09, and its sign-off proves the committed abstract and models
+equal to the ones that it builds. The views of release 1.0 are those of run
+08 (commit 8e3aeb2). The abstract of release 1.0 does not fit release 1.1,
+since the pins moved (section 2.2).
 
 The kit's macros have no layout, so the 19 macro cells of the GDS are empty
 and only placed by name. The chip must fill them with the layouts of its
@@ -573,31 +662,32 @@ check-views-bad`` must fail on a model with one hold arc moved by 5 ps.
 10.1 Where and what
 -------------------
 
-Release 1.0 has no spare cells. The layout that follows it carries 95
-groups of 16 spare cells, 1,520 cells and 184.2 um2 in all, 1% of the cell
-area after global placement (Karst-SCR specification, section 11.6). The
-figures of this section were measured on that layout, built with ``make eco
-THREADS=4`` on the commit that added the spare cells; no sign-off run has
-recorded it yet.
+Release 1.0 has no spare cells. The layout of release 1.1 (run 09) carries
+98 groups of 16 spare cells, 1,568 cells and 190.0 um2 in all, which is 1.00%
+of the cell area after global placement (Karst-SCR specification, section
+11.6) and 0.91% of the final cell area.
 
 Each group holds two INVx2, two BUFx2, two NAND2x1, two NOR2x1, one each of
-AO21x1, AOI21x1, OA21x2 and OAI21x1, one AO22x1 as the 2:1 multiplexer (the
-kit has no multiplexer cell; one of the inverters gives the inverted
-select), two SDFHx1 scan flip-flops and one TIELOx1, all RVT. A group covers
-about 4 x 1.6 um. The groups stand about twice as densely over the engines,
-the metadata cache and the ordering tracker as elsewhere. Half of the
-placed cells lie within 8.8 um of a group's centre, 95% within 17.4 um and
-all within 29.7 um (Manhattan distance), and the nearest neighbour of a
-group is 13.5 um away at the median.
+AO21x1, AOI21x1, OA21x2 and OAI21x1, one AO22x1 as the 2:1 multiplexer, two
+SDFHx1 scan flip-flops and one TIELOx1, all RVT. The kit has no multiplexer
+cell, so one of the inverters gives the inverted select. A group covers
+about 3.1 x 1.6 um at the median in run 09. The cells of the engines, the
+metadata cache and the ordering tracker hold 64% of the cell area after
+global placement, and 71 of the 98 groups stand on them, so the groups stand
+about one and a half times as densely over those units as elsewhere. Of the
+123,722 other placed cells, half lie within 8.8 um of a group's centre, 95%
+within 16.9 um and all within 31.1 um (Manhattan distance). The nearest
+neighbour of a group is 14.0 um away at the median, by the same measure.
 
 The cells are named ``spare_gNN_CELL_K``, such as ``spare_g07_nand2x1_1``,
 the tie cell ``spare_gNN_tie`` and its net ``spare_gNN_tie_lo``. The groups
 are numbered from the south-west corner, in bands 20 um tall from south to
-north and from west to east in each band. ``make spare-list`` writes
-``build/eco/spare_cells.csv`` from the final DEF, with each cell's group,
-cell, lower left corner in um from the die origin, orientation and state
-(free, or used by a fix); the ECO stage's target writes it too, and ``make
-views`` copies it to ``build/views/karst_scr_spare_cells.csv``.
+north and from west to east in each band. ``make spare-list`` writes the
+list of the spare cells from the final DEF, with each cell's group, cell,
+lower left corner in um from the die origin, orientation and state, which is
+free or used by a fix. The ECO stage's target writes it too, and ``make
+views`` hands it off as ``karst_scr_spare_cells.csv`` (section 9). In run
+09 all 1,568 cells are free.
 
 10.2 State in the layout
 ------------------------
@@ -606,40 +696,45 @@ Every input of a group, the flip-flops' CLK, D, SI and SE included, is tied
 low by the group's TIELOx1, and every output is left without a net. The
 cells and tie nets are under dont_touch, so no repair touched them, and the
 flip-flops are in no scan chain. ``make check-spares`` holds the final DEF,
-netlist and stitch list to this: each group has the cells of
-``flow/settings/spare.tcl``, the list equals the DEF, each free spare's
-inputs are on its group's tie cell and its outputs are open, and no spare is
-on a chain. ``make check-spares-bad`` plants a spare flop in core chain 0, a
-spare NAND driving a functional net and a list that lacks one row, and
-passes only when the check fails on each.
+netlist and stitch list to this. Each group must have the cells of the spare
+settings, the list must equal the DEF, each free spare's inputs must be on
+its group's tie cell with its outputs open, and no spare may be on a chain.
+``make check-spares-bad`` plants a spare flop in core chain 0, a spare NAND
+driving a functional net and a list that lacks one row, and passes only
+when the check fails on each.
 
-The spare cells change no function and no timing path: their inputs are
-constants and their outputs drive nothing. The equivalence check keeps them
-in the netlist it proves, where they reach no compare point; its paired job
-leaves their 190 flip-flops unpaired, and the script accepts that only when
-the unpaired registers are exactly the free spare flip-flops. The scan shift
-simulation and the floorplan check count them apart from the chains. The
-sign-off command's structure check passes on the layout with no entry
-allowed for them, since open outputs have no net and tied inputs have a
-driver.
+The spare cells change no function and no timing path, since their inputs
+are constants and their outputs drive nothing. The equivalence check keeps
+them in the netlist it proves, where they reach no compare point. Its paired
+job leaves their 196 flip-flops unpaired in run 09, and the check accepts
+that only when the unpaired registers are exactly the free spare
+flip-flops. The scan shift simulation and the floorplan check count them
+apart from the chains. The sign-off command's structure check passes on the
+layout with no entry allowed for them, since open outputs have no net and
+tied inputs have a driver.
 
-They do move the other cells, and so the clock trees and the timing. The
-following table compares the figure check and the ECO stage of the layout
-with spare cells with those of the release layout, rebuilt from the same
-sources at the same thread count. Every figure stays within its bar. The
-other sections of this document give run 07's figures, and the views and
-port budgets of the layout with spare cells come from its own sign-off run.
+They do take area and move the other cells, and so the clock trees and the
+timing. The following table gives the figures of the layout of run 09 that
+the spare cells bear on. Every figure stays within its bar, and the other
+sections of this document give the same layout's clock, scan and timing
+figures.
 
-==================================  ==================  ==================
-Figure                              Release layout      With spare cells
-==================================  ==================  ==================
-setup SS, hold FF (ECO stage)       +20.2, +11.4 ps     +19.8, +13.3 ps
-mean arrival, clk_core and clk_mc   290.5, 126.2 ps     272.2, 128.2 ps
-latest sink, clk_core and clk_mc    313.2, 159.4 ps     298.6, 167.4 ps
-unscheduled skew, clk_core, clk_mc  38.7, 44.2 ps       41.1, 49.8 ps
-metadata macro offsets              -46.9 to -51.9 ps   -35.1 to -40.3 ps
-hold buffers, share of cell area    6.04%               5.96%
-==================================  ==================  ==================
+==========================================  ==================================
+Figure                                      Run 09
+==========================================  ==================================
+cell area after global placement            18,910.4 um2
+spare area, share of it                     190.0 um2, 1.00%
+utilization at the floorplan                63.3%, 63.8% with the spare area
+utilization after the ECO stage             77.3%
+cell area after the ECO stage               20,872.3 um2, of it 0.91% spare
+setup SS, hold FF (ECO stage)               +16.2 ps, +10.4 ps
+hold buffers, share of cell area            5.84%
+==========================================  ==================================
+
+When the spare cells were added to the sources of release 1.0, a trial
+build with them moved the ECO stage's worst setup at SS from +20.2 ps to
++19.8 ps and its worst hold at FF from +11.4 ps to +13.3 ps, against the
+same sources without them, and every figure stayed within its bar.
 
 10.3 Use in a metal-only fix
 ----------------------------
@@ -667,20 +762,22 @@ A fix that is to keep the base layers uses spare cells as follows.
    equivalence checks compare with it.
 
 11. Open items
-===============
+==============
 
 The items of the following table are open at the time of writing.
 
 =========================================  ====================================================
 Item                                       State
 =========================================  ====================================================
-sustained sparse writes                    16.5 B per core cycle for lines not cached and
-                                           31.5 B for cached lines, against 48 B of the three
-                                           compressors, a limitation of the frozen RTL
-                                           (Karst-SCR specification, section 6.1)
+sparse writes at random addresses          2.96 B per core cycle, since nearly every tile
+                                           needs a fill of its own line and updates apply in
+                                           order (Karst-SCR specification, section 6.1,
+                                           and section 8.3)
+pin positions                              placed anew in release 1.1, so the chip must route
+                                           to the abstract of release 1.1 (section 2.2)
 macro timing views                         typical only, so every figure that rests on a macro
                                            is an estimate (section 6.3)
-static drop at SS                          not analysed; sign-off analyses it at TT
+static drop at SS                          not analysed, since sign-off analyses it at TT
 macro layouts                              empty cells in the GDS, to be filled by the chip
                                            (section 9)
 =========================================  ====================================================
