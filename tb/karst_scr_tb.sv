@@ -2158,6 +2158,11 @@ module karst_scr_tb;
     void'(write_of(8'd1, victim_tile, random.tile_with(12)));
     wait_quiet("dirty line V");
 
+    // A hint of the line of the last completed hint sequence is not taken,
+    // so the hint sequence is moved to another line first.
+    void'(write_of(8'd1, tile_at(275, 9), random.tile_with(12)));
+    wait_quiet("hint of another line");
+
     u_hbm.wdata_hold = 1;
     first_command = port_commands.size();
     for (int way = 1; way < 8 && eviction < 0; way++) begin
@@ -2212,7 +2217,8 @@ module karst_scr_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_error_retire();
-    int waited = 0;
+    int low_cycles [2] = '{7, 40};
+    int waited;
 
     u_hbm.latency_ns = 30.0;
     for (int slot = 0; slot < 32; slot++) begin
@@ -2225,26 +2231,32 @@ module karst_scr_tb;
     void'(read_of(8'd0, tile_at(281, 1)));
     wait_quiet("cache lines 280 and 281");
 
-    // tiles of pool pairs: even ones written whole, odd ones with a strobe low
-    for (int pair = 0; pair < 32; pair++) begin
-      axi_request bad = make_write(8'(pair % 4), address_of(pool[2 * pair + 1]), random.tile_with(64));
-      bad.strobe[pair % 2][(pair * 7) % 64] = 1'b0;
-      void'(write_of(8'(pair % 4), pool[2 * pair], random.tile_with(random.range(1, SPARSE_LIMIT))));
-      issue(bad);
-    end
-    while (u_axi.busy() || model.writes.size() != 0) begin
-      cycles(7);
-      waited += 7;
-      u_axi.bready_percent = u_axi.bready_percent == 0 ? 100 : 0;
-      if (waited > 6000) begin
-        fail($sformatf("error retire: writes not answered after %0d cycles; outstanding:%s", waited,
-                       model.pending_text()));
-        finish_run();
+    // Even tiles of the pool are written whole, odd ones with a strobe low.
+    // BREADY is low for 7 cycles and then for 40, which fills the B queue
+    // while younger updates are done.
+    foreach (low_cycles[pass]) begin
+      for (int pair = 0; pair < 32; pair++) begin
+        axi_request bad = make_write(8'(pair % 4), address_of(pool[2 * pair + 1]), random.tile_with(64));
+        bad.strobe[pair % 2][(pair * 7 + pass) % 64] = 1'b0;
+        void'(write_of(8'(pair % 4), pool[2 * pair], random.tile_with(random.range(1, SPARSE_LIMIT))));
+        issue(bad);
       end
+      waited = 0;
+      while (u_axi.busy() || model.writes.size() != 0) begin
+        int span = u_axi.bready_percent == 0 ? low_cycles[pass] : 7;
+        cycles(span);
+        waited += span;
+        u_axi.bready_percent = u_axi.bready_percent == 0 ? 100 : 0;
+        if (waited > 6000) begin
+          fail($sformatf("error retire: writes not answered after %0d cycles; outstanding:%s", waited,
+                         model.pending_text()));
+          finish_run();
+        end
+      end
+      u_axi.bready_percent = 100;
+      read_pool(8);
+      wait_quiet("error retire, read of every tile", 3000);
     end
-    u_axi.bready_percent = 100;
-    read_pool(8);
-    wait_quiet("error retire, read of every tile", 3000);
   endtask
 
   // --------------------------------------------------------------------------
