@@ -114,10 +114,10 @@ W-2     A write cut off by a memory-side reset was      high      Every settled 
         neither committed nor in error, so a send rule            with state 3, and answered SLVERR.
         of committed writes alone stopped at it and
         every later B stopped.
-W-3     With the compressors as the limit, a tile       medium    The entry is armed in the cycle after the   ``ordering`` (armed_reads),
-        waited for its engine after its last W beat,              burst's last beat is in the W buffer, with  assertion held_before_pair
-        and a read accepted then returned the old                 the data errors of the beats still there.
-        version, against the interface's promise.
+W-3     With the compressors as the limit, a tile       medium    The entry is armed in the cycle after the   ``ordering`` (armed_reads), 1
+        waited for its engine after its last W beat,              burst's last beat is in the W buffer, with  of 18 probe reads reaches the
+        and a read accepted then returned the old                 the data errors of the beats still there.   race; assertion
+        version, against the interface's promise.                                                             held_before_pair
 W-4     A probe of a line held in the victim register   medium    Probes skip the victim line, as the         ``backpressure``
         took a miss register whose fill waited for the            specification stated for prefetches.        (victim_hint), assertion
         eviction, and held every later fill behind it.                                                        a_probe_skips_victim
@@ -136,8 +136,8 @@ W-8     The interface gave no outcome for an AR and an  low       The interface 
         AW of one tile on the same edge.                          version.
 W-9     Write hints were lost when a slot-1 hint        low       The slot-0 request is kept across hints of  ``write_rate`` (mixed_stream),
         replaced a slot-0 hint, when a read prefetch              one line, a cut sequence starts again, and  43.23 B a cycle beside a read
-        cut a hint sequence, and when four probes did             the probe count has three bits.             stream
-        not fit the count.
+        cut a hint sequence, and when four probes did             the probe count has three bits.             stream; never seen to fail on
+        not fit the count.                                                                                    a planted fault
 W-10    The AW kind decode after the pin register       low       None needed if timing is met.               sign-off timing of the layout
         lengthens the path into the AW hold-off
         register.

@@ -42,7 +42,7 @@ Run    Commit        Source of its figures
                      release bars from a clean checkout, which rebuilt
                      run 07's layout unchanged (SIGNOFF PASS, 31 checks
                      passed, nothing pending)
-09     @RELCOMMIT@   release 1.1: one make signoff call with the
+09     e61cc0b   release 1.1: one make signoff call with the
                      release bars from a clean checkout, which built
                      the layout of the release 1.1 netlist from
                      synthesis to GDS on the frozen outline, ran the
