@@ -116,7 +116,10 @@ set_false_path -hold -from [get_clocks clk_shift_mc]   -to [get_clocks clk_shift
 
 # scan_en's delay against one shift clock also reaches the other domain's
 # enables, where the bounds above would count its 3-ns budget into one core
-# period. Those enables are timed against the delay on their own clock, so
-# this pairing is bounded by the shift period alone, still without hold.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_shift_core] -through [get_ports scan_en] -to [get_clocks clk_shift_mc]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_shift_mc]   -through [get_ports scan_en] -to [get_clocks clk_shift_core]
+# period. Every path from scan_en is therefore bounded by the shift period
+# alone, which for its own clock's pairing is tighter than the setup check
+# by the capture clock's latency. The cross pairing keeps no hold, as above.
+# A path that starts at the port is matched by -from the port, not by
+# -through it.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_shift_mc]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_shift_core]
