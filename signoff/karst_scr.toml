@@ -81,10 +81,23 @@ reason = "scan flip-flops and chains are inserted after synthesis, by location"
 # Crossings
 # ----------------------------------------------------------------------------
 
+# In shift mode scan_en is no longer held, so the functional inputs reach
+# their pin registers through the D inputs. The tester holds them steady,
+# and they are captured only in a capture cycle with scan_en low, which the
+# func mode times against the port budgets.
+[[crossing]]
+scheme = "other"
+from   = ["axi_araddr", "axi_arburst", "axi_arid", "axi_arlen", "axi_arsize", "axi_arvalid",
+          "axi_awaddr", "axi_awburst", "axi_awid", "axi_awlen", "axi_awsize", "axi_awvalid",
+          "axi_wdata", "axi_wlast", "axi_wstrb", "axi_wvalid", "axi_rready", "axi_bready",
+          "mc_cmd_ready", "mc_wdata_ready", "mc_rdata_data", "mc_rdata_valid"]
+modes  = ["shift"]
+reason = "functional inputs held steady by the tester in shift mode and captured only with scan_en low, in a capture cycle that the func mode times"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_mc_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer in its own domain"
 
 [[crossing]]
