@@ -23,12 +23,14 @@ supply pins on M9, timing models at SS and FF, the constraints of both modes
 and the skew schedule (section 9).
 
 Every figure in this document names the run that gave it. The runs are listed
-in the following table. Run 09 is release 1.1, the layout that the chip
-takes. The flow builds its layout deterministically from the release
-commit, so the layout figures of run 09 are those of the release 1.1 layout,
-and its sign-off figures are those of run 09's sign-off. Runs 06 to 08 are
-the runs of release 1.0, and their figures appear only where this document
-compares release 1.1 with release 1.0.
+in the following table. Run 09 is the release 1.1 candidate, the layout that
+the chip is to take. The flow builds its layout deterministically from the
+committed sources, so the layout figures of run 09 are those of the release
+1.1 layout, and its sign-off figures are those of run 09's sign-off. Release
+1.1 is not yet signed off with the release bars, and release 1.0 (run 08)
+stays the signed-off release until it is. Runs 06 to 08 are the runs of
+release 1.0, and their figures appear only where this document compares
+release 1.1 with release 1.0.
 
 =====  ============  ==================================================
 Run    Commit        Source of its figures
@@ -42,12 +44,13 @@ Run    Commit        Source of its figures
                      release bars from a clean checkout, which rebuilt
                      run 07's layout unchanged (SIGNOFF PASS, 31 checks
                      passed, nothing pending)
-09     e61cc0b   release 1.1: one make signoff call with the
-                     release bars from a clean checkout, which built
-                     the layout of the release 1.1 netlist from
-                     synthesis to GDS on the frozen outline, ran the
-                     own checks, built the views and ran the whole
-                     sign-off in both modes (@SO_VERDICT@)
+09     a6d3c01       release 1.1 candidate: one make signoff call
+                     with the release bars from a clean checkout at
+                     e61cc0b built the layout from synthesis to GDS
+                     on the frozen outline, ran the own checks and
+                     built the views; the whole sign-off in both
+                     modes ran at a6d3c01 with --record
+                     (@SO_VERDICT@)
 =====  ============  ==================================================
 
 A few figures of run 09 come from its path report, outside the flow's
