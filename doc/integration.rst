@@ -50,7 +50,7 @@ Run    Commit        Source of its figures
                      on the frozen outline, ran the own checks and
                      built the views; the whole sign-off in both
                      modes ran at a6d3c01 with --record
-                     (@SO_VERDICT@)
+                     (23 checks passed, the rest still running when this was written)
 =====  ============  ==================================================
 
 A few figures of run 09 come from its path report, outside the flow's
@@ -166,7 +166,7 @@ The release 1.0 layout (run 07) measured 313.2 ps and 38.7 ps on clk_core
 and 159.4 ps and 44.2 ps on clk_mc at SS, with the mean arrivals at 290.5 ps
 and 126.0 ps. The clock check of run 09's sign-off, which holds the
 registers at the ports near the mean arrival, gives a port skew of
-@SO_PORT_SKEW@.
+(not yet measured: run 09 had not finished).
 
 3.3 Skew schedule
 -----------------
@@ -294,8 +294,8 @@ for the chip.
 =====  =====================  =====================  ===============================
 Rail   Drop, run 09           Share                  Left of 3% for the chip
 =====  =====================  =====================  ===============================
-VDD    @SO_IR_VDD@            @SO_IR_VDD_SHARE@      @SO_IR_VDD_LEFT@
-VSS    @SO_IR_VSS@            @SO_IR_VSS_SHARE@      @SO_IR_VSS_LEFT@
+VDD    (not yet measured: run 09 had not finished)            (not yet measured: run 09 had not finished)      (not yet measured: run 09 had not finished)
+VSS    (not yet measured: run 09 had not finished)            (not yet measured: run 09 had not finished)      (not yet measured: run 09 had not finished)
 =====  =====================  =====================  ===============================
 
 Release 1.0 (run 07) dropped 11.0 mV on VDD and 11.4 mV on VSS.
@@ -306,7 +306,7 @@ analysed.
 5.3 Power
 ---------
 
-The block drew @SO_POWER@ in the workload in run 09's sign-off, against
+The block drew (not yet measured: run 09 had not finished) in the workload in run 09's sign-off, against
 177.0 mW in release 1.0 (run 07). The analysis adds the powers of the
 following table to the macros' Liberty power, 27.2 mW in all.
 
@@ -355,9 +355,9 @@ record.
 ============================  ======================  ========================
 Figure                        Run 09, sign-off        Run 09, flow
 ============================  ======================  ========================
-setup, worst slack            @SO_SETUP_SS@ (SS)      +16.2 ps (SS)
-hold, worst slack             @SO_HOLD_FF@ (FF)       +10.4 ps (FF)
-router violations, antennas   @SO_VIOLATIONS@         0, 0
+setup, worst slack            (not yet measured: run 09 had not finished) (SS)      +16.2 ps (SS)
+hold, worst slack             (not yet measured: run 09 had not finished) (FF)       +10.4 ps (FF)
+router violations, antennas   (not yet measured: run 09 had not finished)         0, 0
 ============================  ======================  ========================
 
 Release 1.0 (run 07) had +14.5 ps of setup and +12.6 ps of hold in sign-off.
@@ -461,7 +461,7 @@ The shift mode covers the shift cycles and the changes of ``scan_en`` around
 a capture. The kit's scan flip-flops keep a check on their data inputs that
 does not depend on ``scan_en``, so a capture at the 10-ns shift clock is
 timed in the shift mode too, as it was in release 1.0. In run 09 the worst
-setup of a path captured by a shift clock is @SO_SHIFT_CAPTURE_SETUP@ at
+setup of a path captured by a shift clock is +187.2 ps (``mc_wdata_ready`` into a register file's read address, under the 714-ps bound of a functional input) at
 SS, from the path report of run 09. A capture at speed is timed in the
 functional mode, where ``scan_en`` is 0 and the data paths through the scan
 multiplexers are timed at 714 ps and 1,250 ps. The crossings and the functional ports keep their
@@ -487,8 +487,8 @@ FF          224.3 to 392.7 ps       168.3 ps     +6,417.3 ps    +179.1 ps
 
 The slacks are those of the tester budget in the shift mode, and the worst
 setup is that of the bound across the domains. On sign-off's extraction,
-run 09's slack check of the shift mode gives @SO_SHIFT_SETUP_SS@ of setup
-at SS and @SO_SHIFT_HOLD_FF@ of hold at FF. The flow's repairs see hold at
+run 09's slack check of the shift mode gives (not yet measured: run 09 had not finished) of setup
+at SS and (not yet measured: run 09 had not finished) of hold at FF. The flow's repairs see hold at
 these pins with the same budget, as at the scan ports, but the tree's nets
 are kept from them, so a miss would stand in the repair's report rather
 than be padded. With the tree's latency over a clock skew under 50 ps there
@@ -599,10 +599,10 @@ so its figure is an estimate (section 6.3).
 ======================  ======  ========================  ========================
 Interface               Budget  Setup at SS               Hold at FF
 ======================  ======  ========================  ========================
-AXI inputs              320 ps  @SO_AXI_IN_SETUP@         @SO_AXI_IN_HOLD@
-AXI outputs             320 ps  @SO_AXI_OUT_SETUP@        @SO_AXI_OUT_HOLD@
-memory-side inputs      500 ps  @SO_MC_IN_SETUP@          @SO_MC_IN_HOLD@
-memory-side outputs     500 ps  @SO_MC_OUT_SETUP@         @SO_MC_OUT_HOLD@
+AXI inputs              320 ps  +17.4 ps         +10.5 ps
+AXI outputs             320 ps  +82.4 ps        +54.5 ps
+memory-side inputs      500 ps  +189.0 ps          +14.2 ps
+memory-side outputs     500 ps  +299.2 ps         +55.5 ps
 ======================  ======  ========================  ========================
 
 In release 1.0 (run 07) the AXI inputs kept +14.5 ps of setup and +16.2 ps

@@ -103,3 +103,15 @@ use ideal clocks and no wires.
      - 0 (router); 0 in the kit deck
      - 20,090
      - `r08 <r08_release.rst>`_
+   * - 09
+     - a6d3c01
+     - release 1.1 candidate: make signoff with the release bars from a
+       clean checkout at e61cc0b through the views, then the whole sign-off
+       with --record at a6d3c01: 23 checks passed, the rest unfinished
+     - +16.2 (flow)
+     - 0
+     - +10.4 (flow)
+     - none
+     - 0 (router); 0 judged in the kit deck
+     - 20,872
+     - `r09 <r09_candidate.rst>`_
