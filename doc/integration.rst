@@ -50,7 +50,7 @@ Run    Commit        Source of its figures
                      on the frozen outline, ran the own checks and
                      built the views; the whole sign-off in both
                      modes ran at a6d3c01 with --record
-                     (23 checks passed, the rest still running when this was written)
+                     (SIGNOFF PASS, 30 checks passed)
 =====  ============  ==================================================
 
 A few figures of run 09 come from its path report, outside the flow's
@@ -166,7 +166,8 @@ The release 1.0 layout (run 07) measured 313.2 ps and 38.7 ps on clk_core
 and 159.4 ps and 44.2 ps on clk_mc at SS, with the mean arrivals at 290.5 ps
 and 126.0 ps. The clock check of run 09's sign-off, which holds the
 registers at the ports near the mean arrival, gives a port skew of
-(not yet measured: run 09 had not finished).
+11.7 ps on clk_core and 10.1 ps on clk_mc at SS, against limits of 35.7 ps
+and 62.5 ps.
 
 3.3 Skew schedule
 -----------------
@@ -294,8 +295,8 @@ for the chip.
 =====  =====================  =====================  ===============================
 Rail   Drop, run 09           Share                  Left of 3% for the chip
 =====  =====================  =====================  ===============================
-VDD    (not yet measured: run 09 had not finished)            (not yet measured: run 09 had not finished)      (not yet measured: run 09 had not finished)
-VSS    (not yet measured: run 09 had not finished)            (not yet measured: run 09 had not finished)      (not yet measured: run 09 had not finished)
+VDD    11.0 mV                1.57%                  10.0 mV
+VSS    11.4 mV                1.63%                  9.6 mV
 =====  =====================  =====================  ===============================
 
 Release 1.0 (run 07) dropped 11.0 mV on VDD and 11.4 mV on VSS.
@@ -306,7 +307,7 @@ analysed.
 5.3 Power
 ---------
 
-The block drew (not yet measured: run 09 had not finished) in the workload in run 09's sign-off, against
+The block drew 178.5 mW at TT in the workload in run 09's sign-off, against
 177.0 mW in release 1.0 (run 07). The analysis adds the powers of the
 following table to the macros' Liberty power, 27.2 mW in all.
 
@@ -355,9 +356,9 @@ record.
 ============================  ======================  ========================
 Figure                        Run 09, sign-off        Run 09, flow
 ============================  ======================  ========================
-setup, worst slack            (not yet measured: run 09 had not finished) (SS)      +16.2 ps (SS)
-hold, worst slack             (not yet measured: run 09 had not finished) (FF)       +10.4 ps (FF)
-router violations, antennas   (not yet measured: run 09 had not finished)         0, 0
+setup, worst slack            +17.4 ps (SS)           +16.2 ps (SS)
+hold, worst slack             +10.5 ps (FF)           +10.4 ps (FF)
+router violations, antennas   0, no antenna rules     0, 0
 ============================  ======================  ========================
 
 Release 1.0 (run 07) had +14.5 ps of setup and +12.6 ps of hold in sign-off.
@@ -487,8 +488,9 @@ FF          224.3 to 392.7 ps       168.3 ps     +6,417.3 ps    +179.1 ps
 
 The slacks are those of the tester budget in the shift mode, and the worst
 setup is that of the bound across the domains. On sign-off's extraction,
-run 09's slack check of the shift mode gives (not yet measured: run 09 had not finished) of setup
-at SS and (not yet measured: run 09 had not finished) of hold at FF. The flow's repairs see hold at
+run 09's slack check of the shift mode gives +187.3 ps of setup at SS and
++10.6 ps of hold at FF as the worst of the whole mode, on paths other than
+those from ``scan_en``. The flow's repairs see hold at
 these pins with the same budget, as at the scan ports, but the tree's nets
 are kept from them, so a miss would stand in the repair's report rather
 than be padded. With the tree's latency over a clock skew under 50 ps there

@@ -124,34 +124,56 @@ constraints then passed (lock, placement, exceptions 3 of 3, sdc 21 of 21,
 constrained 19 of 19), and ``--only crossings`` passed 9 of 9.
 
 The whole sign-off with ``--record`` was then run at four jobs in the clean
-checkout brought to a6d3c01, on its own build. When this record was
-written, 23 checks had passed and none had failed::
+checkout brought to a6d3c01, on its own build. It ended in 183 minutes with
+SIGNOFF PASS and wrote its 25 figures to ``runs/signoff.csv``, which commit
+6c74383 holds for the release run to compare with::
 
-  PASS  lock, rebuilt, placement, size, structure, grid, design, lvs, equiv
-  PASS  crossings    9 of 9 items passed
-  PASS  rtl          6 of 6 items passed
-  PASS  parasitics, slack (42 of 42), corners, macros
-  PASS  coverage, bench (16 of 16), routing, power, ir, gatesim (24 of 24)
-  PASS  drc          3 of 3 items passed
-  PASS  mutants      2 of 2 items passed
-  N/A   frozen, antenna
+  PASS  slack        42 of 42 items passed, 1403 s
+  PASS  clocks       16 of 16 items passed, 10361 s
+  PASS  exceptions   3 of 3 items passed, 10360 s
+  PASS  ir           2 of 2 items passed, 3213 s
+  PASS  drc          3 of 3 items passed, 4236 s
+  PASS  mutants      2 of 2 items passed, 4752 s
+  N/A   record       25 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS karst_scr: 30 passed; not applicable: frozen, antenna, levels, record
 
-The checks clocks, electrical, sdc, constrained, exceptions, faults, goals
-and record were still running, so the run has no verdict and wrote no
-record. Its figures are not given here. The path report on its parasitics
-(``make path-report``) gives the worst setup at SS as +17.4 ps
-(``axi_bready`` into the B skid register) and the worst hold at FF as +10.5
-ps (``axi_wstrb[19]`` into the W skid register). The former worst path of
-release 1.0, ``axi_awlen`` into the intake's kind register, is gone, because
-the kind is now decoded after the AW pin register.
+The following table gives its main figures.
+
+==========================================  =================================
+Figure                                      Run 09, sign-off
+==========================================  =================================
+setup at SS, worst                          +17.4 ps, ``axi_bready`` into the
+                                            B skid register
+hold at FF, worst                           +10.5 ps, ``axi_wstrb[19]`` into
+                                            the W skid register
+setup and hold of the shift mode            +187.3 ps (SS), +10.6 ps (FF)
+static drop at TT, VDD and VSS              11.0 mV (1.57%), 11.4 mV (1.63%)
+power, workload run at TT                   178.5 mW
+port skew at SS, clk_core and clk_mc        11.7 ps and 10.1 ps
+clock slew at TT, worst                     35.9 ps (limit 60 ps)
+cells, buffers and ties aside               94,045
+==========================================  =================================
+
+The path report on its parasitics (``make path-report``) gave the same worst
+setup and hold. The former worst path of release 1.0, ``axi_awlen`` into the
+intake's kind register, is gone, because the kind is now decoded after the
+AW pin register.
+
+The command's notes name what it left out or estimated. The deck ran on 82
+of the die's 408 windows, and 65,649 markers lie in 12 rules that stock
+blocks break too, which it does not judge. Paths, power and drop that rest
+on the three macro types are estimates, and the drop is static at TT with
+ideal supplies on the ten M9 pin shapes of each rail. Five mutants survived
+its draw (``fresh_fill`` stuck at 1, a bit of the skid-beat count, the core
+reset synchronizer's first stage, a compressor slot write while idle, and
+the intake's low-half load on bad bursts), within the bars.
 
 4. What is open
 ===============
 
-- The whole sign-off of run 09 is to be finished and its record committed,
-  and then the release run with the release bars is to be made and the
-  candidate tagged ``release-1.1``.
-- Mutant survivors of the main draw (an earlier run of the same RTL, 26 of
+- The release run with the release bars is to be made at the commit that
+  holds run 09's record, and tagged ``release-1.1``.
+- Mutant survivors of the main draw (run 09's sign-off, 26 of
   30 and 19 of 20 caught): ``fresh_fill`` stuck at 1, the core reset
   synchronizer's first stage stuck at 1, a compressor slot write while idle,
   the intake's low-half load on bad bursts, and a bit of the skid-beat count

@@ -107,10 +107,10 @@ use ideal clocks and no wires.
      - a6d3c01
      - release 1.1 candidate: make signoff with the release bars from a
        clean checkout at e61cc0b through the views, then the whole sign-off
-       with --record at a6d3c01: 23 checks passed, the rest unfinished
-     - +16.2 (flow)
+       with --record at a6d3c01: SIGNOFF PASS
+     - +17.4 (sign-off)
      - 0
-     - +10.4 (flow)
+     - +10.5 (sign-off)
      - none
      - 0 (router); 0 judged in the kit deck
      - 20,872
