@@ -136,10 +136,24 @@ W-8     The interface gave no outcome for an AR and an  low       The interface 
         AW of one tile on the same edge.                          version.
 W-9     Write hints were lost when a slot-1 hint        low       The slot-0 request is kept across hints of  ``write_rate`` (mixed_stream),
         replaced a slot-0 hint, when a read prefetch              one line, a cut sequence starts again, and  43.23 B a cycle beside a read
-        cut a hint sequence, and when four probes did             the probe count has three bits.             stream; never seen to fail on
-        not fit the count.                                                                                    a planted fault
+        cut a hint sequence, and when four probes did             the probe count has three bits.             stream; fails on the planted
+        not fit the count.                                                                                    slot-1 hint and on three
+                                                                                                              probes from slot 0, not on a
+                                                                                                              cut sequence left stopped
 W-10    The AW kind decode after the pin register       low       None needed if timing is met.               sign-off timing of the layout
         lengthens the path into the AW hold-off
         register.
 ======  ==============================================  ========  ==========================================  ==============================
+
+The mixed_stream scenario of W-9 checks each line of the write stream twice.
+Its fill must have returned before the line's first write reaches memory, and
+from the fifth line on it must be sent before the first AW of the line two
+back, which only a hint with its slot-0 request and all four probes gives.
+Lines 0 and 2 are exempt from the first check and lines 0 to 3 from the
+second, because at the start the read stream holds the miss registers.
+
+Cut hint sequences occur in nine of the twelve runs, but one that is not
+started again fails none of them. In a dense stream the next AW, two cycles
+later, loads a hint that probes the same lines again, and elsewhere a lost
+hint costs only time, which no run measures.
 

@@ -163,3 +163,7 @@ fails = "crossings:synchroniser/u_mem_port.link_request_q"
 [[fault]]
 patch = "tests/cases/held_read_early.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/hint_slot0_replaced.patch"
+fails = "bench:run/test=write_rate,mixed,mixed_stream"

@@ -2164,6 +2164,17 @@ module karst_scr_tb;
     return -1;
   endfunction
 
+  // time of the first AW handshake of a tile since the last core reset
+  function automatic real first_aw_ns(logic [26:0] tile);
+    foreach (port_writes[index]) begin
+      if (port_writes[index].address == address_of(tile)) begin
+        return port_writes[index].accepted_ns;
+      end
+    end
+    fail($sformatf("no AW of tile %h was accepted", tile));
+    return 0.0;
+  endfunction
+
   function automatic int core_cycles(real span_ns);
     return int'(span_ns / core_period_ns);
   endfunction
@@ -2732,17 +2743,9 @@ module karst_scr_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // mixed_stream: sequential writes beside sequential reads (W-9)
+  // quiet_writes: no memory command from illegal and configuration writes
   // --------------------------------------------------------------------------
 
-  // The fill of each line of the write stream must be sent before the
-  // first write of the line has reached memory, and from the fourth line on
-  // it must also have returned by then, because the update of that write
-  // needs the line. At the start the read stream's demand miss and its
-  // prefetches hold the miss registers, and a probe past the last free ones
-  // is dropped (specification, section 8.5), so the first lines may wait.
-  // Fills of one state table block serve its eight lines in line order,
-  // because neither stream comes back to a line.
   // Only normal tile writes give a prefetch hint, so illegal bursts and
   // configuration writes on an idle block reach no memory at all.
   task automatic test_quiet_writes();
@@ -2764,6 +2767,26 @@ module karst_scr_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // mixed_stream: sequential writes beside sequential reads (W-9)
+  // --------------------------------------------------------------------------
+
+  // The fill of each line of the write stream must have returned before the
+  // first write of the line reaches memory, because the update of that write
+  // needs the line. Two lines are exempt. Line 0 is named by no hint before
+  // its own first write. The slot-0 hint of line 0 finds the read stream's
+  // demand miss and its three prefetches in the miss registers, so it takes
+  // lines 0 and 1 and its probes of lines 2 and 3 find only the last two
+  // free (specification, section 8.5). Line 2 is then probed by the hint of
+  // line 1, one line ahead, which is less than a fill's round trip.
+  //
+  // From line 4 on, each line is probed by the slot-0 hint of the line three
+  // back, so its fill must also be sent before the first AW of the line two
+  // back. A hint that lost its slot-0 request or some of its four probes
+  // fails one of the two checks.
+  //
+  // Fills of one state table block serve its eight lines in line order,
+  // because neither stream comes back to a line.
   task automatic test_mixed_stream();
     localparam int WRITE_LINE = 340;
     localparam int READ_LINE  = 400;
@@ -2773,6 +2796,7 @@ module karst_scr_tb;
     int     first_command;
     int     fills_before [logic [27:0]];
     int     late = 0;
+    real    lead_least = 0.0;
     real    throughput;
     longint first_cycle;
     longint last_cycle;
@@ -2819,7 +2843,7 @@ module karst_scr_tb;
         fail($sformatf("write stream: line %h not fetched before its first write reached memory", line_of_tile(tile)));
       end else if (port_commands[fill].done_ns == 0.0 || port_commands[fill].done_ns > port_commands[write].done_ns) begin
         late++;
-        if (line < 3) begin
+        if (line == 0 || line == 2) begin
           note($sformatf("write stream start: line %h returned %0d cycles after its first write reached memory",
                          line_of_tile(tile), core_cycles(port_commands[fill].done_ns - port_commands[write].done_ns)));
         end else begin
@@ -2828,9 +2852,20 @@ module karst_scr_tb;
                          core_cycles(port_commands[write].done_ns - port_commands[fill].issued_ns)));
         end
       end
+
+      if (line >= 4 && fill >= 0) begin
+        real lead_ns = first_aw_ns(tile_at(WRITE_LINE + line - 2, 0)) - port_commands[fill].issued_ns;
+        lead_least = line == 4 ? lead_ns : (lead_ns < lead_least ? lead_ns : lead_least);
+        if (lead_ns < 0.0) begin
+          fail($sformatf("write stream: fill of line %h sent %0d cycles after the first AW of line %h, not three lines ahead",
+                         line_of_tile(tile), core_cycles(-lead_ns), line_of_tile(tile) - 22'd2));
+        end
+      end
     end
     note($sformatf("write stream: %0d of %0d lines fetched before their first write reached memory", LINES - late,
                    LINES));
+    note($sformatf("write stream: from line 4 on, fills sent at least %0d cycles before the first AW of the line two back",
+                   core_cycles(lead_least)));
   endtask
 
   // ==========================================================================
