@@ -280,6 +280,37 @@ module karst_scr_tb;
     end
   end
 
+  // A release passes the two stages of its reset synchronizer, so every
+  // handshake output stays low through the second edge after it.
+  int core_edges_released = 0;
+  int mc_edges_released   = 0;
+
+  always @(posedge rst_core_n) begin
+    core_edges_released = 0;
+  end
+
+  always @(posedge rst_mc_n) begin
+    mc_edges_released = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (core_started && rst_core_n && core_edges_released < 3) begin
+      assert (!(axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
+        else fail($sformatf("core reset released: handshake output high after edge %0d, awready %b wready %b arready %b bvalid %b rvalid %b",
+                            core_edges_released, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+      core_edges_released++;
+    end
+  end
+
+  always @(posedge clk_mc) begin
+    if (mc_started && rst_mc_n && mc_edges_released < 3) begin
+      assert (!(mc_cmd_valid || mc_wdata_valid || mc_rdata_ready))
+        else fail($sformatf("memory-side reset released: handshake output high after edge %0d, cmd_valid %b wdata_valid %b rdata_ready %b",
+                            mc_edges_released, mc_cmd_valid, mc_wdata_valid, mc_rdata_ready));
+      mc_edges_released++;
+    end
+  end
+
   // no unknown control output once a reset has acted
   always @(posedge clk_core) begin
     if (core_started && rst_core_n) begin
@@ -308,6 +339,19 @@ module karst_scr_tb;
           else fail("unknown mc_wdata_last with mc_wdata_valid");
       end
       mc_settled = 1;
+    end
+  end
+
+  // AW bursts at least two cycles apart
+  bit aw_taken_before = 0;
+
+  always @(posedge clk_core) begin
+    if (core_started && rst_core_n) begin
+      assert (!(aw_taken_before && axi_awvalid && axi_awready))
+        else fail("AW burst taken in the cycle after another");
+      aw_taken_before = axi_awvalid && axi_awready;
+    end else begin
+      aw_taken_before = 0;
     end
   end
 
