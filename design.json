@@ -66,7 +66,7 @@
    "+test=workload",
    "+test=write_rate,mixed,mixed_stream",
    "+test=latency",
-   "+test=ordering,armed_reads,same_edge",
+   "+test=ordering,armed_reads,same_edge,neighbour_update",
    "+test=backpressure,victim_hint",
    "+test=errors,error_retire,config_order,quiet_writes",
    "+test=reset_core +verilator+rand+reset+2",

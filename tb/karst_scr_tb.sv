@@ -2557,6 +2557,80 @@ module karst_scr_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // neighbour_update: reads behind a held head keep their results
+  // --------------------------------------------------------------------------
+
+  // Lines A, C and H share one set. A head read of a tile of H waits for a
+  // write of that tile, and two zero-tile reads of A wait behind it. The
+  // write is followed by a zero-tile write of a neighbour, in line A or in
+  // line C, whose update lands two cycles after the head's. An update
+  // makes stale only the results of its own tile (specification, section
+  // 8.1), so the reads of A must be answered in the same cycle after the
+  // head write's B in both cases. The controller's timing moves the B from
+  // round to round, so the reads are timed from it.
+  longint neighbour_cycle = 0;
+  bit     neighbour_record = 0;
+  longint neighbour_first_beat [logic [7:0]];
+  longint neighbour_b_cycles [$];
+
+  always @(posedge clk_core) begin
+    neighbour_cycle++;
+    if (neighbour_record && rst_core_n) begin
+      if (axi_rvalid && axi_rready && !neighbour_first_beat.exists(axi_rid)) begin
+        neighbour_first_beat[axi_rid] = neighbour_cycle;
+      end
+      if (axi_bvalid && axi_bready) begin
+        neighbour_b_cycles.push_back(neighbour_cycle);
+      end
+    end
+  end
+
+  task automatic test_neighbour_update();
+    localparam int LINE_A = 600;
+    localparam int LINE_C = LINE_A + 256;
+    localparam int LINE_H = LINE_A + 512;
+    longint gap [2][$];
+
+    void'(read_of(8'd0, tile_at(LINE_A, 0)));
+    void'(read_of(8'd0, tile_at(LINE_C, 0)));
+    void'(read_of(8'd0, tile_at(LINE_H, 0)));
+    wait_quiet("neighbour update, lines cached");
+
+    for (int round = 0; round < 16; round++) begin
+      int neighbour_line = round % 2 == 0 ? LINE_C : LINE_A;
+      int slot           = 2 * (round / 2);
+      neighbour_first_beat.delete();
+      neighbour_b_cycles.delete();
+      neighbour_record = 1;
+      void'(write_of(8'd1, tile_at(LINE_H, 1 + round), random.tile_with(random.range(1, SPARSE_LIMIT))));
+      void'(write_of(8'd1, tile_at(neighbour_line, 20 + round / 2), '0));
+      while (u_axi.w_queue.size() != 0) begin
+        tick();
+      end
+      cycles(2);
+      void'(read_of(8'd2, tile_at(LINE_H, 1 + round)));
+      void'(read_of(8'd3, tile_at(LINE_A, 1 + slot)));
+      void'(read_of(8'd4, tile_at(LINE_A, 2 + slot)));
+      wait_quiet("neighbour update");
+      neighbour_record = 0;
+      if (neighbour_b_cycles.size() == 0 || !neighbour_first_beat.exists(8'd3) || !neighbour_first_beat.exists(8'd4)) begin
+        fail("neighbour update: responses not seen");
+      end else begin
+        gap[round % 2].push_back(neighbour_first_beat[8'd3] - neighbour_b_cycles[0]);
+        gap[round % 2].push_back(neighbour_first_beat[8'd4] - neighbour_b_cycles[0]);
+      end
+    end
+    foreach (gap[0][index]) begin
+      if (gap[0][index] != gap[1][index]) begin
+        fail($sformatf("neighbour update: read %0d behind a held head answered %0d cycles after the head's B beside an update of another line, %0d beside one of its own line",
+                       index % 2, gap[0][index], gap[1][index]));
+      end
+    end
+    note($sformatf("neighbour update: %0d reads behind a held head, answered %0d and %0d cycles after the head's B",
+                   gap[0].size() + gap[1].size(), gap[0][0], gap[0][1]));
+  endtask
+
+  // --------------------------------------------------------------------------
   // same_edge: AR and AW of one tile on one edge (W-8)
   // --------------------------------------------------------------------------
 
@@ -3005,6 +3079,7 @@ module karst_scr_tb;
         "reset_fill":   test_reset_fill();
         "armed_reads":  test_armed_reads();
         "same_edge":    test_same_edge();
+        "neighbour_update": test_neighbour_update();
         "victim_hint":  test_victim_hint();
         "error_retire": test_error_retire();
         "early_data":   test_early_data();
