@@ -2560,6 +2560,24 @@ module karst_scr_tb;
   // neighbour_update: reads behind a held head keep their results
   // --------------------------------------------------------------------------
 
+  // port timing, in clk_core cycles
+  longint timing_cycle = 0;
+  bit     timing_record = 0;
+  longint timing_first_beat [logic [7:0]];
+  longint timing_b_cycles [$];
+
+  always @(posedge clk_core) begin
+    timing_cycle++;
+    if (timing_record && rst_core_n) begin
+      if (axi_rvalid && axi_rready && !timing_first_beat.exists(axi_rid)) begin
+        timing_first_beat[axi_rid] = timing_cycle;
+      end
+      if (axi_bvalid && axi_bready) begin
+        timing_b_cycles.push_back(timing_cycle);
+      end
+    end
+  end
+
   // Lines A, C and H share one set. A head read of a tile of H waits for a
   // write of that tile, and two zero-tile reads of A wait behind it. The
   // write is followed by a zero-tile write of a neighbour, in line A or in
@@ -2568,23 +2586,6 @@ module karst_scr_tb;
   // 8.1), so the reads of A must be answered in the same cycle after the
   // head write's B in both cases. The controller's timing moves the B from
   // round to round, so the reads are timed from it.
-  longint neighbour_cycle = 0;
-  bit     neighbour_record = 0;
-  longint neighbour_first_beat [logic [7:0]];
-  longint neighbour_b_cycles [$];
-
-  always @(posedge clk_core) begin
-    neighbour_cycle++;
-    if (neighbour_record && rst_core_n) begin
-      if (axi_rvalid && axi_rready && !neighbour_first_beat.exists(axi_rid)) begin
-        neighbour_first_beat[axi_rid] = neighbour_cycle;
-      end
-      if (axi_bvalid && axi_bready) begin
-        neighbour_b_cycles.push_back(neighbour_cycle);
-      end
-    end
-  end
-
   task automatic test_neighbour_update();
     localparam int LINE_A = 600;
     localparam int LINE_C = LINE_A + 256;
@@ -2599,9 +2600,9 @@ module karst_scr_tb;
     for (int round = 0; round < 16; round++) begin
       int neighbour_line = round % 2 == 0 ? LINE_C : LINE_A;
       int slot           = 2 * (round / 2);
-      neighbour_first_beat.delete();
-      neighbour_b_cycles.delete();
-      neighbour_record = 1;
+      timing_first_beat.delete();
+      timing_b_cycles.delete();
+      timing_record = 1;
       void'(write_of(8'd1, tile_at(LINE_H, 1 + round), random.tile_with(random.range(1, SPARSE_LIMIT))));
       void'(write_of(8'd1, tile_at(neighbour_line, 20 + round / 2), '0));
       while (u_axi.w_queue.size() != 0) begin
@@ -2612,12 +2613,12 @@ module karst_scr_tb;
       void'(read_of(8'd3, tile_at(LINE_A, 1 + slot)));
       void'(read_of(8'd4, tile_at(LINE_A, 2 + slot)));
       wait_quiet("neighbour update");
-      neighbour_record = 0;
-      if (neighbour_b_cycles.size() == 0 || !neighbour_first_beat.exists(8'd3) || !neighbour_first_beat.exists(8'd4)) begin
+      timing_record = 0;
+      if (timing_b_cycles.size() == 0 || !timing_first_beat.exists(8'd3) || !timing_first_beat.exists(8'd4)) begin
         fail("neighbour update: responses not seen");
       end else begin
-        gap[round % 2].push_back(neighbour_first_beat[8'd3] - neighbour_b_cycles[0]);
-        gap[round % 2].push_back(neighbour_first_beat[8'd4] - neighbour_b_cycles[0]);
+        gap[round % 2].push_back(timing_first_beat[8'd3] - timing_b_cycles[0]);
+        gap[round % 2].push_back(timing_first_beat[8'd4] - timing_b_cycles[0]);
       end
     end
     foreach (gap[0][index]) begin
@@ -2989,6 +2990,52 @@ module karst_scr_tb;
   // ==========================================================================
   // Run
   // ==========================================================================
+
+  // Mutants left by the sign-off draws that no run catches
+  //
+  // The compressor's slot write enable with pack_active_q stuck at 1 loads
+  // the slots of a tile's last chunk once more while idle, one edge after
+  // the result register has taken the packed values. The next tile writes
+  // every slot below its count before its result is taken, and slot_keep_q
+  // masks the rest, so no stored form changes.
+  //
+  // The intake's load_low without ~burst_head_bad also loads beat 0 of an
+  // illegal burst into the low half of the token. That token carries
+  // wt_error, so the tracker hands its data neither to an engine nor to the
+  // configuration registers. The beat moves only once the previous token is
+  // taken, and a legal burst loads both halves again.
+  //
+  // The intake's skid_final sum with beat_index[4] stuck at 0 can only miss
+  // the last beat of a burst of 18 beats or more, which is illegal, so its
+  // data-held pulse comes once that beat is in the main register. An illegal
+  // burst arms no tracker entry, and the next burst's pulse can only follow
+  // its pop. The write-path draw proved this mutant equivalent.
+  //
+  // With merge_waited never set, a merge operation waits for the first cycle
+  // without a lookup. Lookups are demanded in consecutive cycles only for a
+  // few cycles at a time, because the read queue holds four reads and R
+  // takes two beats for each (a stream of zero-tile reads of one ID was taken
+  // about every 2.7 cycles in the simulator). The merge operation is
+  // therefore late by a few cycles, which no bound of the interface covers.
+  //
+  // With probe_ready ignoring alloc_block, one probe lookup can be granted
+  // in the first cycle of a flush or invalidate drain, before probe_left is
+  // cleared. Its result allocates nothing and ends no hint sequence, so it
+  // only moves a background write-back of the merge register by one cycle.
+  //
+  // With the tracker's aw_ready ignoring aw_pause and order_full, a write
+  // already in the intake's AW register can take its entry during an R2-1
+  // pause. The held read then also waits for that write and returns its
+  // data, which AXI allows for a read accepted before the write, and the
+  // intake still holds AXI AW off. The intake's aw_full stops AW one write
+  // early, so the order queue is never full when that write is popped.
+  //
+  // With the hold value of merge_changed stuck at 1, the merge register is
+  // written back in every free slot and before every merge read. Before the
+  // first merge read after a reset it writes a set whose valid bits are all
+  // clear, and later its contents equal the macros' words, so only the cycle
+  // of merge reads moves. The simulator gave 47.31 B a cycle for the sequential write
+  // stream (47.92 without the mutant), above the 45 of the specification.
 
   // A run can name several tests, separated by commas. Each later test
   // starts from both resets, a new model and the settings of a fresh run.
