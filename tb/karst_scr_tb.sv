@@ -2579,56 +2579,71 @@ module karst_scr_tb;
   end
 
   // Lines A, C and H share one set. A head read of a tile of H waits for a
-  // write of that tile, and two zero-tile reads of A wait behind it. The
-  // write is followed by a zero-tile write of a neighbour, in line A or in
-  // line C, whose update lands two cycles after the head's. An update
-  // makes stale only the results of its own tile (specification, section
-  // 8.1), so the reads of A must be answered in the same cycle after the
-  // head write's B in both cases. The controller's timing moves the B from
-  // round to round, so the reads are timed from it.
+  // write of that tile, and two zero-tile reads of A wait behind it. The write
+  // is followed by a zero-tile write of a neighbour, in line A or in line C,
+  // whose data is held back so that its update, and its B, follow the head
+  // write's by 2 to 10 cycles. An update makes stale only the results of its
+  // own tile (specification, section 8.1), so the reads of A must always be
+  // answered in the same cycle after the head write's B, which the
+  // controller's timing moves from round to round. The window moves over every
+  // read-queue entry, because a read is added after every 16 rounds.
   task automatic test_neighbour_update();
     localparam int LINE_A = 600;
     localparam int LINE_C = LINE_A + 256;
     localparam int LINE_H = LINE_A + 512;
     longint gap [2][$];
+    longint lag [$];
 
     void'(read_of(8'd0, tile_at(LINE_A, 0)));
     void'(read_of(8'd0, tile_at(LINE_C, 0)));
     void'(read_of(8'd0, tile_at(LINE_H, 0)));
     wait_quiet("neighbour update, lines cached");
 
-    for (int round = 0; round < 16; round++) begin
-      int neighbour_line = round % 2 == 0 ? LINE_C : LINE_A;
-      int slot           = 2 * (round / 2);
+    for (int round = 0; round < 96; round++) begin
+      int          slot = 2 * (round % 15);
+      axi_request  neighbour;
+      int unsigned gate;
+      neighbour = make_write(8'd1, address_of(tile_at(round % 2 == 0 ? LINE_C : LINE_A, 31)), '0);
+      gate      = hold_data(neighbour);
       timing_first_beat.delete();
       timing_b_cycles.delete();
       timing_record = 1;
-      void'(write_of(8'd1, tile_at(LINE_H, 1 + round), random.tile_with(random.range(1, SPARSE_LIMIT))));
-      void'(write_of(8'd1, tile_at(neighbour_line, 20 + round / 2), '0));
-      while (u_axi.w_queue.size() != 0) begin
+      void'(write_of(8'd1, tile_at(LINE_H, 1 + round % 31), random.tile_with(random.range(1, SPARSE_LIMIT))));
+      issue(neighbour);
+      while (u_axi.w_queue.size() > 1) begin
         tick();
       end
       cycles(2);
-      void'(read_of(8'd2, tile_at(LINE_H, 1 + round)));
+      void'(read_of(8'd2, tile_at(LINE_H, 1 + round % 31)));
       void'(read_of(8'd3, tile_at(LINE_A, 1 + slot)));
       void'(read_of(8'd4, tile_at(LINE_A, 2 + slot)));
+      cycles(13 + (round / 2) % 8);
+      release_data(gate);
       wait_quiet("neighbour update");
       timing_record = 0;
-      if (timing_b_cycles.size() == 0 || !timing_first_beat.exists(8'd3) || !timing_first_beat.exists(8'd4)) begin
+      if (timing_b_cycles.size() < 2 || !timing_first_beat.exists(8'd3) || !timing_first_beat.exists(8'd4)) begin
         fail("neighbour update: responses not seen");
       end else begin
-        gap[round % 2].push_back(timing_first_beat[8'd3] - timing_b_cycles[0]);
-        gap[round % 2].push_back(timing_first_beat[8'd4] - timing_b_cycles[0]);
+        gap[0].push_back(timing_first_beat[8'd3] - timing_b_cycles[0]);
+        gap[1].push_back(timing_first_beat[8'd4] - timing_b_cycles[0]);
+        lag.push_back(timing_b_cycles[1] - timing_b_cycles[0]);
+      end
+      if (round % 16 == 15) begin
+        void'(read_of(8'd0, tile_at(LINE_C, 0)));
+        wait_quiet("neighbour update, queue moved on");
       end
     end
-    foreach (gap[0][index]) begin
-      if (gap[0][index] != gap[1][index]) begin
-        fail($sformatf("neighbour update: read %0d behind a held head answered %0d cycles after the head's B beside an update of another line, %0d beside one of its own line",
-                       index % 2, gap[0][index], gap[1][index]));
+    foreach (gap[0][round]) begin
+      for (int index = 0; index < 2; index++) begin
+        if (gap[index][round] != gap[index][0]) begin
+          fail($sformatf("neighbour update: read %0d behind a held head answered %0d cycles after the head's B, %0d in the first round (update of a neighbour in line %s, %0d cycles after the head's)",
+                         index, gap[index][round], gap[index][0], round % 2 == 0 ? "C" : "A", lag[round]));
+        end
       end
     end
-    note($sformatf("neighbour update: %0d reads behind a held head, answered %0d and %0d cycles after the head's B",
-                   gap[0].size() + gap[1].size(), gap[0][0], gap[0][1]));
+    lag.sort();
+    note($sformatf("neighbour update: %0d rounds, reads answered %0d and %0d cycles after the head's B, neighbour's B %0d to %0d cycles after it",
+                   lag.size(), gap[0][0], gap[1][0], lag[0], lag[$]));
   endtask
 
   // --------------------------------------------------------------------------
