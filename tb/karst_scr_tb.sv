@@ -280,6 +280,37 @@ module karst_scr_tb;
     end
   end
 
+  // A release passes the two stages of its reset synchronizer, so every
+  // handshake output stays low through the second edge after it.
+  int core_edges_released = 0;
+  int mc_edges_released   = 0;
+
+  always @(posedge rst_core_n) begin
+    core_edges_released = 0;
+  end
+
+  always @(posedge rst_mc_n) begin
+    mc_edges_released = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (core_started && rst_core_n && core_edges_released < 3) begin
+      assert (!(axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
+        else fail($sformatf("core reset released: handshake output high after edge %0d, awready %b wready %b arready %b bvalid %b rvalid %b",
+                            core_edges_released, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+      core_edges_released++;
+    end
+  end
+
+  always @(posedge clk_mc) begin
+    if (mc_started && rst_mc_n && mc_edges_released < 3) begin
+      assert (!(mc_cmd_valid || mc_wdata_valid || mc_rdata_ready))
+        else fail($sformatf("memory-side reset released: handshake output high after edge %0d, cmd_valid %b wdata_valid %b rdata_ready %b",
+                            mc_edges_released, mc_cmd_valid, mc_wdata_valid, mc_rdata_ready));
+      mc_edges_released++;
+    end
+  end
+
   // no unknown control output once a reset has acted
   always @(posedge clk_core) begin
     if (core_started && rst_core_n) begin
@@ -308,6 +339,19 @@ module karst_scr_tb;
           else fail("unknown mc_wdata_last with mc_wdata_valid");
       end
       mc_settled = 1;
+    end
+  end
+
+  // AW bursts at least two cycles apart
+  bit aw_taken_before = 0;
+
+  always @(posedge clk_core) begin
+    if (core_started && rst_core_n) begin
+      assert (!(aw_taken_before && axi_awvalid && axi_awready))
+        else fail("AW burst taken in the cycle after another");
+      aw_taken_before = axi_awvalid && axi_awready;
+    end else begin
+      aw_taken_before = 0;
     end
   end
 
@@ -2164,6 +2208,17 @@ module karst_scr_tb;
     return -1;
   endfunction
 
+  // time of the first AW handshake of a tile since the last core reset
+  function automatic real first_aw_ns(logic [26:0] tile);
+    foreach (port_writes[index]) begin
+      if (port_writes[index].address == address_of(tile)) begin
+        return port_writes[index].accepted_ns;
+      end
+    end
+    fail($sformatf("no AW of tile %h was accepted", tile));
+    return 0.0;
+  endfunction
+
   function automatic int core_cycles(real span_ns);
     return int'(span_ns / core_period_ns);
   endfunction
@@ -2502,6 +2557,96 @@ module karst_scr_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // neighbour_update: reads behind a held head keep their results
+  // --------------------------------------------------------------------------
+
+  // port timing, in clk_core cycles
+  longint timing_cycle = 0;
+  bit     timing_record = 0;
+  longint timing_first_beat [logic [7:0]];
+  longint timing_b_cycles [$];
+
+  always @(posedge clk_core) begin
+    timing_cycle++;
+    if (timing_record && rst_core_n) begin
+      if (axi_rvalid && axi_rready && !timing_first_beat.exists(axi_rid)) begin
+        timing_first_beat[axi_rid] = timing_cycle;
+      end
+      if (axi_bvalid && axi_bready) begin
+        timing_b_cycles.push_back(timing_cycle);
+      end
+    end
+  end
+
+  // Lines A, C and H share one set. A head read of a tile of H waits for a
+  // write of that tile, and two zero-tile reads of A wait behind it. The write
+  // is followed by a zero-tile write of a neighbour, in line A or in line C,
+  // whose data is held back so that its update, and its B, follow the head
+  // write's by 2 to 10 cycles. An update makes stale only the results of its
+  // own tile (specification, section 8.1), so the reads of A must always be
+  // answered in the same cycle after the head write's B, which the
+  // controller's timing moves from round to round. The window moves over every
+  // read-queue entry, because a read is added after every 16 rounds.
+  task automatic test_neighbour_update();
+    localparam int LINE_A = 600;
+    localparam int LINE_C = LINE_A + 256;
+    localparam int LINE_H = LINE_A + 512;
+    longint gap [2][$];
+    longint lag [$];
+
+    void'(read_of(8'd0, tile_at(LINE_A, 0)));
+    void'(read_of(8'd0, tile_at(LINE_C, 0)));
+    void'(read_of(8'd0, tile_at(LINE_H, 0)));
+    wait_quiet("neighbour update, lines cached");
+
+    for (int round = 0; round < 96; round++) begin
+      int          slot = 2 * (round % 15);
+      axi_request  neighbour;
+      int unsigned gate;
+      neighbour = make_write(8'd1, address_of(tile_at(round % 2 == 0 ? LINE_C : LINE_A, 31)), '0);
+      gate      = hold_data(neighbour);
+      timing_first_beat.delete();
+      timing_b_cycles.delete();
+      timing_record = 1;
+      void'(write_of(8'd1, tile_at(LINE_H, 1 + round % 31), random.tile_with(random.range(1, SPARSE_LIMIT))));
+      issue(neighbour);
+      while (u_axi.w_queue.size() > 1) begin
+        tick();
+      end
+      cycles(2);
+      void'(read_of(8'd2, tile_at(LINE_H, 1 + round % 31)));
+      void'(read_of(8'd3, tile_at(LINE_A, 1 + slot)));
+      void'(read_of(8'd4, tile_at(LINE_A, 2 + slot)));
+      cycles(13 + (round / 2) % 8);
+      release_data(gate);
+      wait_quiet("neighbour update");
+      timing_record = 0;
+      if (timing_b_cycles.size() < 2 || !timing_first_beat.exists(8'd3) || !timing_first_beat.exists(8'd4)) begin
+        fail("neighbour update: responses not seen");
+      end else begin
+        gap[0].push_back(timing_first_beat[8'd3] - timing_b_cycles[0]);
+        gap[1].push_back(timing_first_beat[8'd4] - timing_b_cycles[0]);
+        lag.push_back(timing_b_cycles[1] - timing_b_cycles[0]);
+      end
+      if (round % 16 == 15) begin
+        void'(read_of(8'd0, tile_at(LINE_C, 0)));
+        wait_quiet("neighbour update, queue moved on");
+      end
+    end
+    foreach (gap[0][round]) begin
+      for (int index = 0; index < 2; index++) begin
+        if (gap[index][round] != gap[index][0]) begin
+          fail($sformatf("neighbour update: read %0d behind a held head answered %0d cycles after the head's B, %0d in the first round (update of a neighbour in line %s, %0d cycles after the head's)",
+                         index, gap[index][round], gap[index][0], round % 2 == 0 ? "C" : "A", lag[round]));
+        end
+      end
+    end
+    lag.sort();
+    note($sformatf("neighbour update: %0d rounds, reads answered %0d and %0d cycles after the head's B, neighbour's B %0d to %0d cycles after it",
+                   lag.size(), gap[0][0], gap[1][0], lag[0], lag[$]));
+  endtask
+
+  // --------------------------------------------------------------------------
   // same_edge: AR and AW of one tile on one edge (W-8)
   // --------------------------------------------------------------------------
 
@@ -2732,17 +2877,9 @@ module karst_scr_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // mixed_stream: sequential writes beside sequential reads (W-9)
+  // quiet_writes: no memory command from illegal and configuration writes
   // --------------------------------------------------------------------------
 
-  // The fill of each line of the write stream must be sent before the
-  // first write of the line has reached memory, and from the fourth line on
-  // it must also have returned by then, because the update of that write
-  // needs the line. At the start the read stream's demand miss and its
-  // prefetches hold the miss registers, and a probe past the last free ones
-  // is dropped (specification, section 8.5), so the first lines may wait.
-  // Fills of one state table block serve its eight lines in line order,
-  // because neither stream comes back to a line.
   // Only normal tile writes give a prefetch hint, so illegal bursts and
   // configuration writes on an idle block reach no memory at all.
   task automatic test_quiet_writes();
@@ -2764,6 +2901,26 @@ module karst_scr_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // mixed_stream: sequential writes beside sequential reads (W-9)
+  // --------------------------------------------------------------------------
+
+  // The fill of each line of the write stream must have returned before the
+  // first write of the line reaches memory, because the update of that write
+  // needs the line. Two lines are exempt. Line 0 is named by no hint before
+  // its own first write. The slot-0 hint of line 0 finds the read stream's
+  // demand miss and its three prefetches in the miss registers, so it takes
+  // lines 0 and 1 and its probes of lines 2 and 3 find only the last two
+  // free (specification, section 8.5). Line 2 is then probed by the hint of
+  // line 1, one line ahead, which is less than a fill's round trip.
+  //
+  // From line 4 on, each line is probed by the slot-0 hint of the line three
+  // back, so its fill must also be sent before the first AW of the line two
+  // back. A hint that lost its slot-0 request or some of its four probes
+  // fails one of the two checks.
+  //
+  // Fills of one state table block serve its eight lines in line order,
+  // because neither stream comes back to a line.
   task automatic test_mixed_stream();
     localparam int WRITE_LINE = 340;
     localparam int READ_LINE  = 400;
@@ -2773,6 +2930,7 @@ module karst_scr_tb;
     int     first_command;
     int     fills_before [logic [27:0]];
     int     late = 0;
+    real    lead_least = 0.0;
     real    throughput;
     longint first_cycle;
     longint last_cycle;
@@ -2819,7 +2977,7 @@ module karst_scr_tb;
         fail($sformatf("write stream: line %h not fetched before its first write reached memory", line_of_tile(tile)));
       end else if (port_commands[fill].done_ns == 0.0 || port_commands[fill].done_ns > port_commands[write].done_ns) begin
         late++;
-        if (line < 3) begin
+        if (line == 0 || line == 2) begin
           note($sformatf("write stream start: line %h returned %0d cycles after its first write reached memory",
                          line_of_tile(tile), core_cycles(port_commands[fill].done_ns - port_commands[write].done_ns)));
         end else begin
@@ -2828,14 +2986,71 @@ module karst_scr_tb;
                          core_cycles(port_commands[write].done_ns - port_commands[fill].issued_ns)));
         end
       end
+
+      if (line >= 4 && fill >= 0) begin
+        real lead_ns = first_aw_ns(tile_at(WRITE_LINE + line - 2, 0)) - port_commands[fill].issued_ns;
+        lead_least = line == 4 ? lead_ns : (lead_ns < lead_least ? lead_ns : lead_least);
+        if (lead_ns < 0.0) begin
+          fail($sformatf("write stream: fill of line %h sent %0d cycles after the first AW of line %h, not three lines ahead",
+                         line_of_tile(tile), core_cycles(-lead_ns), line_of_tile(tile) - 22'd2));
+        end
+      end
     end
     note($sformatf("write stream: %0d of %0d lines fetched before their first write reached memory", LINES - late,
                    LINES));
+    note($sformatf("write stream: from line 4 on, fills sent at least %0d cycles before the first AW of the line two back",
+                   core_cycles(lead_least)));
   endtask
 
   // ==========================================================================
   // Run
   // ==========================================================================
+
+  // Mutants left by the sign-off draws that no run catches
+  //
+  // The compressor's slot write enable with pack_active_q stuck at 1 loads
+  // the slots of a tile's last chunk once more while idle, one edge after
+  // the result register has taken the packed values. The next tile writes
+  // every slot below its count before its result is taken, and slot_keep_q
+  // masks the rest, so no stored form changes.
+  //
+  // The intake's load_low without ~burst_head_bad also loads beat 0 of an
+  // illegal burst into the low half of the token. That token carries
+  // wt_error, so the tracker hands its data neither to an engine nor to the
+  // configuration registers. The beat moves only once the previous token is
+  // taken, and a legal burst loads both halves again.
+  //
+  // The intake's skid_final sum with beat_index[4] stuck at 0 can only miss
+  // the last beat of a burst of 18 beats or more, which is illegal, so its
+  // data-held pulse comes once that beat is in the main register. An illegal
+  // burst arms no tracker entry, and the next burst's pulse can only follow
+  // its pop. The write-path draw proved this mutant equivalent.
+  //
+  // With merge_waited never set, a merge operation waits for the first cycle
+  // without a lookup. Lookups are demanded in consecutive cycles only for a
+  // few cycles at a time, because the read queue holds four reads and R
+  // takes two beats for each (a stream of zero-tile reads of one ID was taken
+  // about every 2.7 cycles in the simulator). The merge operation is
+  // therefore late by a few cycles, which no bound of the interface covers.
+  //
+  // With probe_ready ignoring alloc_block, one probe lookup can be granted
+  // in the first cycle of a flush or invalidate drain, before probe_left is
+  // cleared. Its result allocates nothing and ends no hint sequence, so it
+  // only moves a background write-back of the merge register by one cycle.
+  //
+  // With the tracker's aw_ready ignoring aw_pause and order_full, a write
+  // already in the intake's AW register can take its entry during an R2-1
+  // pause. The held read then also waits for that write and returns its
+  // data, which AXI allows for a read accepted before the write, and the
+  // intake still holds AXI AW off. The intake's aw_full stops AW one write
+  // early, so the order queue is never full when that write is popped.
+  //
+  // With the hold value of merge_changed stuck at 1, the merge register is
+  // written back in every free slot and before every merge read. Before the
+  // first merge read after a reset it writes a set whose valid bits are all
+  // clear, and later its contents equal the macros' words, so only the cycle
+  // of merge reads moves. The simulator gave 47.31 B a cycle for the sequential write
+  // stream (47.92 without the mutant), above the 45 of the specification.
 
   // A run can name several tests, separated by commas. Each later test
   // starts from both resets, a new model and the settings of a fresh run.
@@ -2926,6 +3141,7 @@ module karst_scr_tb;
         "reset_fill":   test_reset_fill();
         "armed_reads":  test_armed_reads();
         "same_edge":    test_same_edge();
+        "neighbour_update": test_neighbour_update();
         "victim_hint":  test_victim_hint();
         "error_retire": test_error_retire();
         "early_data":   test_early_data();
