@@ -19,7 +19,7 @@ model_const = s/^\(  $(1) *:\).*/\1 $(2);/;
 
 # name | model | constant settings
 MODEL_TRAFFIC  := $(call model_const,RESETS,0)
-MODEL_RESET    := $(call model_const,READS,1)
+MODEL_RESET    := $(call model_const,READS,1)$(call model_const,IDS,1)
 MODEL_PIPELINE :=
 
 MODEL_RUNS := messages_traffic messages_reset pipeline
@@ -32,21 +32,30 @@ model_sed_messages_reset      := $(MODEL_RESET)
 model_sed_pipeline            := $(MODEL_PIPELINE)
 
 # Planted faults, each expected to be reported: run | base run | FAULT value
-#   messages 1  held read keeps its looked-up state (R2-1, DR-1)
-#   messages 2  zero-state write retires ahead of older writes (DR-3)
-#   messages 3  tracker entry blocks reads from AW (R2-2)
-#   messages 4  mc_clr_ack synchronizer resets to 0 (DR-7)
-#   messages 5  fill of a line still in the victim register
-#   messages 6  core reset marks only dirty lines undefined
-#   messages 7  eviction retires only at the commit-queue head
-#   pipeline 1  no freshness broadcast on a state update
-#   pipeline 2  upd_done in the cycle the update lands
-#   pipeline 3  broadcast in the landing cycle
-#   pipeline 4  dirty merge register dropped for another set
+#   messages 1   held read keeps its looked-up state (R2-1, DR-1)
+#   messages 2   zero-state write retires ahead of older writes (DR-3)
+#   messages 3   tracker entry blocks reads from AW (R2-2)
+#   messages 4   mc_clr_ack synchronizer resets to 0 (DR-7)
+#   messages 5   fill of a line still in the victim register
+#   messages 6   core reset marks only dirty lines undefined
+#   messages 7   eviction retires only at the commit-queue head
+#   messages 8   entry armed at its write-back, not with W in the buffer (W-3)
+#   messages 9   entry freed when its update is sent, not at done
+#   messages 10  send pointer waits at a write cut off by a link loss (W-2)
+#   messages 11  an update with its line cached is done ahead of older ones
+#   pipeline 1   no freshness broadcast on a state update
+#   pipeline 2   upd_done in the cycle the update lands
+#   pipeline 3   broadcast in the landing cycle
+#   pipeline 4   dirty merge register dropped for another set
 MODEL_FAULTS := messages_traffic:1 messages_traffic:2 messages_traffic:3 \
                 messages_reset:4 messages_traffic:5 messages_reset:6 \
-                messages_traffic:7 \
+                messages_traffic:7 messages_traffic:8 messages_traffic:9 \
+                messages_reset:10 messages_traffic:11 \
                 pipeline:1 pipeline:2 pipeline:3 pipeline:4
+
+# Fault 10 only shows as a liveness failure, found after the whole space is
+# searched, so it runs without hints and prefetches to finish in time.
+model_fault_sed_messages_reset_10 := $(call model_const,PREFETCHES,0)$(call model_const,HINTS,0)
 
 # ----------------------------------------------------------------------------
 # Build and check
@@ -87,4 +96,4 @@ model-fault:
 	        MODEL_FAULT=$(word 2,$(subst :, ,$(f))) || exit 1;)
 
 model-fault-one:
-	$(call model_check,$(MODEL_BASE)_fault$(MODEL_FAULT),$(model_source_$(MODEL_BASE)),$(model_sed_$(MODEL_BASE))$(call model_const,FAULT,$(MODEL_FAULT)),fail)
+	$(call model_check,$(MODEL_BASE)_fault$(MODEL_FAULT),$(model_source_$(MODEL_BASE)),$(model_sed_$(MODEL_BASE))$(model_fault_sed_$(MODEL_BASE)_$(MODEL_FAULT))$(call model_const,FAULT,$(MODEL_FAULT)),fail)

@@ -8,16 +8,19 @@
 const
   FAULT      : 0;
   READS      : 2;
+  IDS        : 2;
   WRITES     : 2;
   RESETS     : 1;
   PREFETCHES : 1;
+  HINTS      : 1;
+  FLIGHT     : 2;
   CMD_DEPTH  : 2;
   RET_DEPTH  : 2;
   FIFO_DEPTH : 2;
 
 type
   tile_t    : 0..1;
-  id_t      : 0..1;
+  id_t      : 0..IDS-1;
   ver_t     : 0..WRITES;
   seq_t     : 0..WRITES;
   rseq_t    : 0..READS;
@@ -51,8 +54,9 @@ type
                 ready  : boolean;
               end;
 
-  -- tracker entries, in AW order
-  write_stage_t : enum { W_AWAIT, W_HAVE, W_ISSUED };
+  -- tracker entries, in AW order: AW taken, W data held, write-back issued,
+  -- state update sent
+  write_stage_t : enum { W_AWAIT, W_HAVE, W_ISSUED, W_SENT };
   write_t   : record
                 seq   : seq_t;
                 tile  : tile_t;
@@ -96,13 +100,11 @@ var
   reads_left   : 0..READS;
   writes_left  : 0..WRITES;
   resets_left  : 0..RESETS;
-  prefetches_left : 0..PREFETCHES;
   ar_seq       : array [id_t] of rseq_t;
   r_seq        : array [id_t] of rseq_t;
   aw_seq       : seq_t;
   b_seq        : seq_t;
   reads_open   : 0..READS;
-  last_b       : array [tile_t] of ver_t;
   next_ver     : array [tile_t] of ver_t;
 
   -- memory contents and definedness ghosts
@@ -286,14 +288,27 @@ begin
   return !mc_rst & req_s & ack;
 end;
 
--- An entry blocks reads of its tile from the arrival of its W data until its
--- state update is done (R2-2).
+-- An entry blocks reads of its tile from the arrival of its W data in the W
+-- buffer until its state update is done (R2-2, W-3).
 function blocked(t : tile_t) : boolean;
 begin
   for i : 0..WRITES-1 do
     if i < trk_count & trk[i].tile = t then
-      if FAULT = 3 | trk[i].stage != W_AWAIT then
-        return true;
+      switch trk[i].stage
+        case W_AWAIT:
+          if FAULT = 3 then
+            return true;
+          end;
+        case W_HAVE:
+          if FAULT != 8 then
+            return true;
+          end;
+        case W_ISSUED:
+          return true;
+        case W_SENT:
+          if FAULT != 9 then
+            return true;
+          end;
       end;
     end;
   end;
@@ -572,14 +587,18 @@ ruleset t : tile_t; i : id_t do
     rq[rq_count].id := i;
     rq[rq_count].seq := ar_seq[i];
     rq[rq_count].tile := t;
-    rq[rq_count].minver := last_b[t];
+    rq[rq_count].minver := next_ver[t];
     rq[rq_count].looked := false;
     rq_count := rq_count + 1;
     ar_seq[i] := ar_seq[i] + 1;
   end;
 end;
 
-ruleset t : tile_t; hold : boolean do
+-- The AW of a normal write gives a hint that probes the write's own line.
+-- The probe is taken at the AW or never, since a newer write may replace the
+-- hint or a read prefetch cut it. Probes skip a line that is cached, has a
+-- miss register or is held by the victim register (W-4).
+ruleset t : tile_t; hold : boolean; hint : 0..HINTS do
   rule "AW"
     writes_left > 0 & link_usable() & trk_count < WRITES
   ==>
@@ -592,10 +611,15 @@ ruleset t : tile_t; hold : boolean do
     trk[trk_count].stage := W_AWAIT;
     trk_count := trk_count + 1;
     aw_seq := aw_seq + 1;
+    if hint > 0 & miss[t] = MISS_NONE & !cached(t) & fill_allowed(t) then
+      miss[t] := MISS_WANT;
+    end;
   end;
 end;
 
--- W data in AW order; a holding master sends it only once it has every R
+-- W in AW order; a holding master sends it only once it has every R. The
+-- burst holds data once its last beat is in the W buffer, which arms its
+-- entry (W-3).
 ruleset k : kind_t do
   rule "W"
     exists i : 0..WRITES-1 do
@@ -622,11 +646,18 @@ end;
 -- Metadata cache
 -- ----------------------------------------------------------------------------
 
-ruleset i : 0..READS-1 do
+-- A lookup may also prefetch the other line, which stands for lines L+1 to
+-- L+3 of a slot-0 lookup or a miss.
+ruleset i : 0..READS-1; prefetch : 0..PREFETCHES do
   rule "lookup"
     i < rq_count & !rq[i].looked & link_usable()
   ==>
+  var other : tile_t;
   begin
+    other := 1 - rq[i].tile;
+    if prefetch > 0 & miss[other] = MISS_NONE & !cached(other) & fill_allowed(other) then
+      miss[other] := MISS_WANT;
+    end;
     if cached(rq[i].tile) then
       rq[i].looked := true;
       rq[i].result := cache_state;
@@ -637,14 +668,6 @@ ruleset i : 0..READS-1 do
 end;
 
 ruleset l : tile_t do
-  rule "prefetch"
-    prefetches_left > 0 & miss[l] = MISS_NONE & !cached(l) & fill_allowed(l) & link_usable()
-  ==>
-  begin
-    prefetches_left := prefetches_left - 1;
-    miss[l] := MISS_WANT;
-  end;
-
   rule "fill command"
     miss[l] = MISS_WANT & link_usable() & cmd_count < CMD_DEPTH & fill_allowed(l)
   ==>
@@ -721,12 +744,15 @@ end;
 -- Ordering tracker, write-back and commit
 -- ----------------------------------------------------------------------------
 
+-- Results are collected in AW order. A zero tile writes nothing and is
+-- settled at once, also while the link is down.
 rule "write-back"
   exists i : 0..WRITES-1 do
     i < trk_count & trk[i].stage = W_HAVE
-    & forall j : 0..WRITES-1 do j < i -> trk[j].stage = W_ISSUED end
+    & forall j : 0..WRITES-1 do j < i -> (trk[j].stage = W_ISSUED | trk[j].stage = W_SENT) end
+    & (trk[i].kind = K_ZERO | (link_usable() & cmd_count < CMD_DEPTH))
   end
-  & link_usable()
+  & !core_rst
 ==>
 var n : 0..WRITES-1;
 var none : state_t;
@@ -736,11 +762,10 @@ begin
   while trk[n].stage != W_HAVE do
     n := n + 1;
   end;
+  trk[n].stage := W_ISSUED;
   if trk[n].kind = K_ZERO then
-    trk[n].stage := W_ISSUED;
     push_cq(C_WRITE_ZERO);
-  elsif cmd_count < CMD_DEPTH then
-    trk[n].stage := W_ISSUED;
+  else
     push_cmd(M_WRITE, trk[n].tile, trk[n].ver, none);
     push_cq(C_WRITE_MEM);
   end;
@@ -769,6 +794,58 @@ begin
   commits := commits - 1;
 end;
 
+-- commit queue position of the n-th tracker entry, evictions passed over
+function cq_write(n : 0..WRITES-1) : 0..WRITES;
+var k : 0..WRITES+1;
+begin
+  k := 0;
+  for i : 0..WRITES do
+    if i < cq_count & cq[i].kind != C_EVICT then
+      if k = n then
+        return i;
+      end;
+      k := k + 1;
+    end;
+  end;
+  error "tracker entry without a commit queue entry";
+  return 0;
+end;
+
+-- The next entry for the send pointer, or WRITES when it must wait. A write
+-- cut off by a memory-side reset is sent too, with state 3 (W-2).
+function send_next() : 0..WRITES;
+var n : 0..WRITES;
+var c : 0..WRITES;
+begin
+  n := 0;
+  while n < trk_count & trk[n].stage = W_SENT do
+    n := n + 1;
+  end;
+  if n = trk_count | n >= FLIGHT then
+    return WRITES;
+  end;
+  if trk[n].stage != W_ISSUED then
+    return WRITES;
+  end;
+  c := cq_write(n);
+  if cq[c].kind = C_WRITE_ZERO | cq[c].committed | (cq[c].lost & FAULT != 10) then
+    return n;
+  end;
+  return WRITES;
+end;
+
+rule "send update"
+  !core_rst & send_next() < WRITES
+==>
+var n : 0..WRITES-1;
+begin
+  n := send_next();
+  if cq[cq_write(n)].lost then
+    trk[n].kind := K_RESERVED;
+  end;
+  trk[n].stage := W_SENT;
+end;
+
 procedure finish_write(n : 0..WRITES-1; k : kind_t; v : ver_t; ok : boolean);
 var t : tile_t;
 begin
@@ -782,7 +859,6 @@ begin
   end;
   if ok then
     undef[t] := false;
-    last_b[t] := v;
   end;
 
   -- B in AW order
@@ -791,23 +867,22 @@ begin
   pop_trk(n);
 end;
 
-rule "commit head"
-  cq_count > 0 & cq[0].kind != C_EVICT & !core_rst & (link_usable() | cq[0].lost)
-  & (cq[0].kind = C_WRITE_ZERO | cq[0].committed | cq[0].lost)
-==>
-var t : tile_t;
-begin
-  assert trk_count > 0 & trk[0].stage = W_ISSUED "commit item without a tracker entry";
-  t := trk[0].tile;
-  if cached(t) then
-    if cq[0].lost then
-      finish_write(0, K_RESERVED, trk[0].ver, false);
+-- The cache applies updates in the order they were sent, each once its line
+-- is cached, and also while the link is down (W-6). The done frees the
+-- tracker entry and lets the head of the commit queue leave with its B.
+ruleset n : 0..WRITES-1 do
+  rule "update done"
+    n < trk_count & trk[n].stage = W_SENT & !core_rst & (n = 0 | FAULT = 11)
+  ==>
+  var c : 0..WRITES;
+  begin
+    if cached(trk[n].tile) then
+      c := cq_write(n);
+      finish_write(n, trk[n].kind, trk[n].ver, trk[n].kind != K_RESERVED);
+      pop_cq(c);
     else
-      finish_write(0, trk[0].kind, trk[0].ver, true);
+      request_line(trk[n].tile);
     end;
-    pop_cq(0);
-  else
-    request_line(t);
   end;
 end;
 
@@ -939,7 +1014,7 @@ ruleset i : 0..READS-1 do
   begin
     assert resp[i].seq = r_seq[resp[i].id] "R out of order for its ID";
     if resp[i].kind != R_ERROR & !resp[i].undef then
-      assert resp[i].ver >= resp[i].minver "read after B misses the write";
+      assert resp[i].ver >= resp[i].minver "read misses a write that held data or gave B before it";
     end;
     r_seq[resp[i].id] := r_seq[resp[i].id] + 1;
     reads_open := reads_open - 1;
@@ -956,7 +1031,6 @@ begin
   reads_left := READS;
   writes_left := WRITES;
   resets_left := RESETS;
-  prefetches_left := PREFETCHES;
   for i : id_t do
     ar_seq[i] := 0;
     r_seq[i] := 0;
@@ -965,7 +1039,6 @@ begin
   b_seq := 0;
   reads_open := 0;
   for t : tile_t do
-    last_b[t] := 0;
     next_ver[t] := 0;
     mem_data[t] := 0;
     undef[t] := false;
