@@ -20,16 +20,19 @@ model_const = s/^\(  $(1) *:\).*/\1 $(2);/;
 # name | model | constant settings
 MODEL_TRAFFIC  := $(call model_const,RESETS,0)
 MODEL_RESET    := $(call model_const,READS,1)$(call model_const,IDS,1)
-MODEL_PIPELINE :=
+MODEL_PIPELINE := $(call model_const,EVICTIONS,0)
+MODEL_EVICT    := $(call model_const,WRITES,2)
 
-MODEL_RUNS := messages_traffic messages_reset pipeline
+MODEL_RUNS := messages_traffic messages_reset pipeline pipeline_evict
 
 model_source_messages_traffic := scr_messages
 model_source_messages_reset   := scr_messages
 model_source_pipeline         := scr_meta_pipeline
+model_source_pipeline_evict   := scr_meta_pipeline
 model_sed_messages_traffic    := $(MODEL_TRAFFIC)
 model_sed_messages_reset      := $(MODEL_RESET)
 model_sed_pipeline            := $(MODEL_PIPELINE)
+model_sed_pipeline_evict      := $(MODEL_EVICT)
 
 # Planted faults, each expected to be reported: run | base run | FAULT value
 #   messages 1   held read keeps its looked-up state (R2-1, DR-1)
@@ -47,11 +50,14 @@ model_sed_pipeline            := $(MODEL_PIPELINE)
 #   pipeline 2   upd_done in the cycle the update lands
 #   pipeline 3   broadcast in the landing cycle
 #   pipeline 4   dirty merge register dropped for another set
+#   pipeline 5   victim taken from the macro word, not the merge register
+#   pipeline 6   no forwarding from the merge register to the compare stage
 MODEL_FAULTS := messages_traffic:1 messages_traffic:2 messages_traffic:3 \
                 messages_reset:4 messages_traffic:5 messages_reset:6 \
                 messages_traffic:7 messages_traffic:8 messages_traffic:9 \
                 messages_reset:10 messages_traffic:11 \
-                pipeline:1 pipeline:2 pipeline:3 pipeline:4
+                pipeline:1 pipeline:2 pipeline:3 pipeline:4 \
+                pipeline_evict:5 pipeline_evict:6
 
 # Fault 10 only shows as a liveness failure, found after the whole space is
 # searched, so it runs without hints and prefetches to finish in time.

@@ -3,13 +3,16 @@
 -- ----------------------------------------------------------------------------
 
 -- Two sets of one way, one tile in each. Every rule firing is one clk_core
--- edge; arrivals of reads, fills and tracker events are the inputs.
+-- edge; arrivals of reads, fills and tracker events are the inputs. Another
+-- line of set 0, which holds no tile of the model, may be installed and evict
+-- the tile's line.
 
 const
-  FAULT  : 0;
-  READS  : 3;
-  WRITES : 3;
-  QUEUE  : 3;
+  FAULT     : 0;
+  READS     : 3;
+  WRITES    : 3;
+  QUEUE     : 3;
+  EVICTIONS : 1;
 
 type
   set_t   : 0..1;
@@ -76,11 +79,22 @@ var
   waited    : boolean;
   preempted : boolean;
 
+  -- another line of set 0 to install, and the victim register
+  other_pending : boolean;
+  others_left   : 0..EVICTIONS;
+  victim_busy   : boolean;
+  victim_set    : set_t;
+  victim_ver    : ver_t;
+
   trk       : array [0..WRITES-1] of write_t;
   reads_in  : seq_t;
   reads_out : seq_t;
   writes_in : wseq_t;
   writes_out: wseq_t;
+
+  -- line of set 0 changed since its fill, and the state table in memory
+  line_dirty : boolean;
+  table_ver  : array [set_t] of ver_t;
 
   -- ghosts: version in memory, version last landed in the merge register
   mem_ver   : array [set_t] of ver_t;
@@ -170,25 +184,35 @@ end;
 function quiescent() : boolean;
 begin
   return reads_out = READS & writes_out = WRITES & !broadcast.valid
-         & !(merge.mode = MR_HELD & merge.dirty) & merge.mode != MR_LOADING;
+         & !(merge.mode = MR_HELD & merge.dirty) & merge.mode != MR_LOADING
+         & !other_pending;
+end;
+
+-- A fill of a line held by the victim register waits for its eviction.
+function fill_ready(s : set_t) : boolean;
+begin
+  return miss[s] = MISS_SENT & !(victim_busy & victim_set = s);
 end;
 
 -- ----------------------------------------------------------------------------
 -- One clock cycle
 -- ----------------------------------------------------------------------------
 
--- read: 0 none, 1 + set; fill: the oldest outstanding fill returns;
--- write: 0 none, 1 + set AW, 3 W of the oldest AW, 4 memory write of the
--- oldest held W
-ruleset read : 0..2; fill : boolean; wr : 0..4 do
+-- read: 0 none, 1 + set; fill: 0 none, 1 the oldest outstanding fill
+-- returns, 2 a fill of another line of set 0 returns; write: 0 none, 1 + set
+-- AW, 3 W of the oldest AW, 4 memory write of the oldest held W, 5 the
+-- eviction in the victim register commits
+ruleset read : 0..2; fill : 0..2; wr : 0..5 do
 rule "cycle"
   !quiescent()
   & (read = 0 | (reads_in < READS & exists i : slot_t do !queue[i].valid end))
-  & (!fill | exists s : set_t do miss[s] = MISS_SENT end)
+  & (fill != 1 | exists s : set_t do fill_ready(s) end)
+  & (fill != 2 | (others_left > 0 & !other_pending & visible_valid(0) & miss[0] = MISS_NONE))
   & (wr = 0
      | (wr <= 2 & writes_in < WRITES & exists w : 0..WRITES-1 do trk[w].stage = T_FREE end)
      | (wr = 3 & oldest(T_AW) < WRITES)
-     | (wr = 4 & oldest(T_W) < WRITES))
+     | (wr = 4 & oldest(T_W) < WRITES)
+     | (wr = 5 & victim_busy))
 ==>
 var h        : 0..QUEUE;
 var w        : 0..WRITES;
@@ -225,7 +249,7 @@ begin
 
   -- compare stage, with the merge register forwarded for its set
   if compare.valid then
-    if holds(compare.set) then
+    if holds(compare.set) & FAULT != 6 then
       word := merge.word;
     else
       word := compare.word;
@@ -268,7 +292,7 @@ begin
   want := false;
   u := presented();
   for s : set_t do
-    if miss[s] = MISS_ARRIVED & !want then
+    if (miss[s] = MISS_ARRIVED | (other_pending & s = 0)) & !want then
       want := true;
       want_set := s;
     end;
@@ -330,15 +354,44 @@ begin
   if merge.mode = MR_HELD & want & merge.set = want_set then
     if miss[want_set] = MISS_ARRIVED then
       merge.word.valid := true;
-      merge.word.ver := 0;
+      merge.word.ver := table_ver[want_set];
       merge.dirty := true;
+      if want_set = 0 then
+        line_dirty := false;
+      end;
       miss[want_set] := MISS_NONE;
       next_bc.valid := true;
       next_bc.set := want_set;
       next_bc.update := false;
+    elsif other_pending & want_set = 0 then
+      -- The other line takes the way. A dirty line moves into the victim
+      -- register first, and the install waits while the register is busy.
+      if !(line_dirty & victim_busy) then
+        if line_dirty then
+          victim_busy := true;
+          victim_set := 0;
+          if FAULT = 5 then
+            if macro[0].valid then
+              victim_ver := macro[0].ver;
+            else
+              victim_ver := table_ver[0];
+            end;
+          else
+            victim_ver := merge.word.ver;
+          end;
+        end;
+        merge.word.valid := false;
+        undefine merge.word.ver;
+        merge.dirty := true;
+        line_dirty := false;
+        other_pending := false;
+      end;
     else
       merge.word.ver := trk[u].ver;
       merge.dirty := true;
+      if want_set = 0 then
+        line_dirty := true;
+      end;
       landed[want_set] := trk[u].ver;
       next_bc.valid := true;
       next_bc.set := want_set;
@@ -407,14 +460,19 @@ begin
     reads_in := reads_in + 1;
   end;
 
-  if fill then
+  if fill = 1 then
     taken := false;
     for s : set_t do
-      if miss[s] = MISS_SENT & !taken then
+      if fill_ready(s) & !taken then
         miss[s] := MISS_ARRIVED;
         taken := true;
       end;
     end;
+  end;
+
+  if fill = 2 then
+    other_pending := true;
+    others_left := others_left - 1;
   end;
 
   if wr = 1 | wr = 2 then
@@ -437,6 +495,11 @@ begin
     w := oldest(T_W);
     trk[w].stage := T_MEM;
     mem_ver[trk[w].set] := trk[w].ver;
+  elsif wr = 5 then
+    table_ver[victim_set] := victim_ver;
+    victim_busy := false;
+    undefine victim_set;
+    undefine victim_ver;
   end;
 
   -- commit: the oldest write with its memory written presents its update
@@ -462,7 +525,14 @@ begin
     mem_ver[s] := 0;
     landed[s] := 0;
     versions[s] := 0;
+    table_ver[s] := 0;
   end;
+  line_dirty := false;
+  other_pending := false;
+  others_left := EVICTIONS;
+  victim_busy := false;
+  undefine victim_set;
+  undefine victim_ver;
   undefine merge;
   merge.mode := MR_EMPTY;
   undefine compare;
@@ -488,6 +558,12 @@ end;
 invariant "no update is lost"
   forall s : set_t do
     visible_valid(s) -> visible_ver(s) = landed[s]
+  end;
+
+invariant "a line out of the cache keeps its last update"
+  forall s : set_t do
+    (victim_busy & victim_set = s -> victim_ver = landed[s])
+    & (!visible_valid(s) & !(victim_busy & victim_set = s) -> table_ver[s] = landed[s])
   end;
 
 liveness "every read dispatches and every update is done" quiescent();
