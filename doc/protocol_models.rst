@@ -15,7 +15,11 @@ the controller, including a reset of either domain. The pipeline model
 (``protocol/scr_meta_pipeline.m``) covers the metadata lookup pipeline cycle
 by cycle. The rules under test are those of the Karst-SCR micro-architecture
 contract, sections 2, 5.2, 5.3, 8 and 9, and the design review record (DR-1
-to DR-16).
+to DR-16). Both models follow the release 1.1 write path (Karst-SCR
+specification, sections 3.4, 7.1, 8.5 and 8.7, and the design review cases
+W-1 to W-10) as far as it touches these rules: the entry armed by W data in
+the W buffer, state updates sent in order after their commit and done in
+order, updates combined in the merge register, and write hints.
 
 Both models are run by ``make model`` and the planted faults by ``make
 model-fault`` (section 8). The checker is Rumur 2025.02.02 (Debian package
@@ -28,7 +32,8 @@ threads.
 1.1 Contents
 ------------
 
-The model holds two tiles (T0 and T1) and two AXI IDs. Each tile sits in its
+The model holds two tiles (T0 and T1) and two AXI IDs (one in the reset
+run). Each tile sits in its
 own metadata line (L0 and L1), and both lines map to the one set of a one-way
 cache, so that every fill of one line evicts the other. The state of a tile
 is zero, stored or reserved. Sparse and dense are one kind (stored) because
@@ -40,13 +45,20 @@ The model contains these agents:
 
 * the AXI master, which issues AR and AW, sends W in AW order and takes R and
   B. For each write it chooses whether it holds W until every open read has
-  its R (R2-2).
+  its R (R2-2). A W step stands for the burst's last beat entering the W
+  buffer, which arms the tracker entry.
 * the metadata cache, with its read queue, lookups, freshness broadcast, miss
-  registers, fill install, victim register and one prefetch that may target
-  either line at any time.
+  registers, fill install and victim register. A lookup may prefetch the
+  other line, and the AW of a write may give a hint that probes the write's
+  own line. Both skip a line that is cached, has a miss register or is held
+  by the victim register.
 * the ordering tracker, with entries taken at AW, the blocking rule, the
-  write-back stream with evictions interleaved, the commit queue and B in AW
-  order.
+  write-back stream in AW order with evictions interleaved and zero tiles
+  settled at once, the commit queue, the send pointer with up to two updates
+  in flight, and the cache's update register, which applies updates in the
+  order they were sent. An update is applied once its line is cached, also
+  while the link is down, and a write cut off by a link loss is sent with
+  state 3. The done frees the entry and queues B in AW order.
 * the response builder, with R ordered per ID and zero or error responses
   passing at a burst boundary when their ID has no older read.
 * the memory side, with the shared command FIFO, the controller executing in
@@ -71,8 +83,10 @@ an assertion.
      - A data read returns the version whose state it bound. A read bound to a
        zero state returns that version without a fetch.
    * - Order
-     - R of one ID in AR order. B in AW order (DR-3). A read accepted after the
-       B of a write returns that version or a later one.
+     - R of one ID in AR order. B in AW order for every ID, and therefore per
+       ID (DR-3). A read accepted while a write of its tile holds data, or
+       after the write's B, returns that write's version or a later one
+       (Karst-SCR interface, section 6.1).
    * - Ownership
      - A line is held by the cache or by the victim register, never both. A
        clean cached line equals the state table in memory. A cached line is
@@ -105,18 +119,30 @@ timing:
   tracker check in the dispatch cycle, and the freshness broadcast one cycle
   after a line lands.
 * a miss register per set, with fills that return after any delay.
-* three tracker entries (AW, W held, memory written, update presented), which
-  block their tile from W until the cycle after upd_done.
+* three tracker entries (two in the eviction run) in the stages AW, W held,
+  memory written and update presented, which block their tile from W until
+  the cycle after upd_done. The update presented stands for the cache's
+  update register, which holds one update.
 * the slot arbiter, in which lookups come first and a merge operation that
   has waited goes ahead of a waiting lookup once, never twice in a row.
+* another line of set 0, which holds no tile of the model. Its fill is
+  installed through the merge register like any fill. If the tile's line is
+  dirty it moves into the victim register first, taken from the merge
+  register with every update combined there, and the install waits while
+  the register is busy.
+* the victim register and the state table in memory. The eviction writes the
+  table at its commit, and a fill of the victim line waits until then and
+  reads the table.
 
-Reads, fills, AW, W and the memory write of each write arrive as inputs in
-any cycle.
+Reads, fills, the other line's fill, AW, W, the memory write of each write
+and the eviction's commit arrive as inputs in any cycle. The update register
+takes the next update in the cycle of the previous one's done, so updates
+land at least two cycles apart, as in the RTL.
 
 2.2 Properties
 --------------
 
-The pipeline model checks the three properties in the table below.
+The pipeline model checks the four properties in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -131,17 +157,23 @@ The pipeline model checks the three properties in the table below.
      - The state visible to a lookup (merge register if it holds the set,
        else the macro) equals the last update that landed, for every valid
        line.
+   * - Evicted line
+     - A line that is not cached holds its last update in the victim register
+       or, once the eviction has committed, in the state table.
    * - Deadlock
-     - Every read dispatches and every update is done, from every reachable
-       state.
+     - Every read dispatches, every update is done and the other line is
+       installed, from every reachable state.
 
 3. Sizes and results
 ====================
 
 Each model is run at the smallest size at which its requests collide. The
 message model exceeds five minutes with two reads, two writes and a reset
-together, so it is run in two configurations. The figures in the table below
-are from ``make model``.
+together, so it is run in two configurations, and the reset configuration
+has one AXI ID because it has one read. The pipeline model with an eviction
+and three writes took 192 s, so the eviction is checked with two writes in a
+run of its own. The figures in the table below are from ``make model`` on
+two threads, with the release 1.1 models.
 
 .. list-table::
    :header-rows: 1
@@ -153,23 +185,33 @@ are from ``make model``.
      - Rules fired
      - Time (s)
    * - messages_traffic
-     - 2 reads, 2 writes, 1 prefetch, no reset
-     - 3,922,175
-     - 15,286,184
-     - 87
+     - 2 reads, 2 IDs, 2 writes, no reset
+     - 4,664,813
+     - 22,595,572
+     - 125
    * - messages_reset
-     - 1 read, 2 writes, 1 prefetch, 1 reset of either domain
-     - 7,693,031
-     - 24,109,733
-     - 170
+     - 1 read, 1 ID, 2 writes, 1 reset of either domain
+     - 5,499,205
+     - 20,318,938
+     - 173
    * - pipeline
-     - 3 reads, 3 writes, 3 queue entries, 2 sets
+     - 3 reads, 3 writes, 3 queue entries, 2 sets, no eviction
      - 393,700
      - 1,528,859
-     - 32
+     - 45
+   * - pipeline_evict
+     - 3 reads, 2 writes, 3 queue entries, 2 sets, 1 eviction
+     - 262,638
+     - 948,440
+     - 24
 
-Every run reports no error. Most of the time is spent proving the liveness
-property, which the checker does on one thread.
+Every run reports no error. The whole ``make model`` took 384 s,
+generation and compilation included, where the release 1.0 models took 330
+s on the same machine. Most of the time is spent proving the
+liveness property, which the checker does on one thread. The release 1.0
+models gave 3,922,175 and 7,693,031 states for the two message runs (the
+reset run then had two IDs) and the same 393,700 for the pipeline run, which
+the release 1.1 model repeats exactly when no eviction is allowed.
 
 4. What the models leave out
 ============================
@@ -179,6 +221,11 @@ The following are left out, each for the reason given:
 * Two reads together with a reset. The run exceeds five minutes. Reset cases
   are checked with one read and two writes, so a reset that meets two reads
   of one ID is not covered.
+* Sixteen tracker and commit-queue entries and four updates in flight. The
+  message model has two writes, so its tracker never fills and AW is never
+  held off for a full tracker. It allows two updates in flight. In the RTL
+  the send register and the update register hold one update each, which
+  suggests that the list of four never fills, but this was not checked.
 * Four ways, 256 sets and 32 tiles per line. One way and one tile per line
   are the smallest sizes at which fills, evictions and updates collide. A
   stale line therefore shows only through the one tile that it holds, so a
@@ -189,12 +236,25 @@ The following are left out, each for the reason given:
   burst checks. They do not change the order of messages.
 * Read credits, the read-FIFO depth and a master that holds RREADY low. The
   master always takes R, so DR-9 is covered only for fills.
-* Configuration writes, flush and invalidate, error bursts and the R2-1
-  starvation guard (16 commits), which needs more writes than the model has.
-* Prefetch is one free fill of either line instead of lines L+1 to L+3 on a
-  slot-0 lookup, and it does not hold back the last two miss registers.
-* The pipeline model has no eviction, no prefetch probe and no victim
-  register, and the valid bit travels with the data word.
+* Configuration writes, flush and invalidate, writes whose data is in error
+  and the R2-1 starvation guard (16 commits), which needs more writes than
+  the model has. The send pointer's stop at a configuration write and the
+  hints held while one is open (W-1), and the free cycle in which a write in
+  error leaves the head (W-5), are therefore not covered.
+* W beats taken before their AW (W-7). The master sends W after its AW, so
+  the last beat that waits with an AW still in the intake's register is not
+  covered.
+* A write hint probes only the write's own line, at its AW or never. The
+  lines L+1 to L+3 of a slot-0 hint, a hint replaced by a newer AW, a cut
+  sequence that starts again (W-9) and the two miss registers kept for
+  demand misses are not modelled. A lookup's prefetch of the other line
+  stands for the read prefetch of lines L+1 to L+3. A probe that takes a miss
+  register for the victim line (W-4) only delays later fills, which no
+  property of the models can show.
+* In the message model the merge register and the macro are one copy of the
+  line, so combining is checked only in the pipeline model. The pipeline
+  model evicts only set 0, once, and does not model the other line's states,
+  and the valid bit travels with the data word.
 * Within a domain, started bursts complete in one step, so a reset never
   meets a half-sent burst.
 
@@ -223,6 +283,18 @@ The contract leaves these points open, and the models fix them as stated:
   different cycles.
 * The undefined tiles after a core reset are those of dirty lines, of lines in
   the victim register, and of every write that has a tracker entry (C-4).
+  A write whose update has been sent but is not done still has its entry,
+  so its tile is among them.
+* A read accepted while a write of its tile holds data must return that
+  write's version or a later one. The model takes a write to hold data from
+  its W step until its done, which is the interface's promise with the
+  commit read as the done.
+* The cache applies an update whose line is cached while the link is down,
+  and a zero-tile write is collected then too. Only memory writes, fills and
+  commits wait for the link (W-6).
+* A write hint is taken at its AW or not at all. A hint taken later is a
+  prefetch of the same line, which a lookup's prefetch of the other line
+  already covers for the line that is not being written.
 
 6. Findings
 ===========
@@ -279,13 +351,20 @@ gives how the design handles each.
 The models also confirm, with the fixes above, that the rules of DR-1, DR-2,
 DR-3, DR-6, DR-7, R2-1, R2-2, R2-4, R2-5 and R2-6 hold at these sizes.
 
+The release 1.1 models found no fault in the rules of the write path. With
+the entry armed by the W buffer, updates sent in order with cut-off writes
+given state 3, done in order, updates combined in the merge register and
+evicted from it, and write hints that skip the victim line, every run
+passes. The cases W-2, W-3 and W-6 hold at these sizes, and W-5 holds as
+far as done order is concerned.
+
 7. Counterexamples as directed tests
 ====================================
 
 Each counterexample below is a sequence of events that a directed test can
 drive, and the outcome that the fixed design must give. C-1 to C-6 were found
-while the models were written, C-7 to C-12 come from the planted faults of
-section 8. Tiles T0 and T1 lie in lines L0 and L1 of one set. In the RTL the
+while the models were written, C-7 to C-18 come from the planted faults of
+section 8, C-13 to C-18 from those of the release 1.1 write path. Tiles T0 and T1 lie in lines L0 and L1 of one set. In the RTL the
 test must first fill the other three ways of that set, so that the second
 line evicts the first.
 
@@ -385,18 +464,63 @@ line evicts the first.
        second fill of set 0 arrives.
      - Each dirty set is written back before the next set is read, and no
        lookup sees an older state than the last update.
+   * - C-13
+     - fault 8
+     - A zero-tile write to T1 has its last W beat in the W buffer, and its
+       compressor has not yet taken the tile. A read of T1 is then accepted,
+       misses, and L1 is installed with the old state.
+     - The read waits for the write's done and returns the new version (W-3).
+   * - C-14
+     - fault 9
+     - L1 is cached. A zero-tile write to T1 has its last W beat in the W
+       buffer, and a read of T1 is accepted and looked up with the old state.
+       The write is collected and its update is sent but not yet done.
+     - The read waits until the update is done, is looked up again and
+       returns the new version.
+   * - C-15
+     - fault 11
+     - Zero-tile writes W1 to T1 and W2 to T0 are sent as updates while L0
+       is cached and L1 is not.
+     - W2's update waits until W1's has fetched L1 and is done. The B of W1
+       leaves first.
+   * - C-16
+     - fault 10
+     - Stored writes W1 and W2 to T1 are accepted. W1's memory write is
+       executed, then rst_mc_n is asserted. The core counts W1's wr_commit
+       and issues W2's write-back before it sees mc_up fall.
+     - W2 is sent with state 3 after W1's update, B of W1 is OKAY and B of W2
+       is SLVERR, and T1 reads SLVERR until it is written again (W-2).
+   * - C-17
+     - pipeline fault 5
+     - A read of T0 misses and L0 is installed. A write to T0 commits and its
+       update lands in the merge register. Before set 0 is written back, the
+       fill of another line of the set evicts L0.
+     - The eviction writes the state with the update. A later read of T0
+       misses, its fill waits for the eviction's commit and returns the new
+       version.
+   * - C-18
+     - pipeline fault 6
+     - L0 is installed and is still held, unwritten, in the merge register
+       when a write to T0 lands its update there. A read of T0 is looked up
+       in the following cycles.
+     - The lookup takes the merge register, hits with the new state, and no
+       fill of L0 is requested.
 
 8. Planted faults
 =================
 
 A check counts only once it has been seen to fail. ``make model-fault`` runs
 each model with the constant ``FAULT`` set to plant one bad rule, and passes
-only if the checker reports an error for every one. The table below lists the
-faults and the error that each gave.
+only if the checker reports an error for every one. Fault 10 is run without
+hints and prefetches, because a liveness failure is reported only after the
+whole space has been searched, and the full reset run does not finish in 300
+s with it. The table below lists the faults and the error that each gave in
+``make model-fault`` on two threads. With two threads the first error found
+can differ from run to run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 6 46 36
+   :widths: 14 6 44 36
 
    * - Run
      - FAULT
@@ -405,7 +529,7 @@ faults and the error that each gave.
    * - messages_traffic
      - 1
      - A held read keeps its looked-up state (R2-1, DR-1)
-     - Read decodes bytes of another version than its state (3 s)
+     - Read misses a write that held data or gave B before it (1 s)
    * - messages_traffic
      - 2
      - A zero-state write retires ahead of older writes (DR-3)
@@ -413,7 +537,7 @@ faults and the error that each gave.
    * - messages_traffic
      - 3
      - A tracker entry blocks reads from its AW (R2-2)
-     - Liveness violated, read and write wait for each other (99 s)
+     - Liveness violated, read and write wait for each other (149 s)
    * - messages_reset
      - 4
      - mc_clr_ack synchronizer resets to 0 (F-3)
@@ -421,37 +545,64 @@ faults and the error that each gave.
    * - messages_traffic
      - 5
      - A fill does not wait for the victim register (F-2)
-     - Line owned by the cache and the victim register (1 s)
+     - Line owned by the cache and the victim register (under 1 s)
    * - messages_reset
      - 6
      - A core reset marks only dirty lines undefined (F-4)
-     - Read decodes bytes of another version than its state (1 s)
+     - Read misses a write that held data or gave B before it (1 s)
    * - messages_traffic
      - 7
      - An eviction commits only at the commit-queue head (F-1)
-     - Liveness violated, commit queue and victim register wait for each other (90 s)
+     - Liveness violated, commit queue and victim register wait for each other (130 s)
+   * - messages_traffic
+     - 8
+     - An entry is armed at its write-back, not when its last W beat is in the W buffer (W-3)
+     - Read misses a write that held data or gave B before it (under 1 s)
+   * - messages_traffic
+     - 9
+     - A tracker entry is freed when its update is sent, not at its done
+     - Read misses a write that held data or gave B before it (under 1 s)
+   * - messages_reset
+     - 10
+     - The send pointer sends only committed and zero-tile writes, and waits at a write cut off by a link loss (W-2)
+     - Liveness violated, B stops behind the cut-off write (81 s)
+   * - messages_traffic
+     - 11
+     - An update whose line is cached is done ahead of an older one that waits for its fill (W-5)
+     - B out of AW order (under 1 s)
    * - pipeline
      - 1
      - No freshness broadcast on a state update
-     - PRead decodes bytes of another version than its state (3 s)
+     - Dispatch with a state the data read will not see (3 s)
    * - pipeline
      - 2
      - upd_done in the cycle the update lands
-     - PB out of AW order (under 1 s)
+     - Dispatch with a state the data read will not see (1 s)
    * - pipeline
      - 3
      - Broadcast in the landing cycle, sparing that cycle's results
-     - PLiveness violated, read and write wait for each other (99 s)
+     - Dispatch with a state the data read will not see (under 1 s)
    * - pipeline
      - 4
      - A dirty merge register is dropped when another set is wanted
-     - PFill return from before a link reset (under 1 s)
+     - Line out of the cache without its last update (2 s)
+   * - pipeline_evict
+     - 5
+     - The victim is taken from the macro word, without the updates combined in the merge register
+     - Line out of the cache without its last update (under 1 s)
+   * - pipeline_evict
+     - 6
+     - The compare stage takes the macro word for the set that the merge register holds
+     - Update lost, a refill of the line replaced it (under 1 s)
 
 Faults 5, 6 and 7 of the message model are the contract as written. Fault 7
 is run with the fill wait of F-2 in place. Without that wait the same cycle
 would close through the install of the refilled line, which must evict the
 other line and waits for the busy victim register. That path follows from the
-rules but was not run.
+rules but was not run. Faults 8 to 11 of the message model and 5 and 6 of the
+pipeline model plant the rules of the release 1.1 write path. Pipeline fault
+4 is now reported by the check of an evicted line, which sees the lost update
+in a line that the dropped register leaves invalid.
 
 9. Running the models
 =====================
@@ -466,11 +617,11 @@ Makefile includes. Products are written to ``build/model/``.
    * - Command
      - Action
    * - ``make model``
-     - Generates, compiles and runs the three runs. Fails on any error or on
+     - Generates, compiles and runs the four runs. Fails on any error or on
        a run that does not finish in 300 s.
    * - ``make model-fault``
-     - Runs the eleven planted faults one at a time. Fails if any of them is
-       not reported.
+     - Runs the seventeen planted faults one at a time. Fails if any of them
+       is not reported.
    * - ``make model-pipeline``
-     - Runs one configuration alone (also ``model-messages_traffic`` and
-       ``model-messages_reset``).
+     - Runs one configuration alone (also ``model-pipeline_evict``,
+       ``model-messages_traffic`` and ``model-messages_reset``).
