@@ -10,6 +10,7 @@ const
   READS      : 2;
   IDS        : 2;
   WRITES     : 2;
+  TRACKER    : 2;
   RESETS     : 1;
   PREFETCHES : 1;
   HINTS      : 1;
@@ -600,7 +601,7 @@ end;
 -- miss register or is held by the victim register (W-4).
 ruleset t : tile_t; hold : boolean; hint : 0..HINTS do
   rule "AW"
-    writes_left > 0 & link_usable() & trk_count < WRITES
+    writes_left > 0 & link_usable() & trk_count < TRACKER
   ==>
   begin
     writes_left := writes_left - 1;
@@ -627,7 +628,7 @@ ruleset k : kind_t do
       & forall j : 0..WRITES-1 do j < i -> trk[j].stage != W_AWAIT end
       & (!trk[i].hold | reads_open = 0)
     end
-    & k != K_RESERVED & !core_rst
+    & k != K_RESERVED & !core_rst & (FAULT != 12 | trk_count < TRACKER)
   ==>
   var n : 0..WRITES-1;
   begin
