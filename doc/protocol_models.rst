@@ -52,7 +52,8 @@ The model contains these agents:
   other line, and the AW of a write may give a hint that probes the write's
   own line. Both skip a line that is cached, has a miss register or is held
   by the victim register.
-* the ordering tracker, with entries taken at AW, the blocking rule, the
+* the ordering tracker, with entries taken at AW (AW waits while every entry
+  is in use), the blocking rule, the
   write-back stream in AW order with evictions interleaved and zero tiles
   settled at once, the commit queue, the send pointer with up to two updates
   in flight, and the cache's update register, which applies updates in the
@@ -170,7 +171,9 @@ The pipeline model checks the four properties in the table below.
 Each model is run at the smallest size at which its requests collide. The
 message model exceeds five minutes with two reads, two writes and a reset
 together, so it is run in two configurations, and the reset configuration
-has one AXI ID because it has one read. The pipeline model with an eviction
+has one AXI ID because it has one read. A third message run has three
+writes and two tracker entries, so that AW is held off by a full tracker,
+and one update in flight. The pipeline model with an eviction
 and three writes took 192 s, so the eviction is checked with two writes in a
 run of its own. The figures in the table below are from ``make model`` on
 two threads, with the release 1.1 models.
@@ -188,26 +191,34 @@ two threads, with the release 1.1 models.
      - 2 reads, 2 IDs, 2 writes, no reset
      - 4,664,813
      - 22,595,572
-     - 125
+     - 130
    * - messages_reset
      - 1 read, 1 ID, 2 writes, 1 reset of either domain
      - 5,499,205
      - 20,318,938
-     - 173
+     - 174
+   * - messages_stream
+     - 1 read, 1 ID, 3 writes, 2 tracker entries, 1 update in flight, no
+       reset
+     - 1,021,373
+     - 3,743,378
+     - 22
    * - pipeline
      - 3 reads, 3 writes, 3 queue entries, 2 sets, no eviction
      - 393,700
      - 1,528,859
-     - 45
+     - 48
    * - pipeline_evict
      - 3 reads, 2 writes, 3 queue entries, 2 sets, 1 eviction
      - 262,638
      - 948,440
-     - 24
+     - 25
 
-Every run reports no error. The whole ``make model`` took 384 s,
+Every run reports no error. The whole ``make model`` took 428 s,
 generation and compilation included, where the release 1.0 models took 330
-s on the same machine. Most of the time is spent proving the
+s on the same machine. The machine was shared with other jobs, with a load
+near 15 on 15 cores, so times vary from run to run. An earlier ``make
+model`` without the stream run took 384 s. Most of the time is spent proving the
 liveness property, which the checker does on one thread. The release 1.0
 models gave 3,922,175 and 7,693,031 states for the two message runs (the
 reset run then had two IDs) and the same 393,700 for the pipeline run, which
@@ -221,11 +232,12 @@ The following are left out, each for the reason given:
 * Two reads together with a reset. The run exceeds five minutes. Reset cases
   are checked with one read and two writes, so a reset that meets two reads
   of one ID is not covered.
-* Sixteen tracker and commit-queue entries and four updates in flight. The
-  message model has two writes, so its tracker never fills and AW is never
-  held off for a full tracker. It allows two updates in flight. In the RTL
-  the send register and the update register hold one update each, which
-  suggests that the list of four never fills, but this was not checked.
+* Sixteen tracker and commit-queue entries and four updates in flight. Only
+  the stream run fills its tracker of two entries and its single slot for
+  updates in flight, and it has no reset and one read. The other message
+  runs allow two updates in flight. In the RTL the send register and the
+  update register hold one update each, which suggests that the list of four
+  never fills, but this was not checked.
 * Four ways, 256 sets and 32 tiles per line. One way and one tile per line
   are the smallest sizes at which fills, evictions and updates collide. A
   stale line therefore shows only through the one tile that it holds, so a
@@ -363,10 +375,11 @@ far as done order is concerned.
 
 Each counterexample below is a sequence of events that a directed test can
 drive, and the outcome that the fixed design must give. C-1 to C-6 were found
-while the models were written, C-7 to C-18 come from the planted faults of
-section 8, C-13 to C-18 from those of the release 1.1 write path. Tiles T0 and T1 lie in lines L0 and L1 of one set. In the RTL the
-test must first fill the other three ways of that set, so that the second
-line evicts the first.
+while the models were written. C-7 to C-19 come from the planted faults of
+section 8, and C-13 to C-19 of them from the release 1.1 write path. Tiles T0
+and T1 lie in lines L0 and L1 of one set. In the RTL the test must first
+fill the other three ways of that set, so that the second line evicts the
+first.
 
 .. list-table::
    :header-rows: 1
@@ -505,6 +518,11 @@ line evicts the first.
        in the following cycles.
      - The lookup takes the merge register, hits with the new state, and no
        fill of L0 is requested.
+   * - C-19
+     - fault 12
+     - The writes fill the tracker (2 entries in the model, 16 in the RTL)
+       before the master sends their W data, and one more AW waits.
+     - The W data is taken while AW is held off, and every write completes.
 
 8. Planted faults
 =================
@@ -570,6 +588,11 @@ can differ from run to run.
      - 11
      - An update whose line is cached is done ahead of an older one that waits for its fill (W-5)
      - B out of AW order (under 1 s)
+   * - messages_stream
+     - 12
+     - A full tracker holds off W as well as AW
+     - Liveness violated, the entries wait for W data that the tracker holds
+       off (11 s)
    * - pipeline
      - 1
      - No freshness broadcast on a state update
@@ -599,7 +622,7 @@ Faults 5, 6 and 7 of the message model are the contract as written. Fault 7
 is run with the fill wait of F-2 in place. Without that wait the same cycle
 would close through the install of the refilled line, which must evict the
 other line and waits for the busy victim register. That path follows from the
-rules but was not run. Faults 8 to 11 of the message model and 5 and 6 of the
+rules but was not run. Faults 8 to 12 of the message model and 5 and 6 of the
 pipeline model plant the rules of the release 1.1 write path. Pipeline fault
 4 is now reported by the check of an evicted line, which sees the lost update
 in a line that the dropped register leaves invalid.
@@ -617,11 +640,12 @@ Makefile includes. Products are written to ``build/model/``.
    * - Command
      - Action
    * - ``make model``
-     - Generates, compiles and runs the four runs. Fails on any error or on
+     - Generates, compiles and runs the five runs. Fails on any error or on
        a run that does not finish in 300 s.
    * - ``make model-fault``
-     - Runs the seventeen planted faults one at a time. Fails if any of them
+     - Runs the eighteen planted faults one at a time. Fails if any of them
        is not reported.
    * - ``make model-pipeline``
      - Runs one configuration alone (also ``model-pipeline_evict``,
-       ``model-messages_traffic`` and ``model-messages_reset``).
+       ``model-messages_traffic``, ``model-messages_reset`` and
+       ``model-messages_stream``).
