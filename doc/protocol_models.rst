@@ -533,8 +533,9 @@ only if the checker reports an error for every one. Fault 10 is run without
 hints and prefetches, because a liveness failure is reported only after the
 whole space has been searched, and the full reset run does not finish in 300
 s with it. The table below lists the faults and the error that each gave in
-``make model-fault`` on two threads. With two threads the first error found
-can differ from run to run.
+the last ``make model-fault`` on two threads, which took 510 s in all. With
+two threads the first error found can differ from run to run, and where two
+runs reported different errors both are given.
 
 .. list-table::
    :header-rows: 1
@@ -547,19 +548,21 @@ can differ from run to run.
    * - messages_traffic
      - 1
      - A held read keeps its looked-up state (R2-1, DR-1)
-     - Read misses a write that held data or gave B before it (1 s)
+     - Read decodes bytes of another version than its state, or read misses
+       a write that held data or gave B before it (1 s)
    * - messages_traffic
      - 2
      - A zero-state write retires ahead of older writes (DR-3)
-     - B out of AW order (under 1 s)
+     - B out of AW order (1 s)
    * - messages_traffic
      - 3
      - A tracker entry blocks reads from its AW (R2-2)
-     - Liveness violated, read and write wait for each other (149 s)
+     - Liveness violated, read and write wait for each other (155 s)
    * - messages_reset
      - 4
      - mc_clr_ack synchronizer resets to 0 (F-3)
-     - Fill return from before a link reset (under 1 s)
+     - Fill return from before a link reset, or fill return without its
+       command (2 s)
    * - messages_traffic
      - 5
      - A fill does not wait for the victim register (F-2)
@@ -567,55 +570,62 @@ can differ from run to run.
    * - messages_reset
      - 6
      - A core reset marks only dirty lines undefined (F-4)
-     - Read misses a write that held data or gave B before it (1 s)
+     - Read misses a write that held data or gave B before it (10 s)
    * - messages_traffic
      - 7
      - An eviction commits only at the commit-queue head (F-1)
-     - Liveness violated, commit queue and victim register wait for each other (130 s)
+     - Liveness violated, commit queue and victim register wait for each
+       other (139 s)
    * - messages_traffic
      - 8
-     - An entry is armed at its write-back, not when its last W beat is in the W buffer (W-3)
+     - An entry is armed at its write-back, not when its last W beat is in the
+       W buffer (W-3)
      - Read misses a write that held data or gave B before it (under 1 s)
    * - messages_traffic
      - 9
      - A tracker entry is freed when its update is sent, not at its done
-     - Read misses a write that held data or gave B before it (under 1 s)
+     - Read decodes bytes of another version than its state, or read misses
+       a write that held data or gave B before it (1 s)
    * - messages_reset
      - 10
-     - The send pointer sends only committed and zero-tile writes, and waits at a write cut off by a link loss (W-2)
-     - Liveness violated, B stops behind the cut-off write (81 s)
+     - The send pointer sends only committed and zero-tile writes, and waits at
+       a write cut off by a link loss (W-2)
+     - Liveness violated, B stops behind the cut-off write (75 s)
    * - messages_traffic
      - 11
-     - An update whose line is cached is done ahead of an older one that waits for its fill (W-5)
+     - An update whose line is cached is done ahead of an older one that waits
+       for its fill (W-5)
      - B out of AW order (under 1 s)
    * - messages_stream
      - 12
      - A full tracker holds off W as well as AW
      - Liveness violated, the entries wait for W data that the tracker holds
-       off (11 s)
+       off (12 s)
    * - pipeline
      - 1
      - No freshness broadcast on a state update
-     - Dispatch with a state the data read will not see (3 s)
+     - Dispatch with a state the data read will not see (under 1 s)
    * - pipeline
      - 2
      - upd_done in the cycle the update lands
-     - Dispatch with a state the data read will not see (1 s)
+     - Dispatch with a state the data read will not see (under 1 s)
    * - pipeline
      - 3
      - Broadcast in the landing cycle, sparing that cycle's results
-     - Dispatch with a state the data read will not see (under 1 s)
+     - Dispatch with a state the data read will not see (1 s)
    * - pipeline
      - 4
      - A dirty merge register is dropped when another set is wanted
-     - Line out of the cache without its last update (2 s)
+     - Line out of the cache without its last update (under 1 s)
    * - pipeline_evict
      - 5
-     - The victim is taken from the macro word, without the updates combined in the merge register
+     - The victim is taken from the macro word, without the updates combined in
+       the merge register
      - Line out of the cache without its last update (under 1 s)
    * - pipeline_evict
      - 6
-     - The compare stage takes the macro word for the set that the merge register holds
+     - The compare stage takes the macro word for the set that the merge
+       register holds
      - Update lost, a refill of the line replaced it (under 1 s)
 
 Faults 5, 6 and 7 of the message model are the contract as written. Fault 7
