@@ -214,15 +214,15 @@ two threads, with the release 1.1 models.
      - 948,440
      - 25
 
-Every run reports no error. The whole ``make model`` took 428 s,
-generation and compilation included, where the release 1.0 models took 330
-s on the same machine. The machine was shared with other jobs, with a load
-near 15 on 15 cores, so times vary from run to run. An earlier ``make
-model`` without the stream run took 384 s. Most of the time is spent proving the
-liveness property, which the checker does on one thread. The release 1.0
-models gave 3,922,175 and 7,693,031 states for the two message runs (the
-reset run then had two IDs) and the same 393,700 for the pipeline run, which
-the release 1.1 model repeats exactly when no eviction is allowed.
+Every run reports no error. The whole ``make model`` took 428 s, generation
+and compilation included, where the release 1.0 models took 330 s on the
+same machine. The machine was shared with other jobs, with a load near 15 on
+15 cores, so times vary from run to run. An earlier ``make model`` without
+the stream run took 384 s. Most of the time is spent proving the liveness
+property, which the checker does on one thread. The release 1.0 models gave
+3,922,175 and 7,693,031 states for the two message runs (the reset run then
+had two IDs) and the same 393,700 for the pipeline run, which the release
+1.1 model repeats exactly when no eviction is allowed.
 
 4. What the models leave out
 ============================
