@@ -110,14 +110,15 @@ W-1     A write hint of a write younger than a          high      The send point
         base, and an update could pass the STATE_BASE             while a configuration write is between AW
         write, so the new table took a line of stale              and completion.
         states.
-W-2     A write cut off by a memory-side reset was      high      Every settled write is sent, a lost one     ``reset_mc`` (lost_writes)
-        neither committed nor in error, so a send rule            with state 3, and answered SLVERR.
+W-2     A write cut off by a memory-side reset was      high      Every settled write is sent, a lost one     ``reset_mc`` (lost_writes),
+        neither committed nor in error, so a send rule            with state 3, and answered SLVERR.          message model
         of committed writes alone stopped at it and
         every later B stopped.
 W-3     With the compressors as the limit, a tile       medium    The entry is armed in the cycle after the   ``ordering`` (armed_reads), 1
         waited for its engine after its last W beat,              burst's last beat is in the W buffer, with  of 18 probe reads reaches the
         and a read accepted then returned the old                 the data errors of the beats still there.   race; assertion
-        version, against the interface's promise.                                                             held_before_pair
+        version, against the interface's promise.                                                             held_before_pair; message
+                                                                                                              model
 W-4     A probe of a line held in the victim register   medium    Probes skip the victim line, as the         ``backpressure``
         took a miss register whose fill waited for the            specification stated for prefetches.        (victim_hint), assertion
         eviction, and held every later fill behind it.                                                        a_probe_skips_victim
@@ -126,8 +127,8 @@ W-5     With updates sent ahead of the head, a done     medium    A four-entry l
         free the wrong entry.                                     are at least two cycles apart, so a write   a_done_apart
                                                                   in error at the head frees its entry in a
                                                                   free cycle.
-W-6     During a memory-side reset the B of a           low       None in the block. The interface states     ``reset_mc`` (reset_fill)
-        committed write waits when an older update                it.
+W-6     During a memory-side reset the B of a           low       None in the block. The interface states     ``reset_mc`` (reset_fill),
+        committed write waits when an older update                it.                                         message model
         needs a fill, as in release 1.0.
 W-7     W beats are taken before their AW, one in       low       None. The interface states that up to two   ``smoke`` (early_data)
         release 1.0 and two with the W buffer, against            beats may be taken before their AW.
