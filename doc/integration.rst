@@ -475,19 +475,21 @@ each driven by a BUFx6f at its centre. A buffer drives each block of eight
 groups above that, up to a trunk at the centre of all pins, and a root
 buffer at the port reaches the trunk through two repeaters. The tree has
 1,174 buffers in run 09, and every way from the pin passes eight of them.
-The following table gives its figures on the flow's extraction of the final
-stage, as the figure check measures them, with the arrivals counted from the
+The following table gives its figures in run 10 on the flow's extraction of
+the final stage, as the figure check measures them, with the arrivals counted from the
 ``scan_en`` pin, early at the least and late at the most.
 
 ==========  ======================  ===========  =============  ===========
 Corner      Arrival at the pins     Spread       Setup slack    Hold slack
 ==========  ======================  ===========  =============  ===========
-SS          408.3 to 632.9 ps       224.6 ps     +6,041.6 ps    +337.1 ps
-FF          224.3 to 392.7 ps       168.3 ps     +6,417.3 ps    +179.1 ps
+SS          408.3 to 632.9 ps       224.6 ps     +5,986.2 ps    +337.1 ps
+FF          224.3 to 392.7 ps       168.3 ps     +6,364.1 ps    +179.1 ps
 ==========  ======================  ===========  =============  ===========
 
-The slacks are those of the tester budget in the shift mode, and the worst
-setup is that of the bound across the domains. On sign-off's extraction,
+The slacks are those of the tester budget in the shift mode. The worst
+setup is that of the shift-period bound on every path from ``scan_en``,
+which counts no capture latency. Run 09, made before that bound was set,
+gave +6,041.6 ps and +6,417.3 ps. On sign-off's extraction,
 run 09's slack check of the shift mode gives +187.3 ps of setup at SS and
 +10.6 ps of hold at FF as the worst of the whole mode, on paths other than
 those from ``scan_en``. The flow's repairs see hold at
