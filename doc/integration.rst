@@ -23,14 +23,14 @@ supply pins on M9, timing models at SS and FF, the constraints of both modes
 and the skew schedule (section 9).
 
 Every figure in this document names the run that gave it. The runs are listed
-in the following table. Run 09 is the release 1.1 candidate, the layout that
-the chip is to take. The flow builds its layout deterministically from the
-committed sources, so the layout figures of run 09 are those of the release
-1.1 layout, and its sign-off figures are those of run 09's sign-off. Release
-1.1 is not yet signed off with the release bars, and release 1.0 (run 08)
-stays the signed-off release until it is. Runs 06 to 08 are the runs of
-release 1.0, and their figures appear only where this document compares
-release 1.1 with release 1.0.
+in the following table. Run 10 is release 1.1 (commit 6463955, tag
+``release-1.1``), the layout that the chip is to take, signed off with the
+release bars. The flow builds its layout deterministically from the
+committed sources, and run 10 rebuilt run 09's layout with the same DEF and
+views, so the figures of run 09 are those of the release 1.1 layout. Its
+sign-off figures equal those of run 09's sign-off. Runs 06 to 08 are the
+runs of release 1.0, and their figures appear only where this document
+compares release 1.1 with release 1.0.
 
 =====  ============  ==================================================
 Run    Commit        Source of its figures
@@ -51,6 +51,10 @@ Run    Commit        Source of its figures
                      built the views; the whole sign-off in both
                      modes ran at a6d3c01 with --record
                      (SIGNOFF PASS, 30 checks passed)
+10     6463955       release 1.1: one make signoff call with the
+                     release bars from a clean checkout, which rebuilt
+                     run 09's layout unchanged (SIGNOFF PASS, 31 checks
+                     passed, nothing pending)
 =====  ============  ==================================================
 
 A few figures of run 09 come from its path report, outside the flow's
@@ -490,7 +494,7 @@ The slacks are those of the tester budget in the shift mode. The worst
 setup is that of the shift-period bound on every path from ``scan_en``,
 which counts no capture latency. Run 09, made before that bound was set,
 gave +6,041.6 ps and +6,417.3 ps. On sign-off's extraction,
-run 09's slack check of the shift mode gives +187.3 ps of setup at SS and
+run 09's slack check of the shift mode gives +187.2 ps of setup at SS and
 +10.6 ps of hold at FF as the worst of the whole mode, on paths other than
 those from ``scan_en``. The flow's repairs see hold at
 these pins with the same budget, as at the scan ports, but the tree's nets
@@ -603,10 +607,10 @@ so its figure is an estimate (section 6.3).
 ======================  ======  ========================  ========================
 Interface               Budget  Setup at SS               Hold at FF
 ======================  ======  ========================  ========================
-AXI inputs              320 ps  +17.4 ps         +10.5 ps
-AXI outputs             320 ps  +82.4 ps        +54.5 ps
-memory-side inputs      500 ps  +189.0 ps          +14.2 ps
-memory-side outputs     500 ps  +299.2 ps         +55.5 ps
+AXI inputs              320 ps  +17.4 ps                  +10.5 ps
+AXI outputs             320 ps  +82.4 ps                  +54.5 ps
+memory-side inputs      500 ps  +189.0 ps                 +14.2 ps
+memory-side outputs     500 ps  +299.2 ps                 +55.5 ps
 ======================  ======  ========================  ========================
 
 In release 1.0 (run 07) the AXI inputs kept +14.5 ps of setup and +16.2 ps

@@ -146,7 +146,7 @@ setup at SS, worst                          +17.4 ps, ``axi_bready`` into the
                                             B skid register
 hold at FF, worst                           +10.5 ps, ``axi_wstrb[19]`` into
                                             the W skid register
-setup and hold of the shift mode            +187.3 ps (SS), +10.6 ps (FF)
+setup and hold of the shift mode            +187.2 ps (SS), +10.6 ps (FF)
 static drop at TT, VDD and VSS              11.0 mV (1.57%), 11.4 mV (1.63%)
 power, workload run at TT                   178.5 mW
 port skew at SS, clk_core and clk_mc        11.7 ps and 10.1 ps
@@ -171,8 +171,8 @@ the intake's low-half load on bad bursts), within the bars.
 4. What is open
 ===============
 
-- The release run with the release bars is to be made at the commit that
-  holds run 09's record, and tagged ``release-1.1``.
+- The release run with the release bars was made at commit 6463955, which
+  holds run 09's record, as run 10 (SIGNOFF PASS, tag ``release-1.1``).
 - Mutant survivors of the main draw (run 09's sign-off, 26 of
   30 and 19 of 20 caught): ``fresh_fill`` stuck at 1, the core reset
   synchronizer's first stage stuck at 1, a compressor slot write while idle,

@@ -115,3 +115,14 @@ use ideal clocks and no wires.
      - 0 (router); 0 judged in the kit deck
      - 20,872
      - `r09 <r09_candidate.rst>`_
+   * - 10
+     - 6463955
+     - release 1.1: make signoff with the release bars from a clean
+       checkout: SIGNOFF PASS
+     - +17.4 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - none
+     - 0 (router); 0 judged in the kit deck
+     - 20,872
+     - `r10 <r10_release.rst>`_
