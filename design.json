@@ -62,12 +62,12 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=smoke,flush,early_data",
+   "+test=smoke,flush,early_data,backpressure,victim_hint",
    "+test=workload",
    "+test=write_rate,mixed,mixed_stream",
    "+test=latency",
+   "+test=random_read",
    "+test=ordering,armed_reads,same_edge,neighbour_update",
-   "+test=backpressure,victim_hint",
    "+test=errors,error_retire,config_order,quiet_writes",
    "+test=reset_core +verilator+rand+reset+2",
    "+test=reset_mc,lost_writes,reset_fill +verilator+rand+reset+2",

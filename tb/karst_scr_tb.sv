@@ -418,6 +418,14 @@ module karst_scr_tb;
   real         command_times  [$];
   bit          command_writes [$];
   logic [27:0] command_blocks [$];
+  real         first_ar_times [logic [21:0]];
+
+  always @(posedge clk_core) begin
+    if (record_ports && rst_core_n && axi_arvalid && axi_arready
+        && !first_ar_times.exists(tile_of(axi_araddr)[26:5])) begin
+      first_ar_times[tile_of(axi_araddr)[26:5]] = $realtime;
+    end
+  end
 
   always @(posedge clk_core) begin
     if (record_ports && rst_core_n && axi_awvalid && axi_awready) begin
@@ -440,6 +448,7 @@ module karst_scr_tb;
     command_times.delete();
     command_writes.delete();
     command_blocks.delete();
+    first_ar_times.delete();
     record_ports = 1;
   endfunction
 
@@ -2063,6 +2072,7 @@ module karst_scr_tb;
     bit          write;
     logic [27:0] address;
     logic [7:0]  mask;
+    int          beats;
     real         issued_ns;
     real         done_ns;
   } port_command_t;
@@ -2158,6 +2168,7 @@ module karst_scr_tb;
         command.write     = mc_cmd_write;
         command.address   = mc_cmd_addr;
         command.mask      = mc_cmd_qword_mask;
+        command.beats     = int'(mc_cmd_beats);
         command.issued_ns = $realtime;
         command.done_ns   = 0.0;
         port_commands.push_back(command);
@@ -3002,6 +3013,162 @@ module karst_scr_tb;
                    core_cycles(lead_least)));
   endtask
 
+  // --------------------------------------------------------------------------
+  // random_read: sparse tiles of scattered lines with AR kept full
+  // --------------------------------------------------------------------------
+
+  localparam int RANDOM_READ_TILES = 3000;
+
+  typedef struct {
+    real bytes_per_cycle;
+    real fills_per_tile;
+    real beats_per_tile;
+    real prefetch_share;
+    real demand_held;
+    real prefetch_held;
+    int  fills;
+    int  prefetch_fills;
+    int  lines_read;
+  } read_figures_t;
+
+  // One tile a line, and no two lines in the same or in neighbouring state
+  // table blocks, so that the prefetches of one line never reach the block
+  // of another.
+  function automatic void scattered_tiles(ref logic [26:0] tiles [$], input int count);
+    bit taken [logic [18:0]];
+    while (tiles.size() < count) begin
+      logic [26:0] tile  = 27'(random.next());
+      logic [18:0] block = tile[26:8];
+      if (tile_free(tile, model.state_base) && tile[26:16] != TILE_BASE[26:16] && block != '1 && block != '0
+          && !taken.exists(block - 19'd1) && !taken.exists(block) && !taken.exists(block + 19'd1)) begin
+        taken[block] = 1;
+        tiles.push_back(tile);
+      end
+    end
+  endfunction
+
+  // Fills of one block are taken to serve its lines in ascending order,
+  // from its lowest line that a read asked for, else from its first line.
+  // A fill is a demand fill when a read of its line was accepted before it
+  // was issued, and every other fill is a prefetch. The time from a fill's
+  // command to its return at the memory-side port stands for the time it
+  // holds its miss register.
+  function automatic read_figures_t read_figures(logic [26:0] tiles [$], int first_command);
+    read_figures_t figures      = '{default: 0};
+    logic [21:0]   lowest [logic [27:0]];
+    int            served [logic [27:0]];
+    int            beats        = 0;
+    int            first_beat   = 128;
+    int            last_beat    = model.beat_cycles.size() - 64;
+    real           demand_ns    = 0.0;
+    real           prefetch_ns  = 0.0;
+    real           start_ns     = -1.0;
+    real           end_ns       = 0.0;
+
+    foreach (tiles[index]) begin
+      logic [21:0] line  = line_of_tile(tiles[index]);
+      logic [27:0] block = line_block(model.state_base, tiles[index]);
+      if (!lowest.exists(block) || line < lowest[block]) begin
+        lowest[block] = line;
+      end
+    end
+    figures.lines_read = first_ar_times.num();
+
+    for (int index = first_command; index < port_commands.size(); index++) begin
+      port_command_t command = port_commands[index];
+      logic [21:0]   line;
+      real           held;
+      if (command.write) begin
+        continue;
+      end
+      beats += command.beats;
+      if (command.address[27:19] != model.state_base[33:25]) begin
+        continue;
+      end
+      if (!served.exists(command.address)) begin
+        served[command.address] = 0;
+      end
+      line = (lowest.exists(command.address) ? lowest[command.address] : {command.address[18:0], 3'b0})
+             + 22'(served[command.address]);
+      served[command.address]++;
+      figures.fills++;
+      held     = command.done_ns > 0.0 ? command.done_ns - command.issued_ns : 0.0;
+      start_ns = start_ns < 0.0 ? command.issued_ns : start_ns;
+      end_ns   = command.done_ns > end_ns ? command.done_ns : end_ns;
+      if (first_ar_times.exists(line) && first_ar_times[line] < command.issued_ns) begin
+        demand_ns += held;
+      end else begin
+        prefetch_ns += held;
+        figures.prefetch_fills++;
+      end
+    end
+
+    figures.bytes_per_cycle = real'((last_beat - first_beat) * 64)
+                              / real'(model.beat_cycles[last_beat] - model.beat_cycles[first_beat]);
+    figures.fills_per_tile  = real'(figures.fills) / real'(tiles.size());
+    figures.beats_per_tile  = real'(beats) / real'(tiles.size());
+    figures.prefetch_share  = demand_ns + prefetch_ns > 0.0 ? 100.0 * prefetch_ns / (demand_ns + prefetch_ns) : 0.0;
+    figures.demand_held     = end_ns > start_ns ? demand_ns / (end_ns - start_ns) : 0.0;
+    figures.prefetch_held   = end_ns > start_ns ? prefetch_ns / (end_ns - start_ns) : 0.0;
+    return figures;
+  endfunction
+
+  task automatic read_measured(string what, logic [26:0] tiles [$], output read_figures_t figures);
+    int first_command = port_commands.size();
+    model.beat_cycles.delete();
+    model.record_beats = 1;
+    start_port_records();
+    read_list(tiles, 16);
+    wait_quiet(what, 400000);
+    model.record_beats = 0;
+    record_ports       = 0;
+    figures = read_figures(tiles, first_command);
+    note($sformatf("%s: %0d tiles, %0.2f B a cycle, %0d fills (%0d prefetches), %0.2f fills and %0.2f read beats a tile",
+                   what, tiles.size(), figures.bytes_per_cycle, figures.fills, figures.prefetch_fills,
+                   figures.fills_per_tile, figures.beats_per_tile));
+    note($sformatf("%s: fills outstanding at the port on average %0.2f demand and %0.2f prefetch, prefetch share %0.1f%%",
+                   what, figures.demand_held, figures.prefetch_held, figures.prefetch_share));
+  endtask
+
+  task automatic test_random_read();
+    logic [26:0]   scattered  [$];
+    logic [26:0]   sequential [$];
+    read_figures_t spread;
+    read_figures_t streamed;
+
+    u_hbm.latency_ns = 75.0;
+    set_base('0);
+    scattered_tiles(scattered, RANDOM_READ_TILES);
+    foreach (scattered[index]) begin
+      preload(scattered[index], random.tile_with(random.range(1, SPARSE_LIMIT)));
+    end
+    read_measured("random reads", scattered, spread);
+    if (spread.lines_read != scattered.size()) begin
+      fail($sformatf("random reads: reads of %0d lines seen at AR, %0d issued", spread.lines_read, scattered.size()));
+    end
+    if (spread.fills - spread.prefetch_fills != scattered.size()) begin
+      fail($sformatf("random reads: %0d demand fills for %0d uncached lines read", spread.fills - spread.prefetch_fills,
+                     scattered.size()));
+    end
+
+    for (int line = 512; line < 528; line++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        sequential.push_back(tile_at(line, slot));
+        preload(tile_at(line, slot), random.tile_with(random.range(1, SPARSE_LIMIT)));
+      end
+    end
+    read_measured("sequential reads", sequential, streamed);
+
+    $display("FIGURE random_read_bytes_per_cycle %0.2f", spread.bytes_per_cycle);
+    $display("FIGURE random_read_fills_per_tile %0.3f", spread.fills_per_tile);
+    $display("FIGURE random_read_beats_per_tile %0.3f", spread.beats_per_tile);
+    $display("FIGURE random_read_prefetch_share_percent %0.1f", spread.prefetch_share);
+    $display("FIGURE sequential_read_bytes_per_cycle %0.2f", streamed.bytes_per_cycle);
+    $display("FIGURE sequential_read_fills_per_tile %0.3f", streamed.fills_per_tile);
+    $display("FIGURE sequential_read_beats_per_tile %0.3f", streamed.beats_per_tile);
+    $display("FIGURE sequential_read_prefetch_share_percent %0.1f", streamed.prefetch_share);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -3147,6 +3314,7 @@ module karst_scr_tb;
         "early_data":   test_early_data();
         "mixed_stream": test_mixed_stream();
         "quiet_writes": test_quiet_writes();
+        "random_read":  test_random_read();
         default:        fail($sformatf("unknown test %s", names[index]));
       endcase
 
