@@ -158,3 +158,50 @@ started again fails none of them. In a dense stream the next AW, two cycles
 later, loads a hint that probes the same lines again, and elsewhere a lost
 hint costs only time, which no run measures.
 
+
+Release 1.2 prefetch control
+============================
+
+The PREFETCH register (Karst-SCR interface, section 4, and Karst-SCR
+specification, section 8.5) was read against the release 1.1 RTL before it
+was written, hunting failures at limits, errors and mode changes. The random
+read report (Karst-SCR random read report, section 2) is the reason for the
+change. The reading gave the cases P-1 to P-9 of the following table. The
+directed scenarios named in parentheses run inside the named bench run.
+
+======  ==============================================  ========  ==========================================  ==============================
+Case    Failing case                                    Severity  Fix or reason for none                      Covered by
+======  ==============================================  ========  ==========================================  ==============================
+P-1     A PREFETCH write while a probe sequence runs:   medium    Both bits are read only when a sequence     ``prefetch`` (change)
+        a bit read in every cycle would stop the                  starts, in the prefetch trigger and in the
+        sequence with probes left and a stale count,              hint's probe count, so a running sequence
+        which the next hint would use.                            ends as it began.
+P-2     Write-ahead cleared while a slot-0 hint waits   low       The count is loaded when the hint starts,   ``prefetch`` (change)
+        or is cut by a read prefetch: the restarted               so a restarted hint follows the bit of its
+        hint would still probe four lines.                        start. The interface states it.
+P-3     A PREFETCH write behind held reads and 16       medium    PREFETCH follows the write order of the     ``prefetch`` (order)
+        pending write-backs: taking effect at AW would            other registers: it takes effect after
+        change the prefetches of older writes' hints.             every older write has committed, and its
+                                                                  B is sent then.
+P-4     A PREFETCH write during a flush or              low       The sequencer takes one configuration       ``prefetch`` (order)
+        invalidate: a second write decoded during the             write at a time, so the PREFETCH write
+        drain would change the bits while fills are               waits until the flush or invalidate is
+        being retried.                                            complete. No prefetch starts in the drain.
+P-5     Read-ahead cleared with all eight miss          low       None needed. Prefetches already issued      ``prefetch`` (change),
+        registers busy, most of them prefetches: the              complete and install their lines, and       ``random_read``
+        demand misses still wait for them.                        demand misses then take every register.
+P-6     Read-ahead set again after a pause: the last    low       None. A missed prefetch costs only time,    ``prefetch`` (change)
+        prefetch base is stale, so a lookup of that               and the base is replaced by the next
+        line does not start a sequence.                           sequence.
+P-7     An illegal burst to offset 0x100 would change   medium    The intake answers an illegal burst         ``prefetch`` (illegal)
+        the bits, now that the offset is defined.                 SLVERR before the offset is decoded, so
+                                                                  the register keeps its value. Offsets
+                                                                  other than 0x000, 0x080 and 0x100 still
+                                                                  answer SLVERR.
+P-8     Resets: a PREFETCH write in progress at a       medium    A core reset sets both bits and drops the   ``prefetch`` (reset),
+        memory-side reset, and the bits after a core              write. A memory-side reset keeps them, and  ``reset_mc``
+        reset.                                                    the write completes after the link runs.
+P-9     The two bits are added in metal to spare        low       Both are left out of the scan chains and    scan shift check, gate-level
+        flip-flops that no chain holds, so a scan test            set by a core reset. The interface states   simulation
+        leaves them undefined and cannot test them.               that a core reset must follow a scan test.
+======  ==============================================  ========  ==========================================  ==============================
