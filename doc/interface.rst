@@ -43,7 +43,10 @@ scan_out_mc        out  2      clk_shift_mc    scan outputs of the memory-side c
 =================  ===  =====  ==============  ============================================
 
 The scan outputs are tied low in the RTL and are connected when the chains
-are stitched. In the functional mode ``scan_en`` must be 0.
+are stitched. In the functional mode ``scan_en`` must be 0. In release 1.2 the
+two PREFETCH bits are held in spare flip-flops that no chain holds, so a scan
+test cannot load or observe them and leaves them undefined. A core reset must
+follow a scan test.
 
 In shift mode the tester drives both clock pins with a 10-ns shift clock
 (clk_shift_core on clk_core, clk_shift_mc on clk_mc). The scan ports are timed
@@ -262,6 +265,10 @@ Offset   Register    Field, bits            Reset  Behaviour
 0x000    STATE_BASE  base, wdata[33:25]     0      sets bits [33:25] of the state table base
 0x080    CONTROL     flush, wdata[0]        none   writes back every dirty metadata line
 0x080    CONTROL     invalidate, wdata[1]   none   clears every metadata line, after the flush
+0x100    PREFETCH    read-ahead, wdata[0]   1      lookups of slot 0 and demand misses request
+                                                   lines L+1 to L+3
+0x100    PREFETCH    write-ahead, wdata[1]  1      a write hint of slot 0 also probes lines L+1
+                                                   to L+3
 other    none                                      B with SLVERR, no effect
 =======  ==========  =====================  =====  ==========================================
 
@@ -269,8 +276,13 @@ A configuration write takes effect in write order. It waits until every
 older write has committed, and younger writes do not commit until it is
 complete. Its B is sent when it is complete, and the B of a CONTROL write
 therefore marks the end of the flush or invalidate. A CONTROL write with both
-bits clear has no effect other than that order. The other bits of both registers
-are ignored, and the registers cannot be read back.
+bits clear has no effect other than that order. The other bits of the
+registers are ignored, and the registers cannot be read back.
+
+PREFETCH changes only which lines are fetched ahead, never a result. Its bits
+are read when a prefetch or hint sequence starts, so a sequence that runs at
+the write ends as it began, and a hint that has started may still probe four
+lines. A core reset sets both bits, and a memory-side reset keeps them.
 
 Software must observe the following rules, which the block does not check:
 
@@ -538,6 +550,7 @@ configuration write in progress  dropped        completes after the link runs   
 dirty metadata lines             lost           kept, a lost eviction is          lost
                                                 repeated
 STATE_BASE                       reset to 0     kept                              reset to 0
+PREFETCH                         both bits set  kept                              both bits set
 ===============================  =============  ================================  =============
 
 After a core reset, tiles written since the last completed flush read with

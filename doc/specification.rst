@@ -383,6 +383,11 @@ bytes a cycle. A write stream beside a read stream shares the macro slot and
 the command channel with the reads, and read prefetches go ahead of write
 hints.
 
+Traffic at random addresses seldom uses the lines that the prefetches fetch,
+and software can turn them off with the PREFETCH register (section 8.5). The
+Karst-SCR random read report gives the read figures with read-ahead set and
+clear.
+
 Release 1.0 measured 16.5 B a cycle (31.5 cached), because the commit head
 merged one state update at a time, in about four cycles, and an update whose
 line was not cached held the head for its fill.
@@ -620,7 +625,8 @@ prefetches skip such a line (Karst-SCR protocol models, section 6, F-2).
 ------------
 
 A lookup of slot 0 of a line, and every demand miss, requests the lines L+1,
-L+2 and L+3 that are neither cached nor in a miss register. The probes that
+L+2 and L+3 that are neither cached nor in a miss register, while read-ahead
+(bit 0 of the PREFETCH register) is set. The probes that
 find out whether a line is cached use free lookup slots. Prefetches never take
 the last two free miss registers, which keeps room for demand misses.
 
@@ -628,7 +634,8 @@ Writes prefetch from a hint. The AW handshake of a normal write loads the
 tile into the hint register, and a newer write replaces a hint that has not
 started. A hint of the same line keeps an earlier hint's slot-0 request. A
 hint whose line differs from the line of the last completed hint sequence
-probes its own line L, and also L+1, L+2 and L+3 when the tile is in slot 0.
+probes its own line L, and also L+1, L+2 and L+3 when the tile is in slot 0
+and write-ahead (bit 1 of the PREFETCH register) is set.
 A hint starts only when no probe sequence runs and no read starts one in the
 same cycle, because read prefetches come first. A read prefetch that starts
 during a hint sequence cuts it, and the hint starts again afterwards. While a
@@ -638,6 +645,13 @@ skip a line held in the victim register (section 8.4). A hint installs lines
 and can evict dirty ones like a read prefetch, but a dropped hint costs only
 time, because an update whose line is not cached still fetches it (section
 8.7).
+
+Both PREFETCH bits are set at reset, and software clears them for traffic at
+random addresses, whose lines L+1 to L+3 are seldom used (section 6.1). Each
+bit is read when a sequence starts, so a sequence that runs when PREFETCH is
+written ends as it began. With read-ahead clear, every fill is a demand miss
+and the eight miss registers serve the reads alone. With write-ahead clear, a
+hint still probes its own line.
 
 8.6 Eviction
 ------------

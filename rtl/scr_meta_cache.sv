@@ -94,6 +94,7 @@ module scr_meta_cache (
 
   localparam logic [8:0] OFFSET_STATE_BASE = 9'd0;
   localparam logic [8:0] OFFSET_CONTROL    = 9'd16;
+  localparam logic [8:0] OFFSET_PREFETCH   = 9'd32;
 
   // configuration
   logic [8:0]  state_base;
@@ -102,6 +103,8 @@ module scr_meta_cache (
   logic        scan_dirty;
   logic        do_invalidate;
   logic        cfg_failed;
+  logic        read_ahead;
+  logic        write_ahead;
   logic        alloc_block;
   logic        clear_all;
 
@@ -514,7 +517,7 @@ module scr_meta_cache (
   // Prefetch
   // --------------------------------------------------------------------------
 
-  assign prefetch_trigger = stage_valid && !stage_probe && (stage_slot0 || !stage_hit) && !(prefetch_seen && prefetch_base == stage_line) && stage_line != '1 && !alloc_block;
+  assign prefetch_trigger = stage_valid && !stage_probe && (stage_slot0 || !stage_hit) && !(prefetch_seen && prefetch_base == stage_line) && stage_line != '1 && !alloc_block && read_ahead;
 
   // A write hint probes its own line, and the next three from slot 0. It
   // waits while a probe sequence runs, and a newer write replaces it. A
@@ -575,7 +578,7 @@ module scr_meta_cache (
       prefetch_seen <= 1'b1;
       probe_left    <= 3'd3;
     end else if (hint_trigger) begin
-      probe_left <= hint_slot0 ? 3'd4 : 3'd1;
+      probe_left <= hint_slot0 && write_ahead ? 3'd4 : 3'd1;
     end else if (grant_probe) begin
       probe_left <= probe_line == '1 ? 3'd0 : probe_left - 3'd1;
     end
@@ -889,6 +892,8 @@ module scr_meta_cache (
       do_invalidate <= 1'b0;
       cfg_failed    <= 1'b0;
       state_base    <= '0;
+      read_ahead    <= 1'b1;
+      write_ahead   <= 1'b1;
     end else begin
       case (seq_state)
         SEQ_IDLE: begin
@@ -905,6 +910,9 @@ module scr_meta_cache (
               end else if (cfg_value[1]) begin
                 seq_state <= SEQ_DRAIN;
               end
+            end else if (cfg_offset == OFFSET_PREFETCH) begin
+              read_ahead  <= cfg_value[0];
+              write_ahead <= cfg_value[1];
             end else begin
               cfg_failed <= 1'b1;
             end
