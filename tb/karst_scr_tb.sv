@@ -736,10 +736,11 @@ module karst_scr_tb;
       if (pick < error_percent) begin
         issue(bad_request(tile, int'(random.below(9)), random.chance(50)));
       end else if (pick < error_percent + config_percent) begin
-        case (random.below(3))
+        case (random.below(4))
           0:       issue(config_request(OFFSET_CONTROL, 64'd1));
           1:       issue(config_request(OFFSET_BASE, 64'(model.state_base)));
-          default: issue(config_request(12'h100 + 12'(random.below(30) * 128), 64'd1));
+          2:       issue(config_request(OFFSET_PREFETCH, 64'(random.below(4))));
+          default: issue(config_request(12'h180 + 12'(random.below(29) * 128), 64'd1));
         endcase
       end else if (pick < 58) begin
         void'(read_of(id, tile));

@@ -73,7 +73,8 @@ package scr_ref_pkg;
       if (request.in_window()) begin
         kind        = WRITE_CONFIG;
         expect_okay = request.legal_burst() && request.full_strobes()
-                      && (request.address[11:0] == OFFSET_BASE || request.address[11:0] == OFFSET_CONTROL);
+                      && (request.address[11:0] == OFFSET_BASE || request.address[11:0] == OFFSET_CONTROL
+                          || request.address[11:0] == OFFSET_PREFETCH);
       end else if (!request.legal_burst() || !request.full_strobes()) begin
         kind        = WRITE_ERROR;
         expect_okay = 0;
@@ -94,6 +95,7 @@ package scr_ref_pkg;
     int          floor    [logic [26:0]];
     int unsigned written_since_flush [logic [26:0]];
     logic [33:0] state_base;
+    logic [1:0]  prefetch;
 
     // outstanding traffic
     read_record  reads [logic [7:0]][$];
@@ -122,6 +124,7 @@ package scr_ref_pkg;
 
     function new();
       state_base       = '0;
+      prefetch         = PREFETCH_READ | PREFETCH_WRITE;
       burst            = null;
       read_count       = 0;
       next_tag         = 1;
@@ -458,6 +461,8 @@ package scr_ref_pkg;
       end
       if (record.request.address[11:0] == OFFSET_BASE) begin
         state_base = {value[33:25], 25'b0};
+      end else if (record.request.address[11:0] == OFFSET_PREFETCH) begin
+        prefetch = value[1:0];
       end else if (value[0]) begin
         foreach (written_since_flush[tile]) begin
           if (written_since_flush[tile] < record.order) begin
@@ -498,6 +503,7 @@ package scr_ref_pkg;
       written_since_flush.delete();
       read_count = 0;
       state_base = '0;
+      prefetch   = PREFETCH_READ | PREFETCH_WRITE;
     endfunction
 
     function automatic void mc_reset_begin();

@@ -22,10 +22,14 @@ package scr_tb_pkg;
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
-  localparam logic [21:0] WINDOW_LINE    = 22'h3F_FFFF;
-  localparam logic [33:0] WINDOW_BASE    = 34'h3_FFFF_F000;
-  localparam logic [11:0] OFFSET_BASE    = 12'h000;
-  localparam logic [11:0] OFFSET_CONTROL = 12'h080;
+  localparam logic [21:0] WINDOW_LINE     = 22'h3F_FFFF;
+  localparam logic [33:0] WINDOW_BASE     = 34'h3_FFFF_F000;
+  localparam logic [11:0] OFFSET_BASE     = 12'h000;
+  localparam logic [11:0] OFFSET_CONTROL  = 12'h080;
+  localparam logic [11:0] OFFSET_PREFETCH = 12'h100;
+
+  localparam logic [1:0] PREFETCH_READ  = 2'b01;
+  localparam logic [1:0] PREFETCH_WRITE = 2'b10;
 
   localparam int SPARSE_LIMIT = 28;
 
