@@ -66,12 +66,12 @@
    "+test=workload",
    "+test=write_rate,mixed,mixed_stream",
    "+test=latency",
-   "+test=random_read",
+   "+test=random_read +watchdog_us=400",
    "+test=ordering,armed_reads,same_edge,neighbour_update",
    "+test=errors,error_retire,config_order,quiet_writes",
-   "+test=reset_core +verilator+rand+reset+2",
+   "+test=reset_core,reset_both +verilator+rand+reset+2",
    "+test=reset_mc,lost_writes,reset_fill +verilator+rand+reset+2",
-   "+test=reset_both +verilator+rand+reset+2",
+   "+test=prefetch +verilator+rand+reset+2",
    "+test=random +seed=1",
    "+test=random +seed=2"
   ]
