@@ -66,7 +66,7 @@
    "+test=workload",
    "+test=write_rate,mixed,mixed_stream",
    "+test=latency",
-   "+test=random_read +watchdog_us=400",
+   "+test=random_read,random_writes +watchdog_us=400",
    "+test=ordering,armed_reads,same_edge,neighbour_update",
    "+test=errors,error_retire,config_order,quiet_writes",
    "+test=reset_core,reset_both +verilator+rand+reset+2",

@@ -1088,7 +1088,6 @@ module karst_scr_tb;
     real         streamed;
     real         resident;
     real         spread;
-    real         spread_clear;
 
     u_hbm.latency_ns = 75.0;
     set_base('0);
@@ -1110,19 +1109,47 @@ module karst_scr_tb;
     random_tiles(scattered, 256);
     write_stream("writes to random uncached lines", scattered, spread);
 
-    write_prefetch(PREFETCH_READ, "write-ahead clear");
-    random_tiles(scattered, 512);
-    scattered = scattered[256:511];
-    write_stream("writes to random uncached lines, write-ahead clear", scattered, spread_clear);
-
     $display("FIGURE sparse_write_bytes_per_cycle %0.2f", streamed);
     $display("FIGURE sparse_write_cached_bytes_per_cycle %0.2f", resident);
     $display("FIGURE sparse_write_random_bytes_per_cycle %0.2f", spread);
-    $display("FIGURE sparse_write_random_ahead_clear_bytes_per_cycle %0.2f", spread_clear);
     if (streamed < WRITE_RATE_TARGET) begin
       fail($sformatf("sequential sparse writes to uncached lines: %0.2f B a cycle, target at least %0.1f",
                      streamed, WRITE_RATE_TARGET));
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // random_writes: the random stream of write_rate with write-ahead set and clear
+  // --------------------------------------------------------------------------
+
+  // A run of its own keeps the history of the write_rate run, and so its
+  // figures, as in release 1.1. Both streams here meet the same history.
+  //
+  // The first write is of slot 0, because the hint's slot-0 flag has no
+  // reset and keeps its old value for a later hint of the same line. After
+  // a first hint of another slot it stays unknown in four states and stops
+  // every hint sequence, which took the first stream to 1.02 B a cycle in
+  // the simulator.
+  task automatic test_random_writes();
+    logic [26:0] scattered [$];
+    real         spread [2];
+
+    u_hbm.latency_ns = 75.0;
+    set_base('0);
+    void'(write_of(8'd0, tile_at(300, 0), random.tile_with(random.range(1, SPARSE_LIMIT))));
+    wait_quiet("first write, of slot 0");
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [26:0] batch [$];
+      if (pass == 1) begin
+        write_prefetch(PREFETCH_READ, "write-ahead clear");
+      end
+      random_tiles(scattered, 256 * (pass + 1));
+      batch = scattered[256 * pass:256 * pass + 255];
+      write_stream(pass == 0 ? "writes to random uncached lines" : "writes to random uncached lines, write-ahead clear",
+                   batch, spread[pass]);
+    end
+    $display("FIGURE random_writes_bytes_per_cycle %0.2f", spread[0]);
+    $display("FIGURE random_writes_ahead_clear_bytes_per_cycle %0.2f", spread[1]);
   endtask
 
   // --------------------------------------------------------------------------
@@ -3151,78 +3178,65 @@ module karst_scr_tb;
                    what, figures.demand_held, figures.prefetch_held, figures.prefetch_share));
   endtask
 
+  // Release 1.1 figures first, then the same with read-ahead clear, where
+  // every fill must be the demand miss of a line read
   task automatic test_random_read();
-    logic [26:0]   scattered  [$];
-    logic [26:0]   sequential [$];
-    read_figures_t spread;
-    read_figures_t streamed;
-    read_figures_t spread_clear;
-    read_figures_t streamed_clear;
+    logic [26:0]   scattered [$];
+    read_figures_t figures   [4];
+    string         names     [4] = '{"random reads", "sequential reads", "random reads, read-ahead clear",
+                                     "sequential reads, read-ahead clear"};
 
     u_hbm.latency_ns = 75.0;
     set_base('0);
-    scattered_tiles(scattered, RANDOM_READ_TILES);
-    foreach (scattered[index]) begin
-      preload(scattered[index], random.tile_with(random.range(1, SPARSE_LIMIT)));
-    end
-    read_measured("random reads", scattered, spread);
-    if (spread.lines_read != scattered.size()) begin
-      fail($sformatf("random reads: reads of %0d lines seen at AR, %0d issued", spread.lines_read, scattered.size()));
-    end
-    if (spread.fills - spread.prefetch_fills != scattered.size()) begin
-      fail($sformatf("random reads: %0d demand fills for %0d uncached lines read", spread.fills - spread.prefetch_fills,
-                     scattered.size()));
-    end
+    for (int part = 0; part < 4; part++) begin
+      logic [26:0] tiles [$];
+      if (part == 2) begin
+        flush(1, "invalidate before read-ahead clear");
+        write_prefetch(PREFETCH_WRITE, "read-ahead clear");
+      end
+      if (part % 2 == 0) begin
+        scattered_tiles(scattered, (part / 2 + 1) * RANDOM_READ_TILES);
+        tiles = scattered[part / 2 * RANDOM_READ_TILES:(part / 2 + 1) * RANDOM_READ_TILES - 1];
+        foreach (tiles[index]) begin
+          preload(tiles[index], random.tile_with(random.range(1, SPARSE_LIMIT)));
+        end
+      end else begin
+        for (int line = 512 + 32 * (part / 2); line < 528 + 32 * (part / 2); line++) begin
+          for (int slot = 0; slot < 32; slot++) begin
+            tiles.push_back(tile_at(line, slot));
+            preload(tile_at(line, slot), random.tile_with(random.range(1, SPARSE_LIMIT)));
+          end
+        end
+      end
+      read_measured(names[part], tiles, figures[part]);
 
-    for (int line = 512; line < 528; line++) begin
-      for (int slot = 0; slot < 32; slot++) begin
-        sequential.push_back(tile_at(line, slot));
-        preload(tile_at(line, slot), random.tile_with(random.range(1, SPARSE_LIMIT)));
+      if (part == 0 && figures[0].lines_read != tiles.size()) begin
+        fail($sformatf("random reads: reads of %0d lines seen at AR, %0d issued", figures[0].lines_read, tiles.size()));
+      end
+      if (part == 0 && figures[0].fills - figures[0].prefetch_fills != tiles.size()) begin
+        fail($sformatf("random reads: %0d demand fills for %0d uncached lines read",
+                       figures[0].fills - figures[0].prefetch_fills, tiles.size()));
+      end
+      if (part >= 2 && (figures[part].prefetch_fills != 0 || figures[part].fills != (part == 2 ? tiles.size() : 16))) begin
+        fail($sformatf("%s: %0d fills for %0d lines read, %0d of them prefetches", names[part], figures[part].fills,
+                       part == 2 ? tiles.size() : 16, figures[part].prefetch_fills));
       end
     end
-    read_measured("sequential reads", sequential, streamed);
 
-    // Read-ahead clear: every fill is the demand miss of a line read
-    flush(1, "invalidate before read-ahead clear");
-    write_prefetch(PREFETCH_WRITE, "read-ahead clear");
-    scattered_tiles(scattered, 2 * RANDOM_READ_TILES);
-    scattered = scattered[RANDOM_READ_TILES:2 * RANDOM_READ_TILES - 1];
-    foreach (scattered[index]) begin
-      preload(scattered[index], random.tile_with(random.range(1, SPARSE_LIMIT)));
-    end
-    read_measured("random reads, read-ahead clear", scattered, spread_clear);
-    if (spread_clear.prefetch_fills != 0 || spread_clear.fills != scattered.size()) begin
-      fail($sformatf("random reads, read-ahead clear: %0d fills for %0d lines missed, %0d of them prefetches",
-                     spread_clear.fills, scattered.size(), spread_clear.prefetch_fills));
-    end
-
-    sequential.delete();
-    for (int line = 544; line < 560; line++) begin
-      for (int slot = 0; slot < 32; slot++) begin
-        sequential.push_back(tile_at(line, slot));
-        preload(tile_at(line, slot), random.tile_with(random.range(1, SPARSE_LIMIT)));
-      end
-    end
-    read_measured("sequential reads, read-ahead clear", sequential, streamed_clear);
-    if (streamed_clear.prefetch_fills != 0 || streamed_clear.fills != 16) begin
-      fail($sformatf("sequential reads, read-ahead clear: %0d fills for 16 lines, %0d of them prefetches",
-                     streamed_clear.fills, streamed_clear.prefetch_fills));
-    end
-
-    $display("FIGURE random_read_bytes_per_cycle %0.2f", spread.bytes_per_cycle);
-    $display("FIGURE random_read_fills_per_tile %0.3f", spread.fills_per_tile);
-    $display("FIGURE random_read_beats_per_tile %0.3f", spread.beats_per_tile);
-    $display("FIGURE random_read_prefetch_share_percent %0.1f", spread.prefetch_share);
-    $display("FIGURE sequential_read_bytes_per_cycle %0.2f", streamed.bytes_per_cycle);
-    $display("FIGURE sequential_read_fills_per_tile %0.3f", streamed.fills_per_tile);
-    $display("FIGURE sequential_read_beats_per_tile %0.3f", streamed.beats_per_tile);
-    $display("FIGURE sequential_read_prefetch_share_percent %0.1f", streamed.prefetch_share);
-    $display("FIGURE random_read_ahead_clear_bytes_per_cycle %0.2f", spread_clear.bytes_per_cycle);
-    $display("FIGURE random_read_ahead_clear_fills_per_tile %0.3f", spread_clear.fills_per_tile);
-    $display("FIGURE random_read_ahead_clear_beats_per_tile %0.3f", spread_clear.beats_per_tile);
-    $display("FIGURE random_read_ahead_clear_prefetch_share_percent %0.1f", spread_clear.prefetch_share);
-    $display("FIGURE sequential_read_ahead_clear_bytes_per_cycle %0.2f", streamed_clear.bytes_per_cycle);
-    $display("FIGURE sequential_read_ahead_clear_fills_per_tile %0.3f", streamed_clear.fills_per_tile);
+    $display("FIGURE random_read_bytes_per_cycle %0.2f", figures[0].bytes_per_cycle);
+    $display("FIGURE random_read_fills_per_tile %0.3f", figures[0].fills_per_tile);
+    $display("FIGURE random_read_beats_per_tile %0.3f", figures[0].beats_per_tile);
+    $display("FIGURE random_read_prefetch_share_percent %0.1f", figures[0].prefetch_share);
+    $display("FIGURE sequential_read_bytes_per_cycle %0.2f", figures[1].bytes_per_cycle);
+    $display("FIGURE sequential_read_fills_per_tile %0.3f", figures[1].fills_per_tile);
+    $display("FIGURE sequential_read_beats_per_tile %0.3f", figures[1].beats_per_tile);
+    $display("FIGURE sequential_read_prefetch_share_percent %0.1f", figures[1].prefetch_share);
+    $display("FIGURE random_read_ahead_clear_bytes_per_cycle %0.2f", figures[2].bytes_per_cycle);
+    $display("FIGURE random_read_ahead_clear_fills_per_tile %0.3f", figures[2].fills_per_tile);
+    $display("FIGURE random_read_ahead_clear_beats_per_tile %0.3f", figures[2].beats_per_tile);
+    $display("FIGURE random_read_ahead_clear_prefetch_share_percent %0.1f", figures[2].prefetch_share);
+    $display("FIGURE sequential_read_ahead_clear_bytes_per_cycle %0.2f", figures[3].bytes_per_cycle);
+    $display("FIGURE sequential_read_ahead_clear_fills_per_tile %0.3f", figures[3].fills_per_tile);
   endtask
 
   // ==========================================================================
@@ -3336,20 +3350,13 @@ module karst_scr_tb;
   // bits: reset values and each bit alone
   // --------------------------------------------------------------------------
 
-  task automatic scenario_bits();
+  // Scattered demand misses fetch their own lines and nothing else. The
+  // probe region is left out, so that no earlier probe line is cached.
+  task automatic scattered_misses(string what);
     logic [26:0] scattered [$];
     int          first;
-    int          fills;
+    int          fills = 0;
 
-    check_bits("reset values", PREFETCH_READ | PREFETCH_WRITE);
-    check_slot0_hit("reset values", 1);
-
-    write_prefetch(PREFETCH_WRITE, "read-ahead clear");
-    check_bits("read-ahead clear", PREFETCH_WRITE);
-    check_slot0_hit("read-ahead clear", 0);
-
-    // Scattered demand misses fetch their own lines and nothing else. The
-    // probe region is left out, so that no earlier probe line is cached.
     scattered_tiles(scattered, 64);
     for (int index = scattered.size() - 1; index >= 0; index--) begin
       if (scattered[index][26:20] == TILE_BASE[26:20]) begin
@@ -3358,34 +3365,40 @@ module karst_scr_tb;
     end
     first = port_commands.size();
     read_list(scattered, 16);
-    settle("scattered reads, read-ahead clear");
-    fills = 0;
+    settle(what);
     for (int index = first; index < port_commands.size(); index++) begin
       fills += !port_commands[index].write && port_commands[index].address[27:19] == model.state_base[33:25];
     end
     foreach (scattered[index]) begin
       if (fills_of_block(first, line_block(model.state_base, scattered[index])) != 1) begin
-        fail($sformatf("scattered reads, read-ahead clear: block of line %h fetched %0d times, expected once",
-                       line_of_tile(scattered[index]), fills_of_block(first, line_block(model.state_base, scattered[index]))));
+        fail($sformatf("%s: block of line %h fetched %0d times, expected once", what, line_of_tile(scattered[index]),
+                       fills_of_block(first, line_block(model.state_base, scattered[index]))));
       end
     end
     if (fills != scattered.size()) begin
-      fail($sformatf("scattered reads, read-ahead clear: %0d fills for %0d lines missed", fills, scattered.size()));
+      fail($sformatf("%s: %0d fills for %0d lines missed", what, fills, scattered.size()));
     end
-    note($sformatf("scattered reads, read-ahead clear: %0d fills for %0d lines missed", fills, scattered.size()));
+    note($sformatf("%s: %0d fills for %0d lines missed", what, fills, scattered.size()));
+  endtask
 
-    write_prefetch(PREFETCH_READ, "write-ahead clear");
-    check_bits("write-ahead clear", PREFETCH_READ);
-    check_slot0_hit("write-ahead clear", 1);
-
-    write_prefetch(64'd0, "both clear");
-    check_bits("both clear", 2'b00);
-
-    // only bits 1:0 of qword 0 count
-    write_prefetch(64'hFFFF_FFFF_FFFF_FFFF, "both set with the upper bits");
-    check_bits("both set with the upper bits", PREFETCH_READ | PREFETCH_WRITE);
-    write_prefetch(64'hFFFF_FFFF_FFFF_FFFC, "both clear with the upper bits");
-    check_bits("both clear with the upper bits", 2'b00);
+  // Only bits 1:0 of qword 0 count, as the last two values show
+  task automatic scenario_bits();
+    logic [63:0] values [6] = '{64'(PREFETCH_READ | PREFETCH_WRITE), 64'(PREFETCH_WRITE), 64'(PREFETCH_READ), 64'd0,
+                                64'hFFFF_FFFF_FFFF_FFFF, 64'hFFFF_FFFF_FFFF_FFFC};
+    string       names  [6] = '{"reset values", "read-ahead clear", "write-ahead clear", "both clear",
+                                "both set with the upper bits", "both clear with the upper bits"};
+    for (int step = 0; step < 6; step++) begin
+      if (step != 0) begin
+        write_prefetch(values[step], names[step]);
+      end
+      check_bits(names[step], values[step][1:0]);
+      if (step < 3) begin
+        check_slot0_hit(names[step], values[step][0]);
+      end
+      if (step == 1) begin
+        scattered_misses("scattered reads, read-ahead clear");
+      end
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -3527,8 +3540,9 @@ module karst_scr_tb;
   endtask
 
   task automatic scenario_change();
-    sweep_change(0);
-    sweep_change(1);
+    for (int write = 0; write < 2; write++) begin
+      sweep_change(write);
+    end
     write_prefetch(PREFETCH_READ | PREFETCH_WRITE, "sweeps done");
     change_streams();
     check_bits("after the streams", model.prefetch);
@@ -3578,35 +3592,41 @@ module karst_scr_tb;
   endtask
 
   task automatic scenario_order();
-    int dirty_line;
+    logic [63:0] controls [3] = '{64'd0, 64'd1, 64'd3};
+    string       names    [3] = '{"PREFETCH behind a held write", "PREFETCH behind a held write and a flush",
+                                  "PREFETCH behind a held write and a flush with invalidate"};
 
-    order_behind('0, "PREFETCH behind a held write");
-
-    // dirty lines for the flush to write back
-    for (int count = 0; count < 16; count++) begin
-      dirty_line = fresh_probe_line();
-      void'(write_of(8'(count % 4), tile_at(dirty_line, 9), random.tile_with(random.range(1, SPARSE_LIMIT))));
+    for (int step = 0; step < 3; step++) begin
+      // dirty lines for the flushes to write back
+      if (step == 1) begin
+        for (int count = 0; count < 16; count++) begin
+          void'(write_of(8'(count % 4), tile_at(fresh_probe_line(), 9), random.tile_with(random.range(1, SPARSE_LIMIT))));
+        end
+        settle("dirty lines");
+      end
+      order_behind(controls[step], names[step]);
     end
-    settle("dirty lines");
-    order_behind(64'd1, "PREFETCH behind a held write and a flush");
-    order_behind(64'd3, "PREFETCH behind a held write and a flush with invalidate");
 
     // Back to back with CONTROL and STATE_BASE, the last value holds. The
     // table moves after a flush with invalidate and no tile traffic.
-    issue(config_request(OFFSET_CONTROL, 64'd3));
-    issue(config_request(OFFSET_PREFETCH, 64'd0));
-    issue(config_request(OFFSET_CONTROL, 64'd1));
-    issue(config_request(OFFSET_PREFETCH, 64'(PREFETCH_READ)));
-    issue(config_request(OFFSET_BASE, 64'(MOVED_BASE)));
-    issue(config_request(OFFSET_PREFETCH, 64'(PREFETCH_WRITE)));
-    wait_quiet("configuration writes back to back");
-    if (model.state_base != MOVED_BASE) begin
-      fail("configuration writes back to back: STATE_BASE not moved");
+    for (int step = 0; step < 2; step++) begin
+      if (step == 0) begin
+        issue(config_request(OFFSET_CONTROL, 64'd3));
+        issue(config_request(OFFSET_PREFETCH, 64'd0));
+        issue(config_request(OFFSET_CONTROL, 64'd1));
+        issue(config_request(OFFSET_PREFETCH, 64'(PREFETCH_READ)));
+        issue(config_request(OFFSET_BASE, 64'(MOVED_BASE)));
+        issue(config_request(OFFSET_PREFETCH, 64'(PREFETCH_WRITE)));
+        wait_quiet("configuration writes back to back");
+        if (model.state_base != MOVED_BASE) begin
+          fail("configuration writes back to back: STATE_BASE not moved");
+        end
+      end else begin
+        flush(1, "flush before the base returns");
+        set_base('0);
+      end
+      check_bits(step == 0 ? "configuration writes back to back, moved base" : "base back at 0", PREFETCH_WRITE);
     end
-    check_bits("configuration writes back to back, moved base", PREFETCH_WRITE);
-    flush(1, "flush before the base returns");
-    set_base('0);
-    check_bits("base back at 0", PREFETCH_WRITE);
   endtask
 
   // --------------------------------------------------------------------------
@@ -3630,96 +3650,88 @@ module karst_scr_tb;
     return request;
   endfunction
 
+  // Bad bursts that would clear the bits, legal writes of zero to
+  // undefined offsets, then both kinds with values that would set them
   task automatic scenario_illegal();
     logic [11:0] undefined [8] = '{12'h008, 12'h088, 12'h108, 12'h140, 12'h180, 12'h200, 12'h900, 12'hF80};
-    int          index = port_writes.size();
+    string       names     [3] = '{"bad bursts to PREFETCH", "writes to undefined offsets",
+                                   "bad bursts and undefined offsets with the bits clear"};
 
-    // bits set: bad bursts that would clear them
-    for (int variant = 0; variant < 8; variant++) begin
-      issue(bad_config(OFFSET_PREFETCH, 64'd0, variant));
+    for (int phase = 0; phase < 3; phase++) begin
+      logic [63:0] value    = phase == 2 ? 64'd3 : 64'd0;
+      logic [1:0]  expected = phase == 2 ? 2'b00 : PREFETCH_READ | PREFETCH_WRITE;
+      int          index;
+      if (phase == 2) begin
+        write_prefetch(64'd0, "both clear");
+      end
+      index = port_writes.size();
+      if (phase != 1) begin
+        for (int variant = 0; variant < 8; variant++) begin
+          issue(bad_config(OFFSET_PREFETCH, value, variant));
+        end
+      end
+      if (phase != 0) begin
+        foreach (undefined[at]) begin
+          issue(config_request(undefined[at], value));
+        end
+      end else begin
+        void'(read_of(8'd7, WINDOW_BASE[33:7] + 27'(OFFSET_PREFETCH >> 7)));
+      end
+      wait_quiet(names[phase]);
+      for (int at = index; at < port_writes.size(); at++) begin
+        check_response(names[phase], at, RESP_SLVERR);
+      end
+      check_bits({"after ", names[phase]}, expected);
     end
-    void'(read_of(8'd7, WINDOW_BASE[33:7] + 27'(OFFSET_PREFETCH >> 7)));
-    wait_quiet("bad bursts to PREFETCH");
-    for (int at = index; at < port_writes.size(); at++) begin
-      check_response("bad burst to PREFETCH", at, RESP_SLVERR);
-    end
-    check_bits("after bad bursts to PREFETCH", PREFETCH_READ | PREFETCH_WRITE);
-
-    // legal writes of zero to undefined offsets
-    index = port_writes.size();
-    foreach (undefined[at]) begin
-      issue(config_request(undefined[at], 64'd0));
-    end
-    wait_quiet("undefined offsets");
-    for (int at = index; at < port_writes.size(); at++) begin
-      check_response($sformatf("write to offset %h", undefined[at - index]), at, RESP_SLVERR);
-    end
-    check_bits("after writes to undefined offsets", PREFETCH_READ | PREFETCH_WRITE);
-
-    // bits clear: bad bursts that would set them
-    write_prefetch(64'd0, "both clear");
-    index = port_writes.size();
-    for (int variant = 0; variant < 8; variant++) begin
-      issue(bad_config(OFFSET_PREFETCH, 64'd3, variant));
-    end
-    foreach (undefined[at]) begin
-      issue(config_request(undefined[at], 64'd3));
-    end
-    wait_quiet("bad bursts to PREFETCH, bits clear");
-    for (int at = index; at < port_writes.size(); at++) begin
-      check_response("bad burst or undefined offset, bits clear", at, RESP_SLVERR);
-    end
-    check_bits("after bad bursts with the bits clear", 2'b00);
   endtask
 
   // --------------------------------------------------------------------------
   // reset: core reset sets both bits, memory-side reset keeps them
   // --------------------------------------------------------------------------
 
-  // The PREFETCH write waits behind an older write whose data is held, and
-  // its own data is held as well, across a reset.
-  task automatic reset_during_write(bit core, logic [63:0] value, string what);
-    int          held  = fresh_probe_line();
-    int          index = port_writes.size();
-    axi_request  older = make_write(8'd5, address_of(tile_at(held, 9)), random.tile_with(random.range(1, SPARSE_LIMIT)));
-    axi_request  change = config_request(OFFSET_PREFETCH, value);
-    int unsigned older_gate  = hold_data(older);
-    int unsigned change_gate = hold_data(change);
 
-    issue(older);
-    issue(change);
-    wait_accepted(what, index + 2, 400);
-    cycles(20);
-    assert_resets(core, !core);
-    release_resets(core, !core);
-    release_data(older_gate);
-    release_data(change_gate);
-    wait_quiet(what);
-    if (!core) begin
-      check_response({what, ", PREFETCH write"}, index + 1, RESP_OKAY);
-    end
-  endtask
-
+  // An open PREFETCH write waits behind an older write whose data is held,
+  // and its own data is held as well, across the reset.
   task automatic scenario_reset();
-    write_prefetch(64'd0, "both clear");
-    assert_resets(0, 1);
-    release_resets(0, 1);
-    check_bits("memory-side reset", 2'b00);
+    bit          core  [5] = '{0, 1, 0, 1, 1};
+    bit          open  [5] = '{0, 0, 1, 1, 0};
+    bit          write [5] = '{1, 0, 0, 0, 1};
+    logic [1:0]  value [5] = '{2'b00, 2'b00, PREFETCH_WRITE, 2'b00, PREFETCH_READ};
+    logic [1:0]  kept  [5] = '{2'b00, 2'b11, PREFETCH_WRITE, 2'b11, 2'b11};
+    string       names [5] = '{"memory-side reset", "core reset", "PREFETCH write open at a memory-side reset",
+                               "PREFETCH write open at a core reset", "both resets"};
 
-    assert_resets(1, 0);
-    release_resets(1, 0);
-    check_bits("core reset", PREFETCH_READ | PREFETCH_WRITE);
-
-    reset_during_write(0, 64'(PREFETCH_WRITE), "PREFETCH write open at a memory-side reset");
-    check_bits("PREFETCH write open at a memory-side reset", PREFETCH_WRITE);
-
-    reset_during_write(1, 64'd0, "PREFETCH write open at a core reset");
-    check_bits("PREFETCH write open at a core reset", PREFETCH_READ | PREFETCH_WRITE);
-
-    write_prefetch(PREFETCH_READ, "write-ahead clear");
-    assert_resets(1, 1);
-    release_resets(1, 1);
-    check_bits("both resets", PREFETCH_READ | PREFETCH_WRITE);
+    for (int step = 0; step < 5; step++) begin
+      bit          mc    = !core[step] || step == 4;
+      int          index = port_writes.size();
+      int unsigned older_gate;
+      int unsigned change_gate;
+      if (write[step]) begin
+        write_prefetch(64'(value[step]), names[step]);
+      end
+      if (open[step]) begin
+        axi_request older  = make_write(8'd5, address_of(tile_at(fresh_probe_line(), 9)),
+                                        random.tile_with(random.range(1, SPARSE_LIMIT)));
+        axi_request change = config_request(OFFSET_PREFETCH, 64'(value[step]));
+        older_gate  = hold_data(older);
+        change_gate = hold_data(change);
+        issue(older);
+        issue(change);
+        wait_accepted(names[step], index + 2, 400);
+        cycles(20);
+      end
+      assert_resets(core[step], mc);
+      release_resets(core[step], mc);
+      if (open[step]) begin
+        release_data(older_gate);
+        release_data(change_gate);
+        wait_quiet(names[step]);
+        if (!core[step]) begin
+          check_response({names[step], ", PREFETCH write"}, index + 1, RESP_OKAY);
+        end
+      end
+      check_bits(names[step], kept[step]);
+    end
   endtask
 
   // The scenarios run in this order, each later one from both resets, and
@@ -3870,34 +3882,38 @@ module karst_scr_tb;
       if (index != 0) begin
         start_over();
       end
+      // Each test runs in a process of its own, which keeps the functions
+      // that Verilator writes for the initial block small enough to compile
+      // in minutes.
       test_name = names[index];
       case (names[index])
-        "smoke":        test_smoke();
-        "workload":     test_workload();
-        "write_rate":   test_write_rate();
-        "mixed":        test_mixed();
-        "latency":      test_latency();
-        "ordering":     test_ordering();
-        "backpressure": test_backpressure();
-        "errors":       test_errors();
-        "flush":        test_flush();
-        "reset_core":   test_reset_core();
-        "reset_mc":     test_reset_mc();
-        "reset_both":   test_reset_both();
-        "random":       test_random();
-        "config_order": test_config_order();
-        "lost_writes":  test_lost_writes();
-        "reset_fill":   test_reset_fill();
-        "armed_reads":  test_armed_reads();
-        "same_edge":    test_same_edge();
-        "neighbour_update": test_neighbour_update();
-        "victim_hint":  test_victim_hint();
-        "error_retire": test_error_retire();
-        "early_data":   test_early_data();
-        "mixed_stream": test_mixed_stream();
-        "quiet_writes": test_quiet_writes();
-        "random_read":  test_random_read();
-        "prefetch":     test_prefetch();
+        "smoke":        fork test_smoke(); join
+        "workload":     fork test_workload(); join
+        "write_rate":   fork test_write_rate(); join
+        "mixed":        fork test_mixed(); join
+        "latency":      fork test_latency(); join
+        "ordering":     fork test_ordering(); join
+        "backpressure": fork test_backpressure(); join
+        "errors":       fork test_errors(); join
+        "flush":        fork test_flush(); join
+        "reset_core":   fork test_reset_core(); join
+        "reset_mc":     fork test_reset_mc(); join
+        "reset_both":   fork test_reset_both(); join
+        "random":       fork test_random(); join
+        "config_order": fork test_config_order(); join
+        "lost_writes":  fork test_lost_writes(); join
+        "reset_fill":   fork test_reset_fill(); join
+        "armed_reads":  fork test_armed_reads(); join
+        "same_edge":    fork test_same_edge(); join
+        "neighbour_update": fork test_neighbour_update(); join
+        "victim_hint":  fork test_victim_hint(); join
+        "error_retire": fork test_error_retire(); join
+        "early_data":   fork test_early_data(); join
+        "mixed_stream": fork test_mixed_stream(); join
+        "quiet_writes": fork test_quiet_writes(); join
+        "random_read":  fork test_random_read(); join
+        "prefetch":     fork test_prefetch(); join
+        "random_writes": fork test_random_writes(); join
         default:        fail($sformatf("unknown test %s", names[index]));
       endcase
 
