@@ -101,5 +101,33 @@ prefetches (section 3).
 3. Read-ahead clear
 ===================
 
-Release 1.1 has no way to turn read prefetches off, so no figure is given
-here for a run without them.
+Release 1.2 adds the PREFETCH register (Karst-SCR interface, section 4).
+After the two parts of section 2 the run invalidates the cache, clears
+read-ahead (PREFETCH written with 2, so write-ahead stays set) and reads
+3,000 further scattered tiles and a further sequential stream of 16 lines in
+the same way. Both parts must take exactly one fill for each line read and no
+prefetch, and the run fails otherwise. The figures of section 2 are those of
+the same run at reset values, unchanged in release 1.2.
+
+The following table gives both settings, from commit 937ddb3 with the
+commands of section 1 and ``+watchdog_us=400``, which the run's entry in
+design.json adds. The bench check of the sign-off command gave the same
+figures in Verilator.
+
+===========================  ==========  ==========  ==========  ==========
+Figure                       random,     random,     sequential, sequential,
+                             set         clear       set         clear
+===========================  ==========  ==========  ==========  ==========
+read rate, B per core cycle  3.95        3.95        48.06       22.71
+fills per tile               1.502       1.000       0.037       0.031
+read beats per tile          2.502       2.000       1.037       1.031
+prefetch share of fill time  33.4%       0%          94.7%       0%
+===========================  ==========  ==========  ==========  ==========
+
+With read-ahead clear the random tiles took 3,000 fills for 3,000 lines. A
+third of the fills and a fifth of the read beats are saved, the prefetches
+no longer hold any miss register, and the rate stays at 3.95 B a cycle. This
+confirms that the rate of random reads is bound by the read queue and the
+fill round trip, and that the prefetches cost them only fills. A sequential
+stream with read-ahead clear waits for a demand fill at every line and falls
+to 22.71 B a cycle, so read-ahead must stay set for sequential traffic.

@@ -364,7 +364,10 @@ sparse write rate is at least 45 B per core cycle, the compressors' rate less
 about 6%, for a sequential stream whose lines are not cached.
 
 The bench's write_rate run keeps AW and W full and B ready. Its figures are
-given in the following table, from the simulation of the release 1.1 RTL.
+given in the following table, from the simulation of the release 1.1 RTL. The
+row with write-ahead clear comes from the random_writes test of release 1.2,
+which writes the same kind of stream in a run of its own, where the stream
+with write-ahead set gives 3.07.
 
 =================================================  =============
 Stream                                             B per cycle
@@ -372,6 +375,7 @@ Stream                                             B per cycle
 sequential, lines not cached                       47.92
 sequential, lines cached                           48.00
 random tiles, lines not cached                     2.96
+random tiles, lines not cached, write-ahead clear  3.21
 sequential writes beside a sequential read stream  43.23
 =================================================  =============
 
