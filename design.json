@@ -65,7 +65,7 @@
    "+test=smoke,flush,early_data,backpressure,victim_hint",
    "+test=workload",
    "+test=write_rate,mixed,mixed_stream",
-   "+test=latency",
+   "+test=latency,update_slots",
    "+test=random_read,random_writes +watchdog_us=400",
    "+test=ordering,armed_reads,same_edge,neighbour_update",
    "+test=errors,error_retire,config_order,quiet_writes",

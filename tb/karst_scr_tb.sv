@@ -1464,6 +1464,34 @@ module karst_scr_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // update_slots: both state bits of every slot in every way, through updates
+  // --------------------------------------------------------------------------
+
+  // Four lines of one set fill its four ways, and every tile of them is
+  // written dense, then sparse, then zero, and read back after each round.
+  task automatic test_update_slots();
+    localparam int FIRST_LINE = 8192 + 8'h33;
+    set_base('0);
+    for (int way = 0; way < 4; way++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        pool.push_back(tile_at(FIRST_LINE + 256 * way, slot));
+      end
+    end
+    for (int round = 0; round < 3; round++) begin
+      foreach (pool[index]) begin
+        tile_t data = round == 0 ? random.tile_with(random.range(SPARSE_LIMIT + 1, 64))
+                    : round == 1 ? random.tile_with(random.range(1, SPARSE_LIMIT)) : '0;
+        void'(write_of(8'(index % 8), pool[index], data));
+      end
+      wait_quiet($sformatf("update round %0d", round));
+      read_pool(8);
+      wait_quiet($sformatf("read-back of update round %0d", round));
+    end
+    flush(0, "update slots, flush");
+    check_memory("update slots");
+  endtask
+
+  // --------------------------------------------------------------------------
   // ordering: reads and write-backs of one tile, B order, commits under reads
   // --------------------------------------------------------------------------
 
@@ -3381,6 +3409,44 @@ module karst_scr_tb;
     note($sformatf("%s: %0d fills for %0d lines missed", what, fills, scattered.size()));
   endtask
 
+  // A hint of the line of the last completed hint sequence probes nothing.
+  // The line is evicted by reads of eight lines of its set outside the probe
+  // region, and the second write's data is held, so that only a probe could
+  // fetch the line.
+  task automatic same_line_hint(string what);
+    int          line  = fresh_probe_line();
+    int          first;
+    int unsigned gate;
+    axi_request  again;
+
+    void'(write_of(8'd3, tile_at(line, 9), random.tile_with(random.range(1, SPARSE_LIMIT))));
+    settle({what, ", first write"});
+    first = port_commands.size();
+    for (int other = 1; other <= 8; other++) begin
+      void'(read_of(8'd4, tile_at(line + 32768 + 256 * other, 9)));
+    end
+    settle({what, ", reads of the set"});
+    if (find_command(1, block_of_line(line), first) < 0) begin
+      fail($sformatf("%s: line %h not evicted by eight other lines of its set", what, line_of_tile(tile_at(line, 0))));
+    end
+
+    first = port_commands.size();
+    again = make_write(8'd3, address_of(tile_at(line, 12)), random.tile_with(random.range(1, SPARSE_LIMIT)));
+    gate  = hold_data(again);
+    issue(again);
+    cycles(300);
+    if (fills_of_block(first, block_of_line(line)) != 0) begin
+      fail($sformatf("%s: a hint of line %h, the line of the last completed hint, fetched it while its data was held",
+                     what, line_of_tile(tile_at(line, 0))));
+    end
+    release_data(gate);
+    settle({what, ", second write"});
+    if (fills_of_block(first, block_of_line(line)) != 1) begin
+      fail($sformatf("%s: line %h fetched %0d times for the update of the second write", what,
+                     line_of_tile(tile_at(line, 0)), fills_of_block(first, block_of_line(line))));
+    end
+  endtask
+
   // Only bits 1:0 of qword 0 count, as the last two values show
   task automatic scenario_bits();
     logic [63:0] values [6] = '{64'(PREFETCH_READ | PREFETCH_WRITE), 64'(PREFETCH_WRITE), 64'(PREFETCH_READ), 64'd0,
@@ -3394,6 +3460,9 @@ module karst_scr_tb;
       check_bits(names[step], values[step][1:0]);
       if (step < 3) begin
         check_slot0_hit(names[step], values[step][0]);
+      end
+      if (step == 0) begin
+        same_line_hint("reset values, same-line hint");
       end
       if (step == 1) begin
         scattered_misses("scattered reads, read-ahead clear");
@@ -3539,12 +3608,46 @@ module karst_scr_tb;
     check_memory("streams");
   endtask
 
+  // Scattered reads and writes behind a 250-ns controller keep every miss
+  // register busy, so that demand misses also find none free. PREFETCH is
+  // cleared and set again in the middle.
+  task automatic change_full();
+    logic [26:0] scattered [$];
+    logic [26:0] written   [$];
+    u_hbm.latency_ns = 250.0;
+    scattered_tiles(scattered, 160);
+    for (int index = scattered.size() - 1; index >= 0; index--) begin
+      if (scattered[index][26:20] == TILE_BASE[26:20]) begin
+        scattered.delete(index);
+      end
+    end
+    foreach (scattered[index]) begin
+      if (index % 3 == 2) begin
+        void'(write_of(8'(index % 8), scattered[index], random.any_tile()));
+        written.push_back(scattered[index]);
+      end else begin
+        preload(scattered[index], random.tile_with(random.range(1, SPARSE_LIMIT)));
+        void'(read_of(8'(16 + index % 8), scattered[index]));
+      end
+      if (index == 50 || index == 100) begin
+        issue(config_request(OFFSET_PREFETCH, index == 50 ? 64'd0 : 64'd3));
+      end
+    end
+    wait_quiet("full miss registers", 100000);
+    read_list(written, 8);
+    wait_quiet("full miss registers, read-back", 100000);
+    u_hbm.latency_ns = 40.0;
+    flush(0, "full miss registers, flush");
+    check_memory("full miss registers");
+  endtask
+
   task automatic scenario_change();
     for (int write = 0; write < 2; write++) begin
       sweep_change(write);
     end
     write_prefetch(PREFETCH_READ | PREFETCH_WRITE, "sweeps done");
     change_streams();
+    change_full();
     check_bits("after the streams", model.prefetch);
   endtask
 
@@ -3914,6 +4017,7 @@ module karst_scr_tb;
         "random_read":  fork test_random_read(); join
         "prefetch":     fork test_prefetch(); join
         "random_writes": fork test_random_writes(); join
+        "update_slots": fork test_update_slots(); join
         default:        fail($sformatf("unknown test %s", names[index]));
       endcase
 
