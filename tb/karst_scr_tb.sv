@@ -3915,6 +3915,15 @@ module karst_scr_tb;
   // clear, and later its contents equal the macros' words, so only the cycle
   // of merge reads moves. The simulator gave 47.31 B a cycle for the sequential write
   // stream (47.92 without the mutant), above the 45 of the specification.
+  //
+  // The prefetch draw leaves two mutants of stage_entry, which give the
+  // waiting-fill flag of a missed lookup to another read-queue entry (bit 0
+  // stuck at 0, or bit 1 stuck at 1). An entry whose flag is clear is looked
+  // up again after every installation, so the entry that loses the flag only
+  // takes extra lookups. The entry that gains it waits for its own line, and
+  // hangs only if it missed with no free miss register. The change scenario
+  // keeps every miss register busy behind a 250-ns controller, and neither
+  // mutant failed it, nor runs at 600 ns with more writes.
 
   // A run can name several tests, separated by commas. Each later test
   // starts from both resets, a new model and the settings of a fresh run.
