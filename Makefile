@@ -6,6 +6,10 @@ BUILD    ?= build
 ENGINES  ?= 3
 THREADS  ?= 6
 RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The layout that the metal change starts from is built from release 1.1's
+# RTL: the files in base/ stand in for those of the same name.
+BASE_RTL := $(foreach file,$(RTL),$(if $(wildcard base/$(notdir $(file))),base/$(notdir $(file)),$(file)))
+FINAL    := $(BUILD)/metal
 SETTINGS := flow/settings.tcl
 STAGE_SETTINGS = $(SETTINGS) $(addprefix flow/settings/,platform.tcl $(1))
 SDC      := constraints/func.sdc
@@ -15,6 +19,8 @@ KLAYOUT  ?= klayout
 # The included files may add targets, so the default goal is named here.
 .DEFAULT_GOAL := all
 
+# The metal stages come first: the other includes name their folders.
+include scripts/metal.mk
 include tools/tools.mk
 include tools/equivalence.mk
 include tools/checks.mk
@@ -28,13 +34,13 @@ include scripts/paths.mk
 .PHONY: check-floorplan check-floorplan-bad ci-flow print-ci-def clean-layout FORCE
 .PHONY: ci signoff check-flow-reports check-flow-reports-bad sim equivalence tools-present
 
-all: eco picture gds check-floorplan
+all: metal picture gds check-floorplan
 
 # The flow that CI runs, and the database that its early sign-off reads
-ci-flow: eco
+ci-flow: metal
 
 print-ci-def:
-	@echo $(BUILD)/eco/karst_scr.def
+	@echo $(FINAL)/karst_scr.def
 
 # =============================================================================
 # Stage records
@@ -69,12 +75,12 @@ LAYOUT_COMMON  = flow/load.tcl $(SDC) tools/tools.mk $(wildcard $(LAYOUT_HOOKS)/
 synth: $(BUILD)/synth/done
 
 $(BUILD)/synth/inputs: FORCE
-	$(call record_inputs,$(RTL) $(SYNTH_SCRIPT) $(call STAGE_SETTINGS,synthesis.tcl) $(SDC) tools/tools.mk)
+	$(call record_inputs,$(BASE_RTL) $(SYNTH_SCRIPT) $(call STAGE_SETTINGS,synthesis.tcl) $(SDC) tools/tools.mk)
 
 $(BUILD)/synth/done: $(BUILD)/synth/inputs
 	@echo "synthesis: ENGINES=$(ENGINES)"
 	@rm -rf $@ $(BUILD)/synth/stages
-	FLOW_THREADS=$(THREADS) $(SYNTH) $(SETTINGS) $(SDC) $(BUILD)/synth $(ENGINES) $(RTL) > $(BUILD)/synth/synth.log 2>&1 \
+	FLOW_THREADS=$(THREADS) $(SYNTH) $(SETTINGS) $(SDC) $(BUILD)/synth $(ENGINES) $(BASE_RTL) > $(BUILD)/synth/synth.log 2>&1 \
 	  || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	@grep -E "^(cells|registers|area)" $(BUILD)/synth/results.rpt
 	@cd $(BUILD)/synth && sha256sum karst_scr.v > done
@@ -185,13 +191,16 @@ $(BUILD)/eco/done: $(BUILD)/eco/inputs
 # Picture
 # =============================================================================
 
-picture: $(BUILD)/place_detail/karst_scr.png $(BUILD)/eco/karst_scr.png
+picture: $(BUILD)/place_detail/karst_scr.png $(BUILD)/eco/karst_scr.png $(FINAL)/karst_scr.png
 
 # The drawing needs about 4 pixels a micron to show the cells. Where
 # ImageMagick is installed the pin markers are drawn on it; without it the
 # picture has no pins.
+# The metal stage's picture marks the spares that it used.
+$(FINAL)/karst_scr.png: PICTURE_USED = $(METAL_MAP)/spares_used.txt
+
 $(BUILD)/%/karst_scr.png: $(BUILD)/%/done flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_SETTINGS=$(SETTINGS) PICTURE_DEF=$(BUILD)/$*/karst_scr.def \
+	QT_QPA_PLATFORM=offscreen FLOW_SETTINGS=$(SETTINGS) PICTURE_DEF=$(BUILD)/$*/karst_scr.def PICTURE_USED=$(PICTURE_USED) \
 	  PICTURE_PNG=$(BUILD)/$*/karst_scr_full.png $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
 	  > $(BUILD)/$*/picture.log 2>&1 || (tail -20 $(BUILD)/$*/picture.log; exit 1)
 	@if convert -version 2>/dev/null | grep -q ImageMagick; then \
@@ -206,13 +215,13 @@ $(BUILD)/%/karst_scr.png: $(BUILD)/%/done flow/picture.tcl
 # GDS
 # =============================================================================
 
-gds: $(BUILD)/eco/karst_scr.gds
+gds: $(FINAL)/karst_scr.gds
 
 # The kit has no layout of the fake macros, which stay as their abstracts.
-$(BUILD)/eco/karst_scr.gds: $(BUILD)/eco/done flow/merge_gds.py
-	cd $(BUILD)/eco && $(KLAYOUT) -zz -rd views_file=views.txt -rd def_file=karst_scr.def \
+$(BUILD)/%/karst_scr.gds: $(BUILD)/%/done flow/merge_gds.py
+	cd $(BUILD)/$* && $(KLAYOUT) -zz -rd views_file=views.txt -rd def_file=karst_scr.def \
 	  -rd gds_file=karst_scr.gds -r $(CURDIR)/flow/merge_gds.py > gds.log 2>&1 || (tail -20 gds.log; exit 1)
-	@tail -1 $(BUILD)/eco/gds.log
+	@tail -1 $(BUILD)/$*/gds.log
 
 # =============================================================================
 # Floorplan and scan check
@@ -250,15 +259,15 @@ check-floorplan-bad: $(BUILD)/place_detail/done
 # Landing bars on the flow's reports
 # =============================================================================
 
-check-flow-reports: $(BUILD)/eco/done
-	python3 scripts/check_flow_reports.py --stage $(BUILD)/eco --prefix route --pending signoff/pending
+check-flow-reports: $(FINAL)/done
+	python3 scripts/check_flow_reports.py --stage $(FINAL) --prefix route --pending signoff/pending
 
 # A copy of the reports with negative slack and a supply pin off the grid,
 # and no pending list, must fail.
-check-flow-reports-bad: $(BUILD)/eco/done
+check-flow-reports-bad: $(FINAL)/done
 	@rm -rf $(BUILD)/check_flow_bad && mkdir -p $(BUILD)/check_flow_bad
 	sed -e 's/^\(setup WNS  *\).*/\1    -500.0 ps/' -e 's/^\(open supply pins  *\).*/\1         3/' \
-	  $(BUILD)/eco/summary.rpt > $(BUILD)/check_flow_bad/summary.rpt
+	  $(FINAL)/summary.rpt > $(BUILD)/check_flow_bad/summary.rpt
 	@: > $(BUILD)/check_flow_bad/pending
 	@if python3 scripts/check_flow_reports.py --stage $(BUILD)/check_flow_bad --prefix route \
 	  --pending $(BUILD)/check_flow_bad/pending > $(BUILD)/check_flow_bad/check.log 2>&1; then \
@@ -286,6 +295,7 @@ signoff:
 
 clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan_insert $(BUILD)/place $(BUILD)/spare \
-	  $(BUILD)/scan_stitch $(BUILD)/place_detail $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/check_bad
+	  $(BUILD)/scan_stitch $(BUILD)/place_detail $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/check_bad \
+	  $(BUILD)/synth_new $(BUILD)/metal_patch $(BUILD)/metal
 
 FORCE:

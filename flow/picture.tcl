@@ -107,8 +107,34 @@ dict for {group box} $spare_boxes {
 puts $draw "stroke-width 0"
 puts $draw "stroke none"
 
+# Spare cells that a metal change wired in, where PICTURE_USED lists them,
+# each as a marker of 10 pixels
+set used_colour #ffffff
+set used_count 0
+if {[info exists ::env(PICTURE_USED)] && $::env(PICTURE_USED) ne ""} {
+  set used_file [open $::env(PICTURE_USED)]
+  set used_names [read $used_file]
+  close $used_file
+  puts $draw "fill '$used_colour'"
+  puts $draw "stroke '#000000'"
+  puts $draw "stroke-width 2"
+  foreach name $used_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "used spare $name is not in the layout"
+    }
+    set box [$inst getBBox]
+    set x [expr {(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x0) * $scale}]
+    set y [expr {$height - (([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y0) * $scale}]
+    puts $draw [format "rectangle %.1f,%.1f %.1f,%.1f" [expr {$x - 5}] [expr {$y - 5}] [expr {$x + 5}] [expr {$y + 5}]]
+    incr used_count
+  }
+  puts $draw "stroke-width 0"
+  puts $draw "stroke none"
+}
+
 # a legend of the colours, in the south-east corner
-set legend_rows [expr {[llength $pin_groups] / 3 + ([dict size $spare_boxes] > 0)}]
+set legend_rows [expr {[llength $pin_groups] / 3 + ([dict size $spare_boxes] > 0) + ($used_count > 0)}]
 set legend_x [expr {$width - 230}]
 set legend_y [expr {$height - 44 - 22 * ($legend_rows - 1)}]
 puts $draw "fill '#000000c0'"
@@ -124,5 +150,11 @@ if {[dict size $spare_boxes]} {
   puts $draw "fill '$spare_colour'"
   puts $draw [format "rectangle %d,%d %d,%d" $legend_x [expr {$legend_y - 12}] [expr {$legend_x + 12}] $legend_y]
   puts $draw [format "text %d,%d '%d spare groups'" [expr {$legend_x + 20}] $legend_y [dict size $spare_boxes]]
+  incr legend_y 22
+}
+if {$used_count > 0} {
+  puts $draw "fill '$used_colour'"
+  puts $draw [format "rectangle %d,%d %d,%d" $legend_x [expr {$legend_y - 12}] [expr {$legend_x + 12}] $legend_y]
+  puts $draw [format "text %d,%d '%d spares used'" [expr {$legend_x + 20}] $legend_y $used_count]
 }
 close $draw

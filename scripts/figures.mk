@@ -4,7 +4,7 @@
 
 .PHONY: check-figures check-figures-bad
 
-STAGE           ?= $(BUILD)/eco
+STAGE           ?= $(FINAL)
 FLOORPLAN_STAGE ?= $(BUILD)/floorplan
 SKEW_SCHEDULE   ?= constraints/skew_schedule.csv
 SHIFT_SDC       ?= constraints/shift.sdc

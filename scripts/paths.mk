@@ -5,7 +5,7 @@
 .PHONY: path-report path-report-bad
 
 PATHS_DIR      ?= $(BUILD)/paths
-PATHS_DEF      ?= $(BUILD)/eco/karst_scr.def
+PATHS_DEF      ?= $(FINAL)/karst_scr.def
 
 # The flow's extraction of the final layout, or with PATHS_SIGNOFF set to a
 # sign-off output folder, the parasitics that sign-off extracted for each
@@ -15,7 +15,7 @@ ifneq ($(PATHS_SIGNOFF),)
 PATHS_SPEF_SS  ?= $(PATHS_SIGNOFF)/parasitics/SS.spef
 PATHS_SPEF_FF  ?= $(PATHS_SIGNOFF)/parasitics/FF.spef
 endif
-PATHS_SPEF     ?= $(BUILD)/eco/karst_scr.spef
+PATHS_SPEF     ?= $(FINAL)/karst_scr.spef
 PATHS_SPEF_SS  ?= $(PATHS_SPEF)
 PATHS_SPEF_FF  ?= $(PATHS_SPEF)
 PATHS_CLASSES  ?= scripts/path_class_list.tcl
@@ -42,7 +42,7 @@ path-report: $(PATHS_DIR)/summary.rst
 	@cat $<
 
 # The sessions run again when the layout, the parasitics or the scripts change.
-$(PATHS_DIR)/inputs: $(BUILD)/eco/done FORCE
+$(PATHS_DIR)/inputs: $(FINAL)/done FORCE
 	$(call record_inputs,$(PATHS_DEF) $(PATHS_SPEF_SS) $(PATHS_SPEF_FF) $(PATHS_SCRIPTS))
 
 # One session for each mode and corner, with that corner's libraries alone.
@@ -63,7 +63,7 @@ $(PATHS_DIR)/summary.rst: $(PATHS_SESSIONS) scripts/path_summary.tcl
 # (from the engines into the reset synchronizer) must each fail.
 PATHS_PLANTED := 'path_class planted "Planted" {"engines to reset" {-from {cells g_engine*.u_engine.*} -to {cells u_core_reset_sync.*}}}'
 
-path-report-bad: $(BUILD)/eco/done
+path-report-bad: $(FINAL)/done
 	@rm -rf $(PATHS_BAD) && mkdir -p $(PATHS_BAD)
 	sed 's/u_meta\.u_tag\.u_macro /u_meta.u_tags.u_macro /' $(PATHS_CLASSES) > $(PATHS_BAD)/unmatched.tcl
 	@cmp -s $(PATHS_CLASSES) $(PATHS_BAD)/unmatched.tcl && { echo "no pattern was changed"; exit 1; } || true

@@ -49,7 +49,7 @@ step check_views make THREADS="${threads}" check-views
 
 # Every check of the sign-off command, both modes; SIGNOFF_RELEASE=1 makes it
 # the release run, at which nothing may be open
-step signoff signoff run signoff/karst_scr.toml -j "${jobs}" --out "${out}" \
+step signoff signoff run "${SIGNOFF_CONFIG:-signoff/karst_scr_metal.toml}" -j "${jobs}" --out "${out}" \
   ${SIGNOFF_RECORD:+--record} ${SIGNOFF_RELEASE:+--release}
 grep -E "^(PASS|FAIL|OPEN|N/A|ERROR)|^SIGNOFF" "build/signoff_checks/signoff.log" || true
 

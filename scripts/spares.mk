@@ -4,11 +4,12 @@
 
 .PHONY: spare-list check-spares check-spares-bad
 
-SPARE_STAGE  ?= $(BUILD)/eco
+SPARE_STAGE  ?= $(FINAL)
 SPARE_LIST   := $(SPARE_STAGE)/spare_cells.csv
 SPARE_CHAINS ?= $(BUILD)/scan_stitch/chains.txt
 SPARE_BAD    := $(BUILD)/check_spares_bad
-SPARE_TOOL   := python3 scripts/spare_cells.py --settings $(SETTINGS)
+SPARE_USED   ?= $(METAL_MAP)/spares_used.txt
+SPARE_TOOL   := python3 scripts/spare_cells.py --settings $(SETTINGS) --used $(SPARE_USED)
 
 # =============================================================================
 # List
@@ -18,9 +19,9 @@ SPARE_TOOL   := python3 scripts/spare_cells.py --settings $(SETTINGS)
 # stage's target writes it too, and the views carry a copy.
 spare-list: $(SPARE_LIST)
 
-eco: $(SPARE_LIST)
+metal: $(SPARE_LIST)
 
-$(SPARE_LIST): $(SPARE_STAGE)/done scripts/spare_cells.py flow/settings/spare.tcl
+$(SPARE_LIST): $(SPARE_STAGE)/done scripts/spare_cells.py flow/settings/spare.tcl $(SPARE_USED)
 	$(SPARE_TOOL) list --def $(SPARE_STAGE)/karst_scr.def --out $@
 
 views: $(VIEWS)/karst_scr_spare_cells.csv

@@ -5,7 +5,7 @@
 .PHONY: views views-commit check-views check-views-bad
 
 VIEWS          := $(BUILD)/views
-VIEWS_STAGE    := $(BUILD)/eco
+VIEWS_STAGE    := $(FINAL)
 VIEWS_SAVED    := views
 VIEWS_SCHEDULE := constraints/skew_schedule.csv
 VIEWS_COMMON   := flow/load.tcl $(SETTINGS) flow/settings/platform.tcl flow/settings/views.tcl tools/tools.mk

@@ -17,5 +17,5 @@ foreach lib [concat $slow_cell_libs $macro_libs] {
 read_verilog build/synth/karst_scr.v
 link_design karst_scr
 
-file mkdir build/eco
-write_def build/eco/karst_scr.def
+file mkdir build/metal
+write_def build/metal/karst_scr.def
