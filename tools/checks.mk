@@ -12,9 +12,9 @@ CHECK_THREADS ?= 4
 # =============================================================================
 
 KIT_CELLS    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SCAN_NETLIST ?= $(BUILD)/eco/karst_scr.v
+SCAN_NETLIST ?= $(FINAL)/karst_scr.v
 SCAN_CHAINS  ?= $(BUILD)/scan_stitch/chains.txt
-SCAN_DEPENDS ?= $(BUILD)/eco/done
+SCAN_DEPENDS ?= $(FINAL)/done
 
 # The project models the clock gate, so the kit's model is left out. The
 # spare flip-flops (spare_*) are in no chain: their inputs are tied low, so

@@ -68,24 +68,26 @@ tools-present:
 
 EQUIVALENCE_BUDGET  ?= 1200
 EQUIVALENCE_THREADS ?= 4
-EQUIVALENCE_LAYOUT  ?= eco
+EQUIVALENCE_LAYOUT  ?= metal
+EQUIVALENCE_NETLIST ?= $(FINAL)/karst_scr_registers.v
 
 .PHONY: equivalence-layout equivalence-bad
 
-# The synthesized netlist against the RTL, guided by the synthesis stages
-equivalence: $(BUILD)/synth/done
-	EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) bash tools/equivalence.sh $(BUILD)/synth/karst_scr.v $(BUILD)/synth/stages \
+# The synthesized netlist of the RTL against it, guided by the synthesis stages
+equivalence: $(NEW_SYNTH)/done
+	EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) bash tools/equivalence.sh $(NEW_SYNTH)/karst_scr.v $(NEW_SYNTH)/stages \
 	  $(BUILD)/equivalence $(ENGINES) $(EQUIVALENCE_THREADS)
 
-# The routed netlist, with its scan outputs left out and scan_en held low
-equivalence-layout: $(BUILD)/$(EQUIVALENCE_LAYOUT)/done
-	EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) bash tools/equivalence.sh $(BUILD)/$(EQUIVALENCE_LAYOUT)/karst_scr.v $(BUILD)/synth/stages \
+# The routed netlist, with its scan outputs left out and scan_en held low, and
+# the used spare flops under their registers' names
+equivalence-layout: $(EQUIVALENCE_NETLIST)
+	EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) bash tools/equivalence.sh $(EQUIVALENCE_NETLIST) $(NEW_SYNTH)/stages \
 	  $(BUILD)/equivalence_$(EQUIVALENCE_LAYOUT) $(ENGINES) $(EQUIVALENCE_THREADS) scan_out_core scan_out_mc
 
 # A copy of the synthesized netlist whose driver of axi_rdata[5] is turned
 # from an inverter into a buffer (or back) must not prove equal. Only exit 1
 # counts as caught; an undecided run fails this target too.
-equivalence-bad: $(BUILD)/synth/done
+equivalence-bad: $(NEW_SYNTH)/done
 	@mkdir -p $(BUILD)/equivalence_bad
 	python3 -c 'import re, sys; \
 	text = open(sys.argv[1]).read(); \
@@ -93,9 +95,9 @@ equivalence-bad: $(BUILD)/synth/done
 	swap = lambda m: m.group(1) + {"INV": "BUF", "BUF": "INV"}[m.group(2)] + m.group(3) + m.group(4); \
 	text, count = re.subn(pattern, swap, text); \
 	sys.exit("no inverter or buffer drives axi_rdata[5]") if count != 1 else open(sys.argv[2], "w").write(text)' \
-	  $(BUILD)/synth/karst_scr.v $(BUILD)/equivalence_bad/karst_scr.v
+	  $(NEW_SYNTH)/karst_scr.v $(BUILD)/equivalence_bad/karst_scr.v
 	@status=0; EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) bash tools/equivalence.sh $(BUILD)/equivalence_bad/karst_scr.v \
-	  $(BUILD)/synth/stages $(BUILD)/equivalence_bad/run $(ENGINES) $(EQUIVALENCE_THREADS) || status=$$?; \
+	  $(NEW_SYNTH)/stages $(BUILD)/equivalence_bad/run $(ENGINES) $(EQUIVALENCE_THREADS) || status=$$?; \
 	if [ $$status -eq 1 ]; then \
 	  echo "equivalence check failed on the changed driver of axi_rdata[5], as it must"; \
 	else \
