@@ -50,7 +50,7 @@ A fill is a demand fill when a read of its line was accepted before the
 fill's command, and every other fill is a prefetch. In the random part the
 run also requires exactly one demand fill for each line read.
 
-The figures of section 2 come from commit b22043c with
+The figures of section 2 come from commit 9e41350 with
 
 .. code-block:: sh
 
@@ -109,7 +109,7 @@ the same way. Both parts must take exactly one fill for each line read and no
 prefetch, and the run fails otherwise. The figures of section 2 are those of
 the same run at reset values, unchanged in release 1.2.
 
-The following table gives both settings, from commit 937ddb3 with the
+The following table gives both settings, from commit c4231da with the
 commands of section 1 and ``+watchdog_us=400``, which the run's entry in
 design.json adds. The bench check of the sign-off command gave the same
 figures in Verilator.
