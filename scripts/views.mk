@@ -116,9 +116,21 @@ $(VIEWS)/karst_scr_skew.csv: $(VIEWS)/parts/skew_ss.csv $(VIEWS)/parts/skew_ff.c
 # =============================================================================
 
 # Sign-off builds the views again and holds these copies equal to them.
-views-commit: $(addprefix $(VIEWS)/karst_scr, .lef _ss.lib _ff.lib)
+views-commit: $(addprefix $(VIEWS)/karst_scr, .lef _ss.lib _ff.lib _patch.txt _spares.txt)
 	@mkdir -p $(VIEWS_SAVED)
 	cp $^ $(VIEWS_SAVED)/
+
+# The metal change: its patch and the spare cells that carry it, generated
+# by scripts/eco_patch.py and scripts/eco_map.py
+views: $(VIEWS)/karst_scr_patch.txt $(VIEWS)/karst_scr_spares.txt
+
+$(VIEWS)/karst_scr_patch.txt: $(METAL_PATCH)/done
+	@mkdir -p $(@D)
+	cp $(METAL_PATCH)/patch.txt $@
+
+$(VIEWS)/karst_scr_spares.txt: $(METAL_MAP)/done
+	@mkdir -p $(@D)
+	cp $(METAL_MAP)/spares.txt $@
 
 # =============================================================================
 # Models against the flat layout
