@@ -6,10 +6,12 @@ include  = "signoff/karst_scr.limits.toml"
 design   = "design.json"
 patience = 3
 
+# Release 1.2: the release 1.1 layout with the prefetch control added in
+# metal, and the synthesized netlist of the RTL that it is proved against
 [files]
-synth = "build/synth/karst_scr.v"
-def   = "build/eco/karst_scr.def"
-gds   = "build/eco/karst_scr.gds"
+synth = "build/synth_new/karst_scr.v"
+def   = "build/metal/karst_scr.def"
+gds   = "build/metal/karst_scr.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -145,6 +147,15 @@ built     = "build/views/karst_scr.lef"
 committed = "views/karst_scr_*.lib"
 built     = "build/views/karst_scr_*.lib"
 
+# The patch of the metal change and its spare cells, as generated
+[[rebuilt]]
+committed = "views/karst_scr_patch.txt"
+built     = "build/views/karst_scr_patch.txt"
+
+[[rebuilt]]
+committed = "views/karst_scr_spares.txt"
+built     = "build/views/karst_scr_spares.txt"
+
 # ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
@@ -167,3 +178,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/hint_slot0_replaced.patch"
 fails = "bench:run/test=write_rate,mixed,mixed_stream"
+
+# The metal change with one input of a used spare on a wrong net
+[[fault]]
+name  = "spare_input_on_wrong_net"
+build = "test ! -L build && make -j1 THREADS=4 metal METAL_FAULT=read_ahead_data"
+needs = ["build/eco/karst_scr.odb", "build/eco/karst_scr.def", "build/eco/karst_scr.v", "build/eco/karst_scr.spef",
+         "build/synth_new/karst_scr.v", "build/metal_patch/pin_slack.txt"]
+fails = "equiv"
