@@ -114,15 +114,15 @@ commands of section 1 and ``+watchdog_us=400``, which the run's entry in
 design.json adds. The bench check of the sign-off command gave the same
 figures in Verilator.
 
-===========================  ==========  ==========  ==========  ==========
-Figure                       random,     random,     sequential, sequential,
-                             set         clear       set         clear
-===========================  ==========  ==========  ==========  ==========
-read rate, B per core cycle  3.95        3.95        48.06       22.71
-fills per tile               1.502       1.000       0.037       0.031
-read beats per tile          2.502       2.000       1.037       1.031
-prefetch share of fill time  33.4%       0%          94.7%       0%
-===========================  ==========  ==========  ==========  ==========
+===========================  ===========  ===========  ===========  ===========
+Figure                       random,      random,      sequential,  sequential,
+                             set          clear        set          clear
+===========================  ===========  ===========  ===========  ===========
+read rate, B per core cycle  3.95         3.95         48.06        22.71
+fills per tile               1.502        1.000        0.037        0.031
+read beats per tile          2.502        2.000        1.037        1.031
+prefetch share of fill time  33.4%        0%           94.7%        0%
+===========================  ===========  ===========  ===========  ===========
 
 With read-ahead clear the random tiles took 3,000 fills for 3,000 lines. A
 third of the fills and a fifth of the read beats are saved, the prefetches
