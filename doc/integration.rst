@@ -55,6 +55,10 @@ Run    Commit        Source of its figures
                      release bars from a clean checkout, which rebuilt
                      run 09's layout unchanged (SIGNOFF PASS, 31 checks
                      passed, nothing pending)
+11     see record    release 1.2 change in metal on the rebuilt
+                     release 1.1 layout: flow figures, own checks and
+                     the sign-off checks that its record names; the
+                     whole sign-off of the change is open
 =====  ============  ==================================================
 
 A few figures of run 09 come from its path report, outside the flow's
@@ -305,14 +309,34 @@ VSS    11.4 mV                1.63%                  9.6 mV
 
 Release 1.0 (run 07) dropped 11.0 mV on VDD and 11.4 mV on VSS.
 
-At the SS supply of 0.63 V, 3% would be 18.9 mV. The drop at SS has not been
-analysed.
+Sign-off's own setting ``[power] corner`` moves the analysis to another
+corner. The side configurations of the SS and the FF corner run the power and
+drop checks there, on the release 1.1 layout rebuilt by commit fc3d44c (DEF
+checksum 2346694304), with the 3% limit of each corner's supply. The
+following table gives their figures beside those of TT.
+
+======  =======  ================  ================  ==========  ==========================
+Corner  Supply   Drop on VDD       Drop on VSS       Power       Run
+======  =======  ================  ================  ==========  ==========================
+TT      0.70 V   11.0 mV, 1.57%    11.4 mV, 1.63%    178.5 mW    run 09, whole sign-off
+SS      0.63 V   12.2 mV, 1.94%    12.6 mV, 2.01%    171.9 mW    ``--only power,ir``, SS
+FF      0.77 V   12.6 mV, 1.64%    12.0 mV, 1.55%    190.8 mW    ``--only power,ir``, FF
+======  =======  ================  ================  ==========  ==========================
+
+The drop is largest as a share at SS, where the supply is lowest, and leaves
+the chip 6.3 mV of VSS's 18.9 mV. At SS the worst VDD drop is at a read
+register file of the memory-side port and the worst VSS drop at a write
+register file. At FF both lie at macro clock buffers. The metal change of
+release 1.2 adds 17 active spare cells to some 129,600, so its drop is taken
+to be that of release 1.1; its own sign-off analyses TT again.
 
 5.3 Power
 ---------
 
 The block drew 178.5 mW at TT in the workload in run 09's sign-off, against
-177.0 mW in release 1.0 (run 07). The analysis adds the powers of the
+177.0 mW in release 1.0 (run 07). At SS it drew 171.9 mW and at FF 190.8 mW,
+on the same workload (section 5.2), of which the macros' share is 136.2 mW
+at both corners. The analysis adds the powers of the
 following table to the macros' Liberty power, 27.2 mW in all.
 
 =================  =====  ============  ==========
@@ -560,7 +584,7 @@ Stream                                                 B per core cycle
 sequential writes, lines not cached                    47.92
 sequential writes, lines cached                        48.00
 writes to random tiles, lines not cached               2.96
-sequential writes beside a sequential read stream      43.23
+sequential writes beside a sequential read stream      43.51
 =====================================================  ================
 
 Writes at random addresses need a fill of their own line for almost every
@@ -648,7 +672,10 @@ File                            Content
                                 state (section 10)
 ==============================  ===================================================
 
-The views of release 1.1 are those of run 09. They were built from the
+The views of the release 1.2 change are those of run 11, built from its
+metal layout. Its abstract is byte-identical to release 1.1's, since no pin,
+cell or layer above M7 moved, and the Liberty models are built anew. The
+views of release 1.1 are those of run 09. They were built from the
 layout of run 09, and its sign-off proves the committed abstract and models
 equal to the ones that it builds. The views of release 1.0 are those of run
 08 (commit 8e3aeb2). The abstract of release 1.0 does not fit release 1.1,
@@ -764,13 +791,56 @@ A fix that is to keep the base layers uses spare cells as follows.
 4. Delete the wires of the changed nets and route them again, as the ECO
    stage does (``global_route -start_incremental``, ``-end_incremental`` and
    ``detailed_route``), with the fill left in place.
-5. Name the cells taken in ``spare_used`` (``flow/settings/spare.tcl``). The
-   list then marks them used, and the spare check and the equivalence script
-   hold only the free ones to their ties.
+5. Name the cells taken in a list of the fix's own (release 1.2:
+   ``build/metal_map/spares_used.txt``, which the mapping script writes),
+   not in ``spare_used``, which the base layout reads. The spare list then
+   marks them used, and the spare check holds only the free ones to their
+   ties.
 6. The sign-off command's ``frozen`` check with ``keep = ["base_layers"]``
    against the released database proves that only metal and vias changed.
    The fix changes the function, so the RTL takes the same change and the
    equivalence checks compare with it.
+
+10.4 Release 1.2 change
+-----------------------
+
+Release 1.2 adds the PREFETCH register (Karst-SCR interface, section 4) to
+the release 1.1 layout in metal alone. The start is the release 1.1 layout
+as this checkout rebuilds it from ``base/``, whose DEF must carry release
+1.1's checksum, 2346694304. The patch compares the netlist of the new RTL
+with the start's netlist cone by cone. It adds the two registers, joins
+read-ahead into one pin of the prefetch trigger and write-ahead into two
+pins of the hint's probe count, and gates the SLVERR flag of the
+configuration sequencer with the registers' load enable. The following
+table gives the spare cells that carry it in run 11.
+
+===========  =====  =================================================
+Cell         Count  Use
+===========  =====  =================================================
+SDFHx1       2      the read-ahead and write-ahead registers
+INVx2        3      the registers' own outputs, one offset bit
+NAND2x1      3      offset decode, write-ahead data with reset
+NOR2x1       2      offset decode
+AO21x1       5      load enable, read-ahead data, two joins
+OA21x2       2      the two AND joins
+===========  =====  =================================================
+
+The 17 cells lie in 8 groups west of the centre, beside the metadata
+cache, each within 25.1 um of the place that its nets ask for. Each
+register's flip-flop takes its clock from the nearest leaf of the clk_core
+tree (``clknet_leaf_151_clk_core`` and ``clknet_leaf_145_clk_core``). Its
+scan multiplexer serves as the load enable: SE carries the register's
+enable, SI the value to load (the written bit, or 1 at a core reset) and D
+its own state through an inverter. The two flip-flops are therefore left
+out of the scan chains, which keep their lengths. Scan neither loads nor
+observes the two bits, and a core reset must follow a scan test
+(Karst-SCR interface, section 2.1).
+
+No cell is added, removed, moved or resized, and 44 nets are routed again
+on M2 to M7 with the fill in place. M8, M9 and every layer below M1 stay as
+they are. The pins do not move, so the abstract of release 1.1 still
+serves the chip. The timing models are built again from the changed
+layout (section 9).
 
 11. Open items
 ==============
@@ -788,7 +858,8 @@ pin positions                              placed anew in release 1.1, so the ch
                                            to the abstract of release 1.1 (section 2.2)
 macro timing views                         typical only, so every figure that rests on a macro
                                            is an estimate (section 6.3)
-static drop at SS                          not analysed, since sign-off analyses it at TT
+release 1.2                                the metal change is laid out and checked (section
+                                           10.4); its whole sign-off and release run are open
 macro layouts                              empty cells in the GDS, to be filled by the chip
                                            (section 9)
 =========================================  ====================================================

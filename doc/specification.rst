@@ -376,8 +376,13 @@ sequential, lines not cached                       47.92
 sequential, lines cached                           48.00
 random tiles, lines not cached                     2.96
 random tiles, lines not cached, write-ahead clear  3.21
-sequential writes beside a sequential read stream  43.23
+sequential writes beside a sequential read stream  43.51
 =================================================  =============
+
+The stream beside a read stream gave 43.23 B a cycle when the table was
+first filled in, before the bench's mixed_stream scenario gained its fill
+checks. With the current bench it gives 43.51 on the release 1.1 RTL and on
+the release 1.2 RTL alike, in Verilator.
 
 A stream at random addresses needs a fill for almost every tile, and updates
 are applied in order, so each waits for its own line. The probes of its

@@ -126,3 +126,14 @@ use ideal clocks and no wires.
      - 0 (router); 0 judged in the kit deck
      - 20,872
      - `r10 <r10_release.rst>`_
+   * - 11
+     - see record
+     - release 1.2 change in metal on the rebuilt release 1.1 layout:
+       own checks and the sign-off checks of its record
+     - +15.7 (flow)
+     - 0
+     - +10.4 (flow)
+     - none
+     - 0 (router)
+     - 20,872
+     - `r11 <r11_metal.rst>`_

@@ -1,0 +1,177 @@
+.. ----------------------------------------------------------------------------
+.. r11_metal.rst : release 1.2 change in metal on the release 1.1 layout
+.. ----------------------------------------------------------------------------
+
+=========================================
+Run 11: release 1.2 metal change
+=========================================
+
+Run 11 adds the PREFETCH register (Karst-SCR interface, section 4) to the
+release 1.1 layout in metal alone. ``make -j1 THREADS=8 all views`` rebuilt
+release 1.1's layout from the committed sources, patched it on its spare
+cells and routed the touched nets again, once from an empty ``build/`` in a
+worktree of the change and once in the main checkout at commit d119923,
+which rebuilt every stage. Both gave the same patch and the same final DEF
+(SHA-256 5bee3ce9...). The project's own checks and the sign-off checks of
+section 5 ran on that layout; the whole sign-off with ``--record`` is the
+next step.
+
+.. image:: img/r11_metal.png
+   :width: 480
+
+The picture is the routed layout of the change. The 17 spare cells that it
+uses are marked white, in 8 of the 98 spare groups (green) beside the
+metadata cache.
+
+1. Start
+========
+
+The stages from synthesis to the ECO stage build release 1.1's layout from
+the committed sources, with ``base/scr_meta_cache.sv`` (release 1.1's,
+byte-identical) standing in for the new metadata cache. Their synthesis
+netlist equals release 1.1's byte for byte, and ``make metal-start`` found
+the DEF checksum 2346694304 of run 10 at 8 threads in both builds, before
+anything was patched.
+
+2. Patch
+========
+
+``scripts/eco_patch.py`` simulates the start's netlist and the netlist of
+the new RTL (93,767 cells, synthesized with the same settings) on the same
+16,384 random words at every register, port and macro output, words drawn
+by bus so that decoders of one value see it. It compares the next state of
+every register, the enable of every clock gate, every macro input and every
+output. 96 of 34,713 compare points differ, and two registers are new
+(``u_meta.read_ahead`` and ``u_meta.write_ahead``). The patch that it wrote
+is given in the following table (``views/karst_scr_patch.txt``).
+
+=====================================  ================================================
+Part                                   Content
+=====================================  ================================================
+read-ahead into the prefetch trigger   AND at ``_115238_/C``
+write-ahead into the probe count       OR with its complement at ``_145893_/A2``, AND at
+                                       ``_145549_/C2``
+SLVERR flag of the sequencer           OR with the registers' load enable at
+                                       ``_131761_/A``
+load enable of both registers          the new netlist's cone, cut at 9 nets of the
+                                       start, with its latest input (606.8 ps) in the
+                                       last gate: 7 gates
+data of each register                  one gate each, the written bit or 1 at reset
+each register                          a scan flop with its enable on SE and its data
+                                       on SI, and an inverter from QN to D
+=====================================  ================================================
+
+The joins were found by forcing each candidate pin with the new register's
+value and keeping the pin whose change fixes the most compare points, ranked
+by its slack. The SLVERR flag could not be fixed by a gate under any net of
+the start, since no net decodes offset 0x100. It is fixed by the load
+enable that the patch builds. The script then simulates the patched start
+against the new netlist and found 0 of 34,713 compare points different. A
+copy with one OR join turned into an AND (``--plant``) failed that check at
+``u_meta.probe_left[0]``, as it must.
+
+3. Spare cells
+==============
+
+``scripts/eco_map.py`` placed each patch cell at the mean of the drivers and
+loads that it joins, took the nearest free spare of a kind that carries it,
+and for each input the nearest copy of its net (through buffers and
+inverter pairs) that has 60 ps of slack and is no register's own output.
+The spare flip-flops take their clocks from the nearest ungated clk_core
+leaves, ``clknet_leaf_151_clk_core`` and ``clknet_leaf_145_clk_core``.
+
+========  =====  ==============================================================
+Kind      Count  Spare cells
+========  =====  ==============================================================
+SDFHx1    2      ``spare_g31_sdfhx1_1`` (read-ahead), ``spare_g32_sdfhx1_0``
+                 (write-ahead)
+INVx2     3      ``spare_g13_invx2_0``, ``spare_g32_invx2_0``,
+                 ``spare_g50_invx2_0``
+NAND2x1   3      ``spare_g31_nand2x1_1``, ``spare_g50_nand2x1_0`` and ``_1``
+NOR2x1    2      ``spare_g50_nor2x1_0`` and ``_1``
+AO21x1    5      ``spare_g04``, ``g31``, ``g50``, ``g51`` and ``g65_ao21x1_0``
+OA21x2    2      ``spare_g04_oa21x2_0``, ``spare_g05_oa21x2_0``
+========  =====  ==============================================================
+
+4. Metal stage
+==============
+
+``flow/metal.tcl`` reads the start's database, rewires the spare cells and
+the four joined pins, deletes the wires of the touched nets and routes them
+again (``global_route -start_incremental`` to ``-end_incremental``, then
+``detailed_route`` on M2 to M7 with the fill in place). It ran in 33 s. Its
+report against the start:
+
+.. code-block:: text
+
+   cells added                           0
+   cells removed                         0
+   cells resized                         0
+   cells moved                           0
+   spare cells edited                   21
+   nets rerouted                        44
+   router violations                     0
+   antenna violations                    0
+   setup WNS, slow                    15.7 ps
+   hold WNS, fast                     10.4 ps
+
+The 21 edited cells are the 17 spares and the 4 cells whose pins were
+joined. The first layout of the change read +7.7 ps at SS. Its worst path
+ran from the core reset synchronizer to ``axi_bvalid``, because the patch
+had loaded the synchronizer's own output, a weak register output already
+slewing at 108 ps, with three more pins 20 um away. The mapping now takes
+the copy of a net that has slack to spare and is no register's output, and
+the worst setup came back to +15.7 ps against release 1.1's +16.2 ps.
+
+=====================================  ==============  ==============
+Figure (flow, extracted)               Release 1.1     Run 11
+=====================================  ==============  ==============
+setup WNS at SS                        +16.2 ps        +15.7 ps
+hold WNS at FF                         +10.4 ps        +10.4 ps
+setup WNS at FF                        +168.3 ps       +168.3 ps
+cells, taps included                   129,631         129,631
+spare cells used                       0               17
+=====================================  ==============  ==============
+
+5. Checks
+=========
+
+The following table gives the checks that ran on the layout of run 11.
+
+====================================  ==============================================
+Check                                 Result
+====================================  ==============================================
+start checksum (``metal-start``)      2346694304, release 1.1's
+own equivalence, final netlist        paired job EQUIVALENT, RTL job EQUIVALENT;
+(``make equivalence-layout``)         194 free spare flops unpaired, the two used
+                                      ones paired under their registers' names
+spare cells (``make check-spares``)   passed: 17 used, 3,486 free inputs on their
+                                      ties, 1,453 free outputs open, no spare on
+                                      a chain
+floorplan and scan check              passed, 10 chains, 196 spare flops outside
+sign-off placement, structure,        PASS
+crossings
+sign-off equiv (against the new       PASS, 6 of 6 items
+synthesis), rtl (against the RTL)     PASS, 6 of 6 items
+sign-off frozen                       see below
+====================================  ==============================================
+
+The frozen check first ran with ``layers`` naming M1 to M7 and V1 to V6,
+which the check reads as layers to hold. It failed on each and so listed the
+layers that the change touched: M1 (43 nets), M2 (45), M3 (44), M4 (39), M5
+(24), M6 (14), M7 (8), V1 (43), V2 (42), V3 (39), V4 (23) and V5 (14), with
+V6 beside them. With ``layers`` naming M8, M9, V7 and V8 and ``clock_tree``
+kept as well, it failed only at clock_tree on the two spare flip-flops,
+which moved from their tie to a clock leaf; those two are now its only
+exception. Its figures were cells_added, cells_removed, cells_resized and
+cells_moved 0 and nets_rerouted 47: the 44 touched nets and three neighbours
+that the router moved.
+
+6. Not run
+==========
+
+The whole sign-off of the change with ``--record`` (among its checks the
+bench, the mutants, gate-level simulation of the final netlist with the
+PREFETCH runs, timing, power and drop at TT, the decks, the views' rebuilt
+check and the planted fault of a spare input on a wrong net), the power and
+drop side runs at SS and FF on the change, and the release run.
