@@ -149,11 +149,34 @@ spare cells (``make check-spares``)   passed: 17 used, 3,486 free inputs on thei
                                       ties, 1,453 free outputs open, no spare on
                                       a chain
 floorplan and scan check              passed, 10 chains, 196 spare flops outside
-sign-off placement, structure,        PASS
-crossings
-sign-off equiv (against the new       PASS, 6 of 6 items
-synthesis), rtl (against the RTL)     PASS, 6 of 6 items
-sign-off frozen                       see below
+layout figures (``check-figures``)    passed: SLVT 8.3%, hold buffers 5.84%,
+                                      clk_core insertion 311.0 ps and skew 38.8
+                                      ps (28,733 sinks), clk_mc 147.3 and 47.5
+                                      ps, macro offsets as in release 1.1,
+                                      ``scan_en`` setup +5,986.1 ps at SS
+scan shift (``check-scan-shift``)     SCAN SHIFT PASS, 10 chains at their lengths
+own equivalence, synthesized netlist  passed; the three planted netlist faults
+of the RTL, and its -bad targets      NOT-EQUIVALENT, as they must be
+timing models (``check-views``)       passed, within 1% or 2 ps at every port
+                                      sampled
+abstract                              byte-identical to release 1.1's
+====================================  ==============================================
+
+The own checks above ran in the main checkout at 3 threads beside the
+sign-off run of section 6, with ``make check-floorplan check-spares
+check-spares-bad check-flow-reports check-flow-reports-bad check-figures
+check-scan-shift check-scan-shift-bad check-reset-x equivalence
+equivalence-layout equivalence-bad equivalence-bad-nand equivalence-bad-scan
+check-views``, every one passed. The sign-off checks below ran on the
+layout of the worktree build, which is the same layout.
+
+====================================  ==============================================
+Sign-off check, on its own            Result
+====================================  ==============================================
+placement, structure, crossings       PASS
+equiv (against the new synthesis)     PASS, 6 of 6 items
+rtl (against the RTL)                 PASS, 6 of 6 items
+frozen                                see below
 ====================================  ==============================================
 
 The frozen check first ran with ``layers`` naming M1 to M7 and V1 to V6,
@@ -167,11 +190,24 @@ exception. Its figures were cells_added, cells_removed, cells_resized and
 cells_moved 0 and nets_rerouted 47: the 44 touched nets and three neighbours
 that the router moved.
 
-6. Not run
+6. Power and drop at SS and FF
+==============================
+
+The side configurations ran ``--only power,ir`` on the change at one job
+each. Both passed with the drops of the release 1.1 layout.
+
+======  ================  ================  ==========
+Corner  Drop on VDD       Drop on VSS       Power
+======  ================  ================  ==========
+SS      12.2 mV, 1.94%    12.6 mV, 2.01%    171.8 mW
+FF      12.6 mV, 1.64%    12.0 mV, 1.55%    190.8 mW
+======  ================  ================  ==========
+
+7. Not run
 ==========
 
 The whole sign-off of the change with ``--record`` (among its checks the
 bench, the mutants, gate-level simulation of the final netlist with the
 PREFETCH runs, timing, power and drop at TT, the decks, the views' rebuilt
-check and the planted fault of a spare input on a wrong net), the power and
-drop side runs at SS and FF on the change, and the release run.
+check and the planted fault of a spare input on a wrong net), and the
+release run.
