@@ -13,8 +13,8 @@ cells and routed the touched nets again, once from an empty ``build/`` in a
 worktree of the change and once in the main checkout at commit d119923,
 which rebuilt every stage. Both gave the same patch and the same final DEF
 (SHA-256 5bee3ce9...). The project's own checks and the sign-off checks of
-section 5 ran on that layout; the whole sign-off with ``--record`` is the
-next step.
+section 5 ran on that layout, and a whole sign-off with ``--record`` was
+started on it (section 7) but had not ended when this record was written.
 
 .. image:: img/r11_metal.png
    :width: 480
@@ -203,11 +203,62 @@ SS      12.2 mV, 1.94%    12.6 mV, 2.01%    171.8 mW
 FF      12.6 mV, 1.64%    12.0 mV, 1.55%    190.8 mW
 ======  ================  ================  ==========
 
-7. Not run
+7. Whole sign-off
+=================
+
+``signoff run signoff/karst_scr_metal.toml -j 4 --out build/signoff/full
+--record`` started at 12:04 at commit d90b1e7, on the main checkout's build
+of the change. When this record was written, three hours later, it had
+passed the 21 checks of the following table and was still running the
+timing audits of both modes at SS. Slack, clocks, electrical, corners,
+parasitics, sdc, constrained, exceptions, levels, goals, faults (the planted
+spare input on a wrong net among them) and record had not reported, so the
+run gave no verdict and recorded no figures, and ``runs/signoff.csv`` still
+holds release 1.1's.
+
+==========  ======================  =========================================
+Check       Result                  Figures
+==========  ======================  =========================================
+lock        PASS, 1 of 1
+rebuilt     PASS, 5 of 5            LEF, both models, patch and spare list
+                                    equal the committed views
+placement   PASS, 4 of 4
+size        PASS, 2 of 2
+grid        PASS, 7 of 7
+structure   PASS, 7 of 7
+design      PASS, 14 of 14
+frozen      PASS, 12 of 12          cells added, removed, resized and moved
+                                    0, nets rerouted 47
+lvs         PASS, 7 of 7
+crossings   PASS, 9 of 9
+coverage    PASS, 3 of 3
+equiv       PASS, 6 of 6            against the new synthesis
+macros      PASS, 15 of 15
+power       PASS, 4 of 4            179 mW at TT (drop analysis's total)
+bench       PASS, 16 of 16          the twelve runs, the prefetch run among
+                                    them
+ir          PASS, 2 of 2            11.0 mV (1.57%) on VDD, 11.4 mV (1.63%)
+                                    on VSS, at TT
+rtl         PASS, 6 of 6            against the RTL
+routing     PASS, 6 of 6
+gatesim     PASS, 24 of 24          the bench on the synthesized and the
+                                    final netlist from random starts and all
+                                    ones, the prefetch run among them
+drc         PASS, 3 of 3
+mutants     PASS, 2 of 2            main draw over every module
+==========  ======================  =========================================
+
+The run's timing reports (``timing/MODE/CORNER``, the worst paths of each
+group) had been written. Their least slack is +17.5 ps of setup at SS
+(axi_bready to u_resp.b_skid_valid_q, the path of release 1.1) and
++10.3 ps of hold at FF in the func mode, and +187.2 ps and +10.6 ps in the
+shift mode, against +17.4 ps and +10.5 ps in release 1.1's sign-off. The
+slack check had not judged them.
+
+8. Not run
 ==========
 
-The whole sign-off of the change with ``--record`` (among its checks the
-bench, the mutants, gate-level simulation of the final netlist with the
-PREFETCH runs, timing, power and drop at TT, the decks, the views' rebuilt
-check and the planted fault of a spare input on a wrong net), and the
-release run.
+The end of the whole sign-off (section 7): its slack, timing, faults and
+record checks, and with them the catch of the planted fault of a spare
+input on a wrong net. The release run with the release bars, and the
+landing check on a fresh clone.
