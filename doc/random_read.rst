@@ -50,16 +50,10 @@ A fill is a demand fill when a read of its line was accepted before the
 fill's command, and every other fill is a prefetch. In the random part the
 run also requires exactly one demand fill for each line read.
 
-The figures of section 2 come from commit 9e41350 with
-
-.. code-block:: sh
-
-   make sim
-   poppy sim -f build/sim/files.f --top karst_scr_tb --timescale 1ns/1ps \
-     --threads 1 +test=random_read +period_ns=0.714
-
-and the bench check of the sign-off command gave the same figures in
-Verilator. Seeds 2 and 3 moved the fills per tile by at most 0.002.
+The figures of section 2 come from commit 9e41350, from the run's entry of
+``make sim`` (the simulator in four states, ``+test=random_read`` at a
+period of 0.714 ns), and the bench check of the sign-off command gave the
+same figures in Verilator. Seeds 2 and 3 moved the fills per tile by at most 0.002.
 
 2. Release 1.1 results
 ======================
@@ -110,7 +104,7 @@ prefetch, and the run fails otherwise. The figures of section 2 are those of
 the same run at reset values, unchanged in release 1.2.
 
 The following table gives both settings, from commit c4231da with the
-commands of section 1 and ``+watchdog_us=400``, which the run's entry in
+run of section 1 and ``+watchdog_us=400``, which the run's entry in
 design.json adds. The bench check of the sign-off command gave the same
 figures in Verilator.
 
