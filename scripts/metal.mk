@@ -80,6 +80,10 @@ $(METAL_MAP)/done: $(METAL_MAP)/inputs
 	  $(if $(METAL_FAULT),--fault $(METAL_FAULT))
 	@cd $(METAL_MAP) && sha256sum edits.tcl spares.json > done
 
+# The list of used spares is written with the edits.
+$(METAL_MAP)/spares_used.txt $(METAL_MAP)/spares.json $(METAL_MAP)/spares.txt: $(METAL_MAP)/done
+	@test -f $@
+
 # =============================================================================
 # Metal stage
 # =============================================================================
