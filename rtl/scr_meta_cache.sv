@@ -537,7 +537,11 @@ module scr_meta_cache (
       hint_pending <= 1'b0;
       hint_active  <= 1'b0;
       hint_seen    <= 1'b0;
+      hint_slot0   <= 1'b0;
     end else begin
+      if (hint_valid) begin
+        hint_slot0 <= hint_tile[4:0] == 5'd0 || (hint_slot0 && hint_line == hint_tile[26:5]);
+      end
       if (hint_valid || hint_cut) begin
         hint_pending <= 1'b1;
       end else if (hint_trigger || !hint_new) begin
@@ -554,11 +558,13 @@ module scr_meta_cache (
     end
   end
 
-  // A later hint of the same line keeps the first one's slot-0 request
+  // A later hint of the same line keeps the first one's slot-0 request.
+  // hint_slot0 reads its own value, so it is reset. hint_line is read only
+  // behind hint_slot0, hint_pending and hint_seen, which are clear until
+  // the first hint.
   always_ff @(posedge clk) begin
     if (hint_valid) begin
-      hint_line  <= hint_tile[26:5];
-      hint_slot0 <= hint_tile[4:0] == 5'd0 || (hint_slot0 && hint_line == hint_tile[26:5]);
+      hint_line <= hint_tile[26:5];
     end
     if (hint_trigger) begin
       hint_run_line <= hint_line;
