@@ -15,6 +15,11 @@ module reset_x_tb;
   localparam int  RECOVERY_CYCLES = 64;
   localparam int  WATCH_CYCLES    = 200;
   localparam int  OUTPUTS         = 15;
+  localparam int  TRAFFIC_CYCLES  = 3000;
+  localparam int  RETURN_EDGES    = 24;
+
+  // Traffic tiles start at 1 GB, clear of the state table at base 0
+  localparam logic [26:0] TILE_BASE = 27'h080_0000;
 
   // =========================================================================
   // Block and its ports
@@ -179,6 +184,204 @@ module reset_x_tb;
   endtask
 
   // =========================================================================
+  // Controller
+  // =========================================================================
+
+  // Commands and write data are always taken. Every read beat returns zero
+  // data a fixed number of edges after its command, in command order, and a
+  // memory-side reset drops the pending returns.
+  int unsigned mc_edge;
+  int unsigned return_due [$];
+  bit          return_last [$];
+  logic [33:6] watch_block;
+  int          watch_reads;
+
+  always @(posedge clk_mc or negedge rst_mc_n) begin
+    if (!rst_mc_n) begin
+      return_due.delete();
+      return_last.delete();
+      mc_rdata_valid <= 1'b0;
+      mc_rdata_data  <= 'x;
+      mc_rdata_last  <= 1'b0;
+    end else begin
+      mc_edge++;
+      if (mc_rdata_valid && mc_rdata_ready) begin
+        void'(return_due.pop_front());
+        void'(return_last.pop_front());
+      end
+      if (mc_cmd_valid === 1'b1 && mc_cmd_ready && mc_cmd_write === 1'b0) begin
+        if (mc_cmd_addr === watch_block) begin
+          watch_reads++;
+        end
+        for (int beat = 0; beat < mc_cmd_beats; beat++) begin
+          return_due.push_back(mc_edge + RETURN_EDGES);
+          return_last.push_back(beat == mc_cmd_beats - 1);
+        end
+      end
+      if (return_due.size() != 0 && return_due[0] <= mc_edge) begin
+        mc_rdata_valid <= 1'b1;
+        mc_rdata_data  <= '0;
+        mc_rdata_last  <= return_last[0];
+      end else begin
+        mc_rdata_valid <= 1'b0;
+        mc_rdata_data  <= 'x;
+        mc_rdata_last  <= 1'b0;
+      end
+    end
+  end
+
+  // =========================================================================
+  // Traffic after the power-up reset
+  // =========================================================================
+
+  int reads_issued;
+  int reads_answered;
+  int writes_issued;
+  int writes_answered;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && axi_rvalid === 1'b1 && axi_rready && axi_rlast === 1'b1) begin
+      reads_answered++;
+    end
+    if (rst_core_n && axi_bvalid === 1'b1 && axi_bready) begin
+      writes_answered++;
+    end
+  end
+
+  // Payload is unknown whenever valid is low
+  task automatic read_tile(logic [7:0] id, logic [26:0] tile);
+    @(posedge clk_core);
+    #0.1;
+    axi_arvalid = 1'b1;
+    axi_arid    = id;
+    axi_araddr  = {tile, 7'd0};
+    axi_arlen   = 8'd1;
+    axi_arsize  = 3'd6;
+    axi_arburst = 2'b01;
+    do @(posedge clk_core); while (axi_arready !== 1'b1);
+    #0.1;
+    axi_arvalid = 1'b0;
+    {axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst} = 'x;
+    reads_issued++;
+  endtask
+
+  task automatic write_tile(logic [7:0] id, logic [26:0] tile, logic [1023:0] data);
+    @(posedge clk_core);
+    #0.1;
+    axi_awvalid = 1'b1;
+    axi_awid    = id;
+    axi_awaddr  = {tile, 7'd0};
+    axi_awlen   = 8'd1;
+    axi_awsize  = 3'd6;
+    axi_awburst = 2'b01;
+    do @(posedge clk_core); while (axi_awready !== 1'b1);
+    #0.1;
+    axi_awvalid = 1'b0;
+    {axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst} = 'x;
+    writes_issued++;
+
+    for (int beat = 0; beat < 2; beat++) begin
+      axi_wvalid = 1'b1;
+      axi_wdata  = data[512 * beat +: 512];
+      axi_wstrb  = '1;
+      axi_wlast  = beat == 1;
+      do @(posedge clk_core); while (axi_wready !== 1'b1);
+      #0.1;
+    end
+    axi_wvalid = 1'b0;
+    {axi_wdata, axi_wstrb, axi_wlast} = 'x;
+  endtask
+
+  // Zero, sparse (count values) or dense (64 values) tile
+  function automatic logic [1023:0] tile_data(int count);
+    logic [1023:0] data = '0;
+    for (int value = 0; value < count; value++) begin
+      data[16 * value +: 16] = 16'h3F80 + 16'(value);
+    end
+    return data;
+  endfunction
+
+  function automatic logic [26:0] tile_at(int line, int slot);
+    return TILE_BASE + 27'(line * 32 + slot);
+  endfunction
+
+  // block of the state table at base 0 that holds a line
+  function automatic logic [33:6] line_block(int line);
+    logic [26:0] tile = tile_at(line, 0);
+    return {9'd0, tile[26:8]};
+  endfunction
+
+  task automatic wait_answers(string what);
+    int waited = 0;
+    while ((reads_answered < reads_issued || writes_answered < writes_issued) && waited < TRAFFIC_CYCLES) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (reads_answered == reads_issued && writes_answered == writes_issued) begin
+      $display("  %s: %0d reads and %0d writes answered  pass", what, reads_answered, writes_answered);
+    end else begin
+      failures++;
+      $display("  %s: %0d of %0d reads and %0d of %0d writes answered after %0d clk_core cycles  FAIL", what,
+               reads_answered, reads_issued, writes_answered, writes_issued, TRAFFIC_CYCLES);
+    end
+  endtask
+
+  // The first write hint is of slot 9, so a slot-0 flag of the hint without
+  // a reset keeps its unknown start value. Its port-visible effect in four
+  // states is that the next hint sequence never starts: the slot-0 write to
+  // line 40 that follows must fetch that line and the three after it, which
+  // share its block of the state table. Reads and writes of the same and
+  // other lines follow.
+  task automatic traffic();
+    reads_issued    = 0;
+    reads_answered  = 0;
+    writes_issued   = 0;
+    writes_answered = 0;
+    $display("traffic after both resets, first write hint at slot 9");
+
+    write_tile(8'd1, tile_at(5, 9), tile_data(12));
+    wait_answers("write of slot 9");
+    repeat (100) @(posedge clk_core);
+    watch_block = line_block(40);
+    watch_reads = 0;
+    write_tile(8'd2, tile_at(40, 0), tile_data(64));
+    wait_answers("write of slot 0");
+    repeat (200) @(posedge clk_core);
+    if (watch_reads == 4) begin
+      $display("  write-ahead of the slot-0 hint: %0d fills of the block of lines 40 to 43, expected 4  pass", watch_reads);
+    end else begin
+      failures++;
+      $display("  write-ahead of the slot-0 hint: %0d fills of the block of lines 40 to 43, expected 4  FAIL", watch_reads);
+    end
+    watch_block = 'x;
+
+    fork
+      begin
+        write_tile(8'd1, tile_at(5, 4), tile_data(0));
+        write_tile(8'd3, tile_at(5, 0), tile_data(3));
+        repeat (30) @(posedge clk_core);
+        write_tile(8'd1, tile_at(77, 17), tile_data(64));
+        write_tile(8'd2, tile_at(77, 18), tile_data(20));
+        repeat (60) @(posedge clk_core);
+        write_tile(8'd2, tile_at(41, 0), tile_data(1));
+      end
+      begin
+        read_tile(8'd4, tile_at(5, 3));
+        read_tile(8'd5, tile_at(12, 0));
+        repeat (20) @(posedge clk_core);
+        read_tile(8'd4, tile_at(5, 9));
+        read_tile(8'd6, tile_at(40, 0));
+        read_tile(8'd5, tile_at(200, 7));
+        repeat (50) @(posedge clk_core);
+        read_tile(8'd6, tile_at(77, 17));
+        read_tile(8'd4, tile_at(13, 1));
+      end
+    join
+    wait_answers("reads and writes");
+    repeat (WATCH_CYCLES) @(posedge clk_core);
+  endtask
+
+  // =========================================================================
   // One reset of a domain
   // =========================================================================
 
@@ -286,7 +489,7 @@ module reset_x_tb;
   // =========================================================================
 
   initial begin
-    #5000.0;
+    #12000.0;
     $fatal(1, "RESET X FAIL: the run did not end");
   end
 
@@ -330,6 +533,7 @@ module reset_x_tb;
     print_known(0);
     print_known(1);
     check_recovery();
+    traffic();
 
     $display("core reset alone");
     @(posedge clk_core);
