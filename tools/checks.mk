@@ -78,7 +78,7 @@ $(SIM_TOOL) sim -f $(1)/files.f --top reset_x_tb --timescale 1ns/1ps --threads $
   -G ENGINES=$(ENGINES) > $(1)/sim.log 2>&1 && grep -q "^RESET X PASS" $(1)/sim.log
 endef
 
-RESET_RESULTS = grep -E "^(both|core|memory)|known after|ready|FAIL|RESET X" $(1)/sim.log
+RESET_RESULTS = grep -E "^(both|core|memory|traffic)|known after|ready|answered|write-ahead|FAIL|RESET X" $(1)/sim.log
 
 check-reset-x:
 	@rm -rf $(CHECKS)/reset_x && mkdir -p $(CHECKS)/reset_x
@@ -86,8 +86,14 @@ check-reset-x:
 	  $(call RESET_RESULTS,$(CHECKS)/reset_x); exit $$status
 
 # A copy of the response builder whose RRESP register has lost its reset
-# must fail.
-RESET_BAD_RTL = $(subst rtl/scr_resp.sv,$(CHECKS)/reset_x_bad/scr_resp.sv,$(RTL))
+# must fail, and so must a copy of the metadata cache whose write hint's
+# slot-0 flag has lost its reset. The flag then keeps its unknown start value
+# through the first hint, which is of slot 9. No control output becomes
+# unknown in the simulator, because every register behind the flag loads
+# under an if: the unknown probe count stops the next hint sequence instead,
+# and the write-ahead of the slot-0 hint after it is missing.
+RESET_BAD_RTL  = $(subst rtl/scr_resp.sv,$(CHECKS)/reset_x_bad/scr_resp.sv,$(RTL))
+RESET_BAD_HINT = $(subst rtl/scr_meta_cache.sv,$(CHECKS)/reset_x_bad_hint/scr_meta_cache.sv,$(RTL))
 
 check-reset-x-bad:
 	@rm -rf $(CHECKS)/reset_x_bad && mkdir -p $(CHECKS)/reset_x_bad
@@ -102,4 +108,17 @@ check-reset-x-bad:
 	else \
 	  tail -20 $(CHECKS)/reset_x_bad/sim.log; \
 	  echo "reset check failed without naming axi_rresp"; exit 1; \
+	fi
+	@rm -rf $(CHECKS)/reset_x_bad_hint && mkdir -p $(CHECKS)/reset_x_bad_hint
+	sed '/^ *hint_slot0 *<= 1'"'"'b0;$$/d' rtl/scr_meta_cache.sv > $(CHECKS)/reset_x_bad_hint/scr_meta_cache.sv
+	@test $$(diff rtl/scr_meta_cache.sv $(CHECKS)/reset_x_bad_hint/scr_meta_cache.sv | grep -c '^<') -eq 1
+	@if $(call reset_x_sim,$(CHECKS)/reset_x_bad_hint,$(RESET_BAD_HINT)); then \
+	  $(call RESET_RESULTS,$(CHECKS)/reset_x_bad_hint); \
+	  echo "reset check passed a hint slot-0 flag without reset"; exit 1; \
+	elif grep -q "write-ahead .*FAIL" $(CHECKS)/reset_x_bad_hint/sim.log; then \
+	  grep -E "FAIL" $(CHECKS)/reset_x_bad_hint/sim.log; \
+	  echo "reset check failed on the hint slot-0 flag without reset, as it must"; \
+	else \
+	  tail -20 $(CHECKS)/reset_x_bad_hint/sim.log; \
+	  echo "reset check failed without naming the missing write-ahead"; exit 1; \
 	fi
