@@ -231,17 +231,13 @@ module karst_scr_tb;
 
   bit core_started = 0;
   bit mc_started   = 0;
-  bit core_settled = 0;
-  bit mc_settled   = 0;
 
   always @(negedge rst_core_n) begin
     core_started = 1;
-    core_settled = 0;
   end
 
   always @(negedge rst_mc_n) begin
     mc_started = 1;
-    mc_settled = 0;
   end
 
   // handshake outputs gated with the reset (asynchronous part)
@@ -311,34 +307,56 @@ module karst_scr_tb;
     end
   end
 
-  // no unknown control output once a reset has acted
-  always @(posedge clk_core) begin
-    if (core_started && rst_core_n) begin
-      if (core_settled) begin
-        assert (!$isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, scan_out_core}))
-          else fail($sformatf("unknown AXI handshake output after reset: awready %b wready %b arready %b bvalid %b rvalid %b",
-                              axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
-        assert (!(axi_bvalid && $isunknown({axi_bid, axi_bresp})))
-          else fail("unknown bid or bresp with bvalid");
-        assert (!(axi_rvalid && $isunknown({axi_rid, axi_rresp, axi_rlast})))
-          else fail("unknown rid, rresp or rlast with rvalid");
+  // No control output is unknown at any edge of its clock once both resets
+  // have been released, unless its own domain is in reset. Payload counts
+  // only with its valid.
+  bit both_released = 0;
+
+  always @(posedge rst_core_n or posedge rst_mc_n) begin
+    if (core_started && mc_started && rst_core_n && rst_mc_n) begin
+      both_released = 1;
+    end
+  end
+
+  function automatic string unknown_names(string names [], logic [7:0] values []);
+    string text = "";
+    foreach (names[index]) begin
+      if ($isunknown(values[index])) begin
+        text = {text, $sformatf(" %s %b", names[index], values[index])};
       end
-      core_settled = 1;
+    end
+    return text;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (both_released && rst_core_n) begin
+      assert (!$isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_bresp, axi_rresp, axi_rlast,
+                           scan_out_core}))
+        else fail($sformatf("unknown AXI control output after reset:%s",
+                            unknown_names('{"axi_awready", "axi_wready", "axi_arready", "axi_bvalid", "axi_rvalid",
+                                            "axi_bresp", "axi_rresp", "axi_rlast", "scan_out_core"},
+                                          '{8'(axi_awready), 8'(axi_wready), 8'(axi_arready), 8'(axi_bvalid),
+                                            8'(axi_rvalid), 8'(axi_bresp), 8'(axi_rresp), 8'(axi_rlast),
+                                            scan_out_core})));
+      assert (!(axi_bvalid && $isunknown(axi_bid)))
+        else fail("unknown bid with bvalid");
+      assert (!(axi_rvalid && $isunknown(axi_rid)))
+        else fail("unknown rid with rvalid");
     end
   end
 
   always @(posedge clk_mc) begin
-    if (mc_started && rst_mc_n) begin
-      if (mc_settled) begin
-        assert (!$isunknown({mc_cmd_valid, mc_wdata_valid, mc_rdata_ready, scan_out_mc}))
-          else fail($sformatf("unknown memory-side handshake output after reset: cmd_valid %b wdata_valid %b rdata_ready %b",
-                              mc_cmd_valid, mc_wdata_valid, mc_rdata_ready));
-        assert (!(mc_cmd_valid && $isunknown({mc_cmd_write, mc_cmd_addr, mc_cmd_beats, mc_cmd_qword_mask})))
-          else fail("unknown memory-side command field with mc_cmd_valid");
-        assert (!(mc_wdata_valid && $isunknown(mc_wdata_last)))
-          else fail("unknown mc_wdata_last with mc_wdata_valid");
-      end
-      mc_settled = 1;
+    if (both_released && rst_mc_n) begin
+      assert (!$isunknown({mc_cmd_valid, mc_cmd_write, mc_cmd_beats, mc_cmd_qword_mask, mc_wdata_valid, mc_wdata_last,
+                           mc_rdata_ready, scan_out_mc}))
+        else fail($sformatf("unknown memory-side control output after reset:%s",
+                            unknown_names('{"mc_cmd_valid", "mc_cmd_write", "mc_cmd_beats", "mc_cmd_qword_mask",
+                                            "mc_wdata_valid", "mc_wdata_last", "mc_rdata_ready", "scan_out_mc"},
+                                          '{8'(mc_cmd_valid), 8'(mc_cmd_write), 8'(mc_cmd_beats), mc_cmd_qword_mask,
+                                            8'(mc_wdata_valid), 8'(mc_wdata_last), 8'(mc_rdata_ready),
+                                            8'(scan_out_mc)})));
+      assert (!(mc_cmd_valid && $isunknown(mc_cmd_addr)))
+        else fail("unknown mc_cmd_addr with mc_cmd_valid");
     end
   end
 
@@ -1124,20 +1142,16 @@ module karst_scr_tb;
 
   // A run of its own keeps the history of the write_rate run, and so its
   // figures, as in release 1.1. Both streams here meet the same history.
-  //
-  // The first write is of slot 0, because the hint's slot-0 flag has no
-  // reset and keeps its old value for a later hint of the same line. After
-  // a first hint of another slot it stays unknown in four states and stops
-  // every hint sequence, which took the first stream to 1.02 B a cycle in
-  // the simulator.
+  // The first write, of slot 9, is the run's first hint after its reset and
+  // takes the random draws that the streams' figures were measured after.
   task automatic test_random_writes();
     logic [26:0] scattered [$];
     real         spread [2];
 
     u_hbm.latency_ns = 75.0;
     set_base('0);
-    void'(write_of(8'd0, tile_at(300, 0), random.tile_with(random.range(1, SPARSE_LIMIT))));
-    wait_quiet("first write, of slot 0");
+    void'(write_of(8'd0, tile_at(300, 9), random.tile_with(random.range(1, SPARSE_LIMIT))));
+    wait_quiet("first write, of slot 9");
     for (int pass = 0; pass < 2; pass++) begin
       logic [26:0] batch [$];
       if (pass == 1) begin
@@ -3453,12 +3467,17 @@ module karst_scr_tb;
                                 64'hFFFF_FFFF_FFFF_FFFF, 64'hFFFF_FFFF_FFFF_FFFC};
     string       names  [6] = '{"reset values", "read-ahead clear", "write-ahead clear", "both clear",
                                 "both set with the upper bits", "both clear with the upper bits"};
+    // The run's first hint is of slot 9. A slot-0 flag of the hint left
+    // unknown by it stops the slot-0 hints that follow in four states.
     for (int step = 0; step < 6; step++) begin
       if (step != 0) begin
         write_prefetch(values[step], names[step]);
       end
+      if (step == 0) begin
+        check_slot0_hit(names[step], values[step][0]);
+      end
       check_bits(names[step], values[step][1:0]);
-      if (step < 3) begin
+      if (step == 1 || step == 2) begin
         check_slot0_hit(names[step], values[step][0]);
       end
       if (step == 0) begin
@@ -3835,14 +3854,31 @@ module karst_scr_tb;
       end
       check_bits(names[step], kept[step]);
     end
+    hint_across_reset("hint after a core reset");
+  endtask
+
+  // A core reset clears the metadata cache and its hint register, so a hint
+  // of slot 9 after the reset probes its own line alone, although the last
+  // hint before it was of slot 0 of the same line.
+  task automatic hint_across_reset(string what);
+    int line = fresh_probe_line();
+    int first;
+
+    first = port_commands.size();
+    void'(write_of(8'd2, tile_at(line, 0), random.tile_with(random.range(1, SPARSE_LIMIT))));
+    settle({what, ", slot-0 write"});
+    void'(check_ahead({what, ", slot-0 hint before the reset"}, first, line, model.prefetch[1]));
+
+    assert_resets(1, 0);
+    release_resets(1, 0);
+    first = port_commands.size();
+    void'(write_of(8'd3, tile_at(line, 9), random.tile_with(random.range(1, SPARSE_LIMIT))));
+    settle({what, ", slot-9 write"});
+    void'(check_ahead({what, ", slot-9 hint of the same line after the reset"}, first, line, 0));
   endtask
 
   // The scenarios run in this order, each later one from both resets, and
-  // +scenario=NAME runs one alone. The first hint after power-up is of slot
-  // 0 here, because hint_slot0 has no reset and takes its own old value when
-  // a later hint is of the same line. After a first hint of another slot it
-  // stays unknown in four states, and every later hint sequence stops, which
-  // the order scenario run alone shows in the simulator (two states pass).
+  // +scenario=NAME runs one alone.
   task automatic test_prefetch();
     string scenarios [5] = '{"bits", "change", "order", "illegal", "reset"};
     string only = "";
