@@ -1381,6 +1381,175 @@ module karst_scr_tb;
     end
   endtask
 
+  // Zero-tile hits one cycle behind an older read of another ID. Reads leave
+  // the read queue from its head only, so such a hit waits until the older
+  // read has been dispatched, and its latency from acceptance has no bound
+  // in the interface (section 3.5 requires every older read dispatched).
+  // The bound of 6 cycles is counted instead from the first port event that
+  // follows the older read's dispatch:
+  //
+  // - behind a metadata miss of a zero tile, the older read's first R beat,
+  //   which follows its dispatch by one edge, as the hit's own beat does;
+  // - behind a read held by a write of its tile, the B of that write, which
+  //   is queued when the write's state update is done, one cycle before the
+  //   tracker entry stops holding the read and it is looked up again
+  //   (specification, section 8.7).
+  //
+  // The controller answers after 75 ns and RREADY stays high.
+  localparam int BEHIND_LINE   = 2400;
+  localparam int BEHIND_ROUNDS = 4;
+  localparam int BEHIND_BOUND  = 6;
+
+  bit  order_record = 0;
+  bit  order_burst  = 0;
+  real order_ar [logic [7:0]][$];
+  real order_r  [logic [7:0]][$];
+  real order_b  [logic [7:0]][$];
+
+  always @(posedge clk_core) begin
+    if (order_record && rst_core_n) begin
+      if (axi_arvalid && axi_arready) begin
+        order_ar[axi_arid].push_back($realtime);
+      end
+      if (axi_rvalid && axi_rready) begin
+        if (!order_burst) begin
+          order_r[axi_rid].push_back($realtime);
+        end
+        order_burst = !axi_rlast;
+      end
+      if (axi_bvalid && axi_bready) begin
+        order_b[axi_bid].push_back($realtime);
+      end
+    end
+  end
+
+  // clk_core edges after a point in time up to a later clk_core edge
+  function automatic int edges_after(real from, real to);
+    return int'($ceil((to - from) / core_period_ns - 0.001));
+  endfunction
+
+  // An older read of ID 1 and a zero-tile hit of ID 2 on the next edge. The
+  // times of the older read's first R beat and of the hit's come back.
+  task automatic read_pair(string what, logic [26:0] older, logic [26:0] hit, output int latency, output real older_ns,
+                           output real hit_ns);
+    latency  = -1;
+    older_ns = 0.0;
+    hit_ns   = 0.0;
+    void'(read_of(8'd1, older));
+    void'(read_of(8'd2, hit));
+    wait_quiet(what);
+    order_record = 0;
+    if (order_ar[8'd1].size() != 1 || order_ar[8'd2].size() != 1 || order_r[8'd1].size() != 1
+        || order_r[8'd2].size() != 1) begin
+      fail($sformatf("%s: reads of IDs 1 and 2 not seen at the ports", what));
+      return;
+    end
+    if (edges_after(order_ar[8'd1][0], order_ar[8'd2][0]) != 1) begin
+      fail($sformatf("%s: the hit was accepted %0d edges after the older read, not 1", what,
+                     edges_after(order_ar[8'd1][0], order_ar[8'd2][0])));
+    end
+    latency  = edges_after(order_ar[8'd2][0], order_r[8'd2][0]);
+    older_ns = order_r[8'd1][0];
+    hit_ns   = order_r[8'd2][0];
+  endtask
+
+  function automatic void start_order_record();
+    order_ar.delete();
+    order_r.delete();
+    order_b.delete();
+    order_burst  = 0;
+    order_record = 1;
+  endfunction
+
+  task automatic hits_behind_older_reads();
+    int    worst_miss      = -1;
+    int    worst_held      = -1;
+    int    worst_after_r   = -1000;
+    int    worst_after_b   = -1000;
+    int    worst_fill      = -1;
+    string miss_text       = "";
+    string held_text       = "";
+
+    u_hbm.latency_ns = 75.0;
+    flush(1, "invalidate before the hits behind older reads");
+    for (int index = 0; index < 4; index++) begin
+      void'(read_of(8'd0, tile_at(BEHIND_LINE + 64 * index, 3)));
+    end
+    wait_quiet("four lines cached");
+    cycles(300);
+
+    // behind a metadata miss of a zero tile
+    for (int round = 0; round < BEHIND_ROUNDS; round++) begin
+      logic [26:0] older = tile_at(BEHIND_LINE + 512 + 16 * round, 5);
+      logic [26:0] hit   = tile_at(BEHIND_LINE + 64 * round, 6 + round);
+      int          first = port_commands.size();
+      int          fill;
+      int          latency;
+      int          after_r;
+      int          after_fill;
+      real         older_ns;
+      real         hit_ns;
+      start_order_record();
+      read_pair("zero-tile hit behind a miss", older, hit, latency, older_ns, hit_ns);
+      fill = find_command(0, line_block(model.state_base, older), first);
+      if (fill < 0 || port_commands[fill].done_ns == 0.0) begin
+        fail($sformatf("zero-tile hit behind a miss, round %0d: the older read's line was not fetched", round));
+        continue;
+      end
+      after_r    = edges_after(older_ns, hit_ns);
+      after_fill = edges_after(port_commands[fill].done_ns, hit_ns);
+      miss_text  = {miss_text, $sformatf(" %0d (%0d after the older beat, %0d after the fill)", latency, after_r,
+                                         after_fill)};
+      worst_miss    = latency > worst_miss ? latency : worst_miss;
+      worst_after_r = after_r > worst_after_r ? after_r : worst_after_r;
+      worst_fill    = after_fill > worst_fill ? after_fill : worst_fill;
+      if (after_r > BEHIND_BOUND) begin
+        fail($sformatf("zero-tile hit behind a miss, round %0d: first beat %0d cycles after the older read's, bound %0d",
+                       round, after_r, BEHIND_BOUND));
+      end
+      cycles(300);
+    end
+
+    // behind a read held by a sparse write of its tile, whose data read
+    // then follows the B
+    for (int round = 0; round < BEHIND_ROUNDS; round++) begin
+      logic [26:0] held = tile_at(BEHIND_LINE + 64 * round, 20 + round);
+      logic [26:0] hit  = tile_at(BEHIND_LINE + 64 * ((round + 1) % 4), 10 + round);
+      int          latency;
+      int          after_b;
+      real         older_ns;
+      real         hit_ns;
+      start_order_record();
+      void'(write_of(8'd3, held, random.tile_with(random.range(1, SPARSE_LIMIT))));
+      while (u_axi.aw_queue.size() != 0 || u_axi.w_queue.size() != 0) begin
+        tick();
+      end
+      cycles(1);
+      read_pair("zero-tile hit behind a held read", held, hit, latency, older_ns, hit_ns);
+      if (order_b[8'd3].size() != 1 || older_ns <= order_b[8'd3][0]) begin
+        fail($sformatf("zero-tile hit behind a held read, round %0d: the older read was not held by the write", round));
+        continue;
+      end
+      after_b   = edges_after(order_b[8'd3][0], hit_ns);
+      held_text = {held_text, $sformatf(" %0d (%0d after the B)", latency, after_b)};
+      worst_held    = latency > worst_held ? latency : worst_held;
+      worst_after_b = after_b > worst_after_b ? after_b : worst_after_b;
+      if (after_b > BEHIND_BOUND) begin
+        fail($sformatf("zero-tile hit behind a held read, round %0d: first beat %0d cycles after the B of the write, bound %0d",
+                       round, after_b, BEHIND_BOUND));
+      end
+      cycles(300);
+    end
+
+    note($sformatf("zero-tile hits behind a miss of another ID answered after%s cycles", miss_text));
+    note($sformatf("zero-tile hits behind a held read of another ID answered after%s cycles", held_text));
+    $display("FIGURE zero_hit_behind_miss_cycles %0d", worst_miss);
+    $display("FIGURE zero_hit_behind_miss_after_older_beat_cycles %0d", worst_after_r);
+    $display("FIGURE zero_hit_behind_miss_after_fill_return_cycles %0d", worst_fill);
+    $display("FIGURE zero_hit_behind_held_read_cycles %0d", worst_held);
+    $display("FIGURE zero_hit_behind_held_read_after_b_cycles %0d", worst_after_b);
+  endtask
+
   task automatic test_latency();
     u_hbm.latency_ns = 40.0;
     set_base('0);
@@ -1469,6 +1638,8 @@ module karst_scr_tb;
     check_sets(0, 7);
     fill_sets(248, 255);
     check_sets(8, 255);
+
+    hits_behind_older_reads();
 
     if (model.latency_samples < 40) begin
       fail($sformatf("only %0d zero-tile hits measured", model.latency_samples));
