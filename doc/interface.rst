@@ -273,11 +273,12 @@ other    none                                      B with SLVERR, no effect
 =======  ==========  =====================  =====  ==========================================
 
 A configuration write takes effect in write order. It waits until every
-older write has committed, and younger writes do not commit until it is
-complete. Its B is sent when it is complete, and the B of a CONTROL write
-therefore marks the end of the flush or invalidate. A CONTROL write with both
-bits clear has no effect other than that order. The other bits of the
-registers are ignored, and the registers cannot be read back.
+older write has committed. Younger writes may reach memory before it is
+complete, but their state updates and B wait until it is complete. Its B is
+sent when it is complete, and the B of a CONTROL write therefore marks the
+end of the flush or invalidate. A CONTROL write with both bits clear has no
+effect other than that order. The other bits of the registers are ignored,
+and the registers cannot be read back.
 
 PREFETCH changes only which lines are fetched ahead, never a result. Its bits
 are read when a prefetch or hint sequence starts, so a sequence that runs at
@@ -489,7 +490,8 @@ The outcomes for configuration writes are given in the following table.
 Case                                               Outcome
 =================================================  ============================================
 configuration write and older writes               takes effect after they commit, B after theirs
-configuration write and younger writes             their commits and B wait until it is complete
+configuration write and younger writes             their state updates and B wait until it is
+                                                   complete
 configuration write and reads                      not ordered, a read accepted after its B sees
                                                    its effect, reads continue during a flush
 STATE_BASE change with cached lines or traffic     undefined, software flushes and invalidates
