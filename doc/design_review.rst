@@ -203,5 +203,5 @@ P-8     Resets: a PREFETCH write in progress at a       medium    A core reset s
         reset.                                                    the write completes after the link runs.
 P-9     The two bits are added in metal to spare        low       Both are left out of the scan chains and    scan shift check, gate-level
         flip-flops that no chain holds, so a scan test            set by a core reset. The interface states   simulation
-        leaves them undefined and cannot test them.               that a core reset must follow a scan test.
+        leaves them undefined and cannot test them.               that both resets must follow a scan test.
 ======  ==============================================  ========  ==========================================  ==============================

@@ -834,7 +834,7 @@ scan multiplexer serves as the load enable: SE carries the register's
 enable, SI the value to load (the written bit, or 1 at a core reset) and D
 its own state through an inverter. The two flip-flops are therefore left
 out of the scan chains, which keep their lengths. Scan neither loads nor
-observes the two bits, and a core reset must follow a scan test
+observes the two bits, and both resets must follow a scan test
 (Karst-SCR interface, section 2.1).
 
 No cell is added, removed, moved or resized, and 44 nets are routed again

@@ -45,7 +45,7 @@ scan_out_mc        out  2      clk_shift_mc    scan outputs of the memory-side c
 The scan outputs are tied low in the RTL and are connected when the chains
 are stitched. In the functional mode ``scan_en`` must be 0. In release 1.2 the
 two PREFETCH bits are held in spare flip-flops that no chain holds, so a scan
-test cannot load or observe them and leaves them undefined. A core reset must
+test cannot load or observe them and leaves them undefined. Both resets must
 follow a scan test.
 
 In shift mode the tester drives both clock pins with a 10-ns shift clock
