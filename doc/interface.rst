@@ -379,7 +379,10 @@ nonzero). A written tile with no nonzero value becomes zero, one with 1 to 28
 becomes sparse and one with 29 or more becomes dense. The sparse block holds
 the occupancy bitmap in bits [63:0], with bit p set when value p is nonzero.
 Nonzero value k in ascending position (k from 0 to 27) lies in bits
-[64+16k+15:64+16k], and all other bits are zero.
+[64+16k+15:64+16k], and all other bits are zero. A read decodes a sparse
+block by its bitmap: the k-th set bit (counting from 0) takes value k,
+values after the 28th set bit read as zero, and bits after the values are
+ignored.
 
 The state table holds 2 bits per tile, 32 MB at STATE_BASE. The state of the
 tile with byte address A lies in bits [2s+1:2s] of line L, where s is A[11:7]
