@@ -208,7 +208,9 @@ RRESP is given for each beat, and only a memory-side reset can give a burst of
 mixed OKAY and SLVERR beats.
 
 Every write receives one B, and B responses leave in AW acceptance order for
-all IDs. There is no order between R and B.
+all IDs. There is no order between R and B. A read of a tile whose write holds
+data can wait for BREADY, because writes stop committing while B is held. The
+master must not hold BREADY until such a read returns.
 
 3.4 Flow control
 ----------------
