@@ -219,7 +219,8 @@ A testbench must accept that any ready may be low in any cycle. The block
 holds its ready outputs low in the following cases:
 
 - ``axi_arready`` while the core is in reset, while the memory-side link is not
-  running, and while the read queue (4 reads) is full.
+  running, and while the read queue (4 reads) and the two AR registers ahead
+  of it are full, 6 reads in all.
 - ``axi_awready`` while the core is in reset, while the link is not running,
   from the cycle in which the 16th tracker entry is taken until one is free,
   while 4 accepted write bursts still wait for W beats, and while a read has
@@ -473,18 +474,20 @@ write never waits for a read, and a read waits only for a write of its own
 tile that holds data. The resources that reads and writes share are given in
 the following table with what happens when they run out.
 
-=========================  =======  =================================================
-Resource                   Size     When full
-=========================  =======  =================================================
-read queue                 4        AR held off
-tracker entries            16       AW held off for legal writes
-bursts waiting for W        4        AW held off
-ordered response queue     80       reads wait for dispatch
-read credits               64       data reads wait for dispatch
-miss registers             8        misses wait, 2 kept for demand misses
-victim register            1        fills that evict a dirty line wait
-command FIFO               8        reads and writes take turns
-=========================  =======  =================================================
+================================================  =======  ==========================================
+Resource                                          Size     When full
+================================================  =======  ==========================================
+read queue and the two AR registers ahead of it   4 + 2    AR held off
+tracker entries                                   16       AW held off for legal writes
+bursts waiting for W                              4        AW held off
+ordered response queue                            80       reads wait for dispatch
+zero lane                                         4        reads wait for dispatch
+error responses behind an older read of their ID  4        reads wait for dispatch
+read credits                                      64       data reads wait for dispatch
+miss registers                                    8        misses wait, 2 kept for demand misses
+victim register                                   1        fills that evict a dirty line wait
+command FIFO                                      8        reads and writes take turns
+================================================  =======  ==========================================
 
 6.5 Configuration against traffic
 ---------------------------------

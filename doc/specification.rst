@@ -490,8 +490,10 @@ beats are still in the read FIFO or at the controller to 64. The engines hold
 at most two tiles each, one in expansion and one in the output buffer, which
 is 6 at three engines and 8 at four. The feed stage in front of the engines
 and R holds one more beat. The remaining entries, at least 7, hold zero-tile
-and error responses that wait behind an older read of their ID. When the
-queue is full, dispatch stops.
+and error responses that wait behind an older read of their ID. Dispatch
+stops when the queue is full, when the zero lane holds 4 responses, and when
+4 error responses wait in the queue, because the response builder keeps the
+burst lengths of only four.
 
 The feed stage parks the first beat of a dense read until its second beat is
 at the read-FIFO head, so a dense burst leaves in two consecutive cycles.
@@ -580,8 +582,9 @@ and the compare stage writes the hit, the way and the tile's state into the
 read-queue entry. Reads are dispatched from the head of the queue only. The
 head is dispatched when its lookup result is fresh, it hit, the tracker check
 is clear, and, for a sparse or dense tile, the memory side takes its command
-in the same cycle against free read credits. Error reads are dispatched without a lookup. AR is held off
-while the read queue is full.
+in the same cycle against free read credits. Error reads are dispatched
+without a lookup. AR is held off once the read queue and the intake's two AR
+registers ahead of it are full, with 6 reads in all.
 
 A state update announces its tile, and a fill installation its whole line,
 one cycle after the change lands in the merge register. Read-queue entries of
