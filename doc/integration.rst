@@ -247,9 +247,10 @@ asserted, the outcome is that of a core reset, and the link between the
 domains comes up once both are released, in whichever order. After the later
 release, ``axi_arready`` and ``axi_awready`` stay low until the link runs.
 After a memory-side reset alone they rise within 64 clk_core cycles. After a
-core reset the memory side must first drain, which adds the time the
-controller takes to return every outstanding read and to take the rest of a
-presented write burst (Karst-SCR specification, section 9.9).
+core reset the memory side must first drain, and the 64 cycles count from
+the later of the release and the end of the drain, the controller's last
+return of an outstanding read or its last beat taken of a presented write
+burst (Karst-SCR specification, section 9.9).
 
 A core reset drops every outstanding AXI request without a response. The NoC
 side must therefore be reset with the block or discard those requests. The

@@ -578,9 +578,11 @@ state update or an older one needs a metadata fill.
 -----------------
 
 ``axi_arready`` and ``axi_awready`` stay low after either reset until the link
-runs again. They rise within 64 clk_core cycles of the later release, and
-after a core reset also after the controller has returned every read that was
-outstanding at the reset. A request accepted in the first cycle that they are
-high is served normally. After a core reset the metadata cache is empty, and
+runs again. They rise within 64 clk_core cycles of the later release, or,
+after a core reset, of the later of that release and the end of the drain
+(the controller's last return of a read issued before the memory side saw
+the core's request fall, or its last beat taken of a write burst presented
+by then). A request accepted in the first cycle that they are high is served
+normally. After a core reset the metadata cache is empty, and
 the first read of each line misses. After a memory-side reset alone the cache
 keeps its contents.

@@ -893,9 +893,11 @@ contents are never read before the link handshake has cleared the pointers.
 After the later of the two releases, the link handshake takes its three
 crossings and the clearing steps, about 9 clk_mc cycles and 13 clk_core
 cycles. AR and AW are therefore ready again within 64 clk_core cycles after a
-memory-side reset. After a core reset, the memory side must also drain, which
-adds the time the controller takes to return every read that was outstanding
-and to take the rest of a presented write burst.
+memory-side reset. After a core reset the memory side must also drain, and
+the 64 cycles count from the later of the release and the end of the drain.
+The drain ends with the controller's last return of a read issued before the
+memory side saw ``core_req`` fall, or with its last beat taken of a write
+burst presented by then.
 
 10. Crossings
 =============
