@@ -325,9 +325,12 @@ prefetch may be issued for any line, including lines that no read needs.
 The beats of each write are sent on ``mc_wdata_*`` in command order, with
 ``mc_wdata_last`` on the last beat of each write. A write's first beat is
 never presented before its command. A sparse write carries the stored form
-of section 5.5. A dense write carries bytes 0 to 63 and then 64 to 127. An eviction carries the line in its qword and
-zeros elsewhere. A write is committed when both its command and its last beat
-have been taken, and only then is it acknowledged on AXI.
+of section 5.5. A dense write carries bytes 0 to 63 and then 64 to 127. An
+eviction carries the line in its qword and zeros elsewhere. A write is
+committed when both its command and its last beat have been taken, and only
+then is it acknowledged on AXI. A write whose command and last beat were both
+taken less than three clk_mc cycles before a memory-side reset is asserted
+may still count as cut off (section 7.2).
 
 5.3 Read returns
 ----------------

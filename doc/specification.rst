@@ -150,11 +150,20 @@ metadata cache a prefetch hint for the tile's line. Its two W beats are
 assembled into a tile, and an engine's compressor gives the new state and the
 stored form in 8 cycles. The write-back then issues no memory write for a zero
 tile, one beat for a sparse tile and two beats for a dense tile. The write
-commits when the memory side reports that the controller has taken its
-command and its last beat. Its new state is then sent to the metadata cache,
-which merges it into the line in the merge register. Up to four state updates
-are in flight between the tracker and the cache. When the cache reports an
-update done, the tracker entry is freed and B is queued in write order.
+commits when the controller has taken its command and its last beat. Its new
+state is then sent to the metadata cache, which merges it into the line in
+the merge register. Up to four state updates are in flight between the
+tracker and the cache. When the cache reports an update done, the tracker
+entry is freed and B is queued in write order.
+
+The memory side counts a commit one clk_mc cycle after the later of the two
+handshakes, and only while ``rst_mc_n`` is high. The core takes the count
+only while it sees ``mc_up`` high. The two cross through separate
+synchronizers, each bounded to one core period, and the core must sample the
+count at an earlier edge than the fall of ``mc_up``. A write taken up to
+about 2.7 ns before a memory-side reset (1,250 ps to count it, 714 ps of
+crossing skew and 714 ps to the next core edge) may therefore still count as
+cut off (section 9.6).
 
 4. Memories and address fields
 ==============================
