@@ -577,8 +577,9 @@ The three engines give 48 B of sparse read response per core cycle, 16 B
 each, and the three compressors take sparse writes at the same rate. The
 write path of release 1.1 keeps the compressors busy on a sequential stream.
 The following table gives the sustained rates of sparse writes with AW and W
-kept full and B ready, from the simulation of the release 1.1 RTL
-(Karst-SCR specification, section 6.1).
+kept full and B ready, from the bench's write_rate and mixed_stream tests on
+the release 1.1 RTL. The Karst-SCR specification, section 6.1, gives their
+streams.
 
 =====================================================  ================
 Stream                                                 B per core cycle
@@ -852,10 +853,10 @@ The items of the following table are open at the time of writing.
 =========================================  ====================================================
 Item                                       State
 =========================================  ====================================================
-sparse writes at random addresses          2.96 B per core cycle, since nearly every tile
-                                           needs a fill of its own line and updates apply in
-                                           order (Karst-SCR specification, section 6.1,
-                                           and section 8.3)
+sparse writes at random addresses          2.96 B per core cycle in the write_rate test, since
+                                           nearly every tile needs a fill of its own line and
+                                           updates apply in order (Karst-SCR specification,
+                                           section 6.1, and section 8.3)
 pin positions                              placed anew in release 1.1, so the chip must route
                                            to the abstract of release 1.1 (section 2.2)
 macro timing views                         typical only, so every figure that rests on a macro

@@ -372,21 +372,30 @@ lines of a write stream are prefetched from the write's AW hint (section
 sparse write rate is at least 45 B per core cycle, the compressors' rate less
 about 6%, for a sequential stream whose lines are not cached.
 
-The bench's write_rate run keeps AW and W full and B ready. Its figures are
-given in the following table, from the simulation of the release 1.1 RTL. The
-row with write-ahead clear comes from the random_writes test of release 1.2,
-which writes the same kind of stream in a run of its own, where the stream
-with write-ahead set gives 3.07.
+The bench's write tests keep AW and W full and B ready. The sequential streams
+of the write_rate test write all 32 tiles of 16 lines. A random stream writes
+256 sparse tiles of 1 to 28 values, each at a random slot of a metadata line
+of its own, the lines drawn at random outside the state table with no spacing
+enforced, with 16 IDs in turn behind a 75-ns controller, and its rate is the W
+bytes per cycle from W beat 64 to W beat 478, which leaves out the first 32
+writes and the last 17. The write_rate test writes one random stream after its
+sequential ones, and its figures come from the simulation of the release 1.1
+RTL, which the bench check of the release 1.1 sign-off (run 10) repeated. The
+random_writes test, in the bench's random_read entry, starts from both resets
+and writes two random streams of different lines, the first with write-ahead
+set and the second with it clear. Its figures come from commit c4231da. The
+figures are given in the following table.
 
-=================================================  =============
-Stream                                             B per cycle
-=================================================  =============
-sequential, lines not cached                       47.92
-sequential, lines cached                           48.00
-random tiles, lines not cached                     2.96
-random tiles, lines not cached, write-ahead clear  3.21
-sequential writes beside a sequential read stream  43.51
-=================================================  =============
+=================================================  =============  =============
+Stream                                             Test           B per cycle
+=================================================  =============  =============
+sequential, lines not cached                       write_rate     47.92
+sequential, lines cached                           write_rate     48.00
+random tiles, lines not cached                     write_rate     2.96
+random tiles, lines not cached                     random_writes  3.07
+random tiles, lines not cached, write-ahead clear  random_writes  3.21
+sequential writes beside a sequential read stream  mixed_stream   43.51
+=================================================  =============  =============
 
 The stream beside a read stream gave 43.23 B a cycle when the table was
 first filled in, before the bench's mixed_stream scenario gained its fill
