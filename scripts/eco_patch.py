@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import itertools
 import json
 import os
 import re
@@ -202,8 +203,11 @@ def timing_score(slack, name, pin, signal_arrival):
     return min(pin_slack - GATE_DELAY_PS, required - signal_arrival - GATE_DELAY_PS)
 
 
-def search_register_gates(model, values, points, targets, changed, reach, signals, slack, log):
-    """Gates that join a new register into existing pins, found by forcing."""
+def search_register_gates(model, values, points, targets, changed, reach, signals, slack, log, protected):
+    """Gates that join a new register into existing pins, found by forcing.
+
+    Endpoints in protected do not depend on the new registers, so no join
+    may change them."""
     forcer = Forcer(model, values, points)
     current = {key: model.pin_value(values, points[key]) for key in changed}
     fixes = []
@@ -236,7 +240,8 @@ def search_register_gates(model, values, points, targets, changed, reach, signal
                     before = wrong_bits(current, targets, keys)
                     after_words = {key: forcer.endpoint(key, changes, trial) for key in keys}
                     after = wrong_bits(after_words, targets, keys)
-                    broken = any((current[key] == targets[key]) and after_words[key] != targets[key] for key in keys)
+                    broken = any((current[key] == targets[key] or key in protected) and after_words[key] != current[key]
+                                 for key in keys)
                     if after >= before or broken:
                         continue
                     score = timing_score(slack, name, pin, arrival)
@@ -259,12 +264,23 @@ def search_register_gates(model, values, points, targets, changed, reach, signal
 
 
 def search_net_gates(model, values, points, targets, changed, reach, override, current, slack, arrivals, log, extra):
-    """Gates under an existing net for endpoints that differ at reset values."""
-    forcer = Forcer(model, values, points)
+    """Gates under existing nets, one at a time, for endpoints that differ at reset values."""
     fixes = []
     remaining = [key for key in changed if current[key] != targets[key]]
-    if not remaining:
-        return fixes, []
+    while remaining:
+        found, left = search_net_gate(model, values, points, targets, changed, reach, override, current, slack,
+                                      arrivals, log, extra)
+        if found is None:
+            break
+        fixes.extend(found)
+        remaining = left
+    return fixes, remaining
+
+
+def search_net_gate(model, values, points, targets, changed, reach, override, current, slack, arrivals, log, extra):
+    """The best gate under an existing net, or None."""
+    forcer = Forcer(model, values, points)
+    remaining = [key for key in changed if current[key] != targets[key]]
     cone_cells = fanin_cells(model, [model.netlist.instances[points[key][0]][points[key][1]] for key in remaining
                                      if points[key][0] != "=port"])
     candidates = []
@@ -333,20 +349,75 @@ def search_net_gates(model, values, points, targets, changed, reach, override, c
                         best = (rank, name, pin, operation, net, invert, value, base_word)
     if best is None:
         log.append("no gate under an existing net fixes %s" % ", ".join(remaining))
-        return fixes, remaining
+        return None, remaining
     rank, name, pin, operation, net, invert, value, base_word = best
-    rank = (rank[0], None, rank[-1])
     forced = base_word & value if operation == "and" else base_word | value
-    override[(name, pin)] = forced
+    pins, net = spread_gate(model, forcer, override, slack, arrivals, extra, name, pin, operation, net, invert,
+                            value, forced, rank[-1], log)
+    for gated_name, gated_pin, _ in pins:
+        word = override.get((gated_name, gated_pin), model.pin_value(values, (gated_name, gated_pin)))
+        override[(gated_name, gated_pin)] = word & value if operation == "and" else word | value
     changes = forcer.overlay(override)
     for key in changed:
         current[key] = forcer.endpoint(key, changes, override)
     left = [key for key in changed if current[key] != targets[key]]
-    fixes.append({"pin": "%s/%s" % (name, pin), "net": pin_net(model, name, pin), "operation": operation,
-                  "signal": net, "invert": invert, "score_ps": round(rank[2], 1)})
-    log.append("net gate: %s %s/%s with %s%s, %d endpoints left, timing score %.1f ps"
-               % (operation, name, pin, "!" if invert else "", net, len(left), rank[2]))
+    fixes = []
+    for gated_name, gated_pin, score in pins:
+        fixes.append({"pin": "%s/%s" % (gated_name, gated_pin), "net": pin_net(model, gated_name, gated_pin),
+                      "operation": operation, "signal": net, "invert": invert, "score_ps": round(score, 1)})
+        log.append("net gate: %s %s/%s with %s%s, %d endpoints left, timing score %.1f ps"
+                   % (operation, gated_name, gated_pin, "!" if invert else "", net, len(left), score))
     return fixes, left
+
+
+def spread_gate(model, forcer, override, slack, arrivals, extra, name, pin, operation, net, invert, value, forced,
+                score, log):
+    """The pins that carry a gate: the pin itself, or inputs of its driver.
+
+    A gate in front of a late pin adds its delay and a detour to the path.
+    Where the pin's net has no other load, the same gate on a few early
+    inputs of the driver (one input of each product term of an AND-OR
+    cell, say) gives the same word without either."""
+    pin_net_name = pin_net(model, name, pin)
+    driver = model.driver.get(pin_net_name)
+    if not driver or driver[0] not in model._comb_set or len(model.loads.get(pin_net_name, [])) != 1:
+        return [(name, pin, score)], net
+    cell = driver[0]
+    original = net
+    if net in extra:
+        arrival = max(arrivals.get(leaf, 0.0) for leaf in extra[net][1]) + 60.0
+    else:
+        # the earliest net of the same word, of which the mapping takes a copy
+        word = forcer.values[net]
+        copies = [other for other, other_word in forcer.values.items() if other_word == word and other in arrivals]
+        net = min(copies, key=arrivals.__getitem__, default=net)
+        arrival = arrivals.get(net, 0.0)
+    arrival += 30.0 if invert else 0.0
+    inputs = [input_pin for input_pin in model.library.cells[model.netlist.masters[cell]]["inputs"]
+              if input_pin in model.netlist.instances[cell] and (cell, input_pin) not in override]
+    scores = {input_pin: timing_score(slack, cell, input_pin, arrival) for input_pin in inputs}
+    best = None
+    for size in range(1, 4):
+        for subset in itertools.combinations(inputs, size):
+            trial = dict(override)
+            for input_pin in subset:
+                word = model.pin_value(forcer.values, (cell, input_pin))
+                trial[(cell, input_pin)] = word & value if operation == "and" else word | value
+            changes = forcer.overlay(trial)
+            if changes.get(pin_net_name, forcer.values.get(pin_net_name)) != forced:
+                continue
+            worst = min(scores[input_pin] for input_pin in subset)
+            if best is None or worst > best[0]:
+                best = (worst, subset)
+        if best is not None:
+            break
+    if best is None or best[0] < score + GATE_DELAY_PS:
+        log.append("   gate under %s/%s kept there: %s" % (name, pin, "no input set of %s gives its word" % cell
+                   if best is None else "%s of %s score %.1f ps" % (", ".join(best[1]), cell, best[0])))
+        return [(name, pin, score)], original
+    log.append("   gate under %s/%s spread to %s of %s: timing score %.1f ps, against %.1f ps"
+               % (name, pin, ", ".join(best[1]), cell, best[0], score))
+    return [(cell, input_pin, scores[input_pin]) for input_pin in best[1]], net
 
 
 # =============================================================================
@@ -789,7 +860,7 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
-    log = []
+    log = LOG
 
     library = eco.Library(arguments.liberty)
     base = eco.Model(eco.Netlist(arguments.base), library)
@@ -830,11 +901,18 @@ def main():
         states[output] = key[4:]
         signals[key[4:]] = (eco.MASK ^ new_values[output], 520.0)
 
+    # Endpoints that the new registers do not reach: their words stay the
+    # same when the registers' outputs are inverted
+    inverted = new.simulate(fixed=dict(hold, **{net: eco.MASK ^ new_values[net] for net in states}))
+    inverted_words = endpoint_words(new, inverted, new_points)
+    protected = {key for key in changed if inverted_words[key] == new_words[key]}
+    log.append("endpoints changed without the new registers: %s" % (", ".join(sorted(key[4:] for key in protected)) or "none"))
+
     # Joins of the new registers into existing pins
     targets = {key: new_words[key] for key in changed}
     reach = Reach(base, base_points, changed)
     register_gates, override, current = search_register_gates(base, base_values, base_points, targets, changed,
-                                                               reach, signals, slack, log)
+                                                               reach, signals, slack, log, protected)
 
     # Nets that the joins change cannot stand for new nets
     forcer = Forcer(base, base_values, base_points)
@@ -996,5 +1074,12 @@ def main():
     print("\n".join(log))
 
 
+LOG = []
+
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except SystemExit as stop:
+        if stop.code not in (None, 0):
+            print("\n".join(LOG))
+        raise
