@@ -13,6 +13,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patch", required=True)
     parser.add_argument("--spares", required=True)
+    parser.add_argument("--new", required=True, help="the synthesized netlist of the new RTL")
     parser.add_argument("netlist")
     parser.add_argument("out")
     arguments = parser.parse_args()
@@ -35,6 +36,20 @@ def main():
         if count != 1:
             sys.exit("spare flop %s is declared %d times in %s" % (spare, count, arguments.netlist))
         print("%s -> %s" % (spare, instances[register]))
+    # A register whose reset or enable the change altered keeps its cell,
+    # but synthesis of the new RTL names it with another suffix.
+    new_names = {}
+    for match in re.finditer(r"^\s*\w+\s+\\([^\s$]\S*?)\$(_\w*DFF\w*_)\s*\(", open(arguments.new).read(), flags=re.M):
+        new_names[match.group(1)] = match.group(1) + "$" + match.group(2)
+
+    def rename(match):
+        name = match.group(2) + "$" + match.group(3)
+        wanted = new_names.get(match.group(2), name)
+        if wanted != name:
+            print("%s -> %s" % (name, wanted))
+        return match.group(1) + "\\" + wanted + match.group(4)
+
+    text = re.sub(r"(^\s*\w+\s+)\\([^\s$]\S*?)\$(_\w*DFF\w*_)(\s*\()", rename, text, flags=re.M)
     open(arguments.out, "w").write(text)
 
 

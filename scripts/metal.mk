@@ -101,6 +101,6 @@ $(METAL)/done: $(METAL)/inputs
 
 # The final netlist with each used spare flop under its register's name, for
 # the equivalence jobs
-$(METAL)/karst_scr_registers.v: $(METAL)/done scripts/eco_rename.py
+$(METAL)/karst_scr_registers.v: $(METAL)/done $(NEW_SYNTH)/done scripts/eco_rename.py
 	python3 scripts/eco_rename.py --patch $(METAL_PATCH)/patch.json --spares $(METAL_MAP)/spares.json \
-	  $(METAL)/karst_scr.v $@
+	  --new $(NEW_SYNTH)/karst_scr.v $(METAL)/karst_scr.v $@
