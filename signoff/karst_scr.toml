@@ -179,6 +179,10 @@ fails = "bench"
 patch = "tests/cases/hint_slot0_replaced.patch"
 fails = "bench:run/test=write_rate,mixed,mixed_stream"
 
+[[fault]]
+patch = "tests/cases/hint_slot0_no_reset.patch"
+fails = "bench:run/test=prefetch,verilator+rand+reset+2"
+
 # The metal change with one input of a used spare on a wrong net
 [[fault]]
 name  = "spare_input_on_wrong_net"
