@@ -32,14 +32,13 @@ threads.
 1.1 Contents
 ------------
 
-The model holds two tiles (T0 and T1) and two AXI IDs (one in the reset
-run). Each tile sits in its
-own metadata line (L0 and L1), and both lines map to the one set of a one-way
-cache, so that every fill of one line evicts the other. The state of a tile
-is zero, stored or reserved. Sparse and dense are one kind (stored) because
-they differ only in beat count. Every state and every stored tile carries a
-version number that the hardware does not have, so that a read can be
-checked against the data it returns.
+The model holds two tiles (T0 and T1) and two AXI IDs (one in the reset and
+relink runs). Each tile sits in its own metadata line (L0 and L1), and both
+lines map to the one set of a one-way cache, so that every fill of one line
+evicts the other. The state of a tile is zero, stored or reserved. Sparse and
+dense are one kind (stored) because they differ only in beat count. Every
+state and every stored tile carries a version number that the hardware does
+not have, so that a read can be checked against the data it returns.
 
 The model contains these agents:
 
@@ -65,7 +64,12 @@ The model contains these agents:
 * the memory side, with the shared command FIFO, the controller executing in
   order, the return path, the read-data and fill FIFOs and the commit count.
 * both resets and the link handshake of contract section 8, with each
-  synchronizer as a copy that follows its source after any delay.
+  synchronizer as a copy that follows its source after any delay. During a
+  memory-side reset mc_clr_ack is 1 and the memory side's copy of core_req
+  is held at 1, as in the RTL. A core in RAISE moves to RUN when it sees the
+  acknowledgement and mc_up high, and back to DOWN when it sees the
+  acknowledgement high and mc_up low, so it can run the link on the
+  acknowledgement of a memory-side reset until it sees mc_up fall.
 
 1.2 Properties
 --------------
@@ -99,6 +103,10 @@ an assertion.
      - From every reachable state, a state can be reached in which every read
        has its R, every write its B, and the link runs (liveness). This covers
        DR-2, DR-9 as far as fills are concerned, and R2-2.
+   * - Reach
+     - With two resets, a core runs the link during a memory-side reset, and
+       a read is dispatched and a write issued in such a run (cover
+       properties, which runs with fewer resets pass at once).
 
 2. Pipeline model
 =================
@@ -173,10 +181,11 @@ message model exceeds five minutes with two reads, two writes and a reset
 together, so it is run in two configurations, and the reset configuration
 has one AXI ID because it has one read. A third message run has three
 writes and two tracker entries, so that AW is held off by a full tracker,
-and one update in flight. The pipeline model with an eviction
-and three writes took 192 s, so the eviction is checked with two writes in a
-run of its own. The figures in the table below are from ``make model`` on
-two threads, with the release 1.1 models.
+and one update in flight. A fourth, the relink run, allows two resets with
+one read and one write, so that a memory-side reset can meet a core in
+RAISE. The pipeline model with an eviction and three writes took 192 s, so
+the eviction is checked with two writes in a run of its own. The figures in
+the table below are from ``make model`` on two threads.
 
 .. list-table::
    :header-rows: 1
@@ -191,18 +200,23 @@ two threads, with the release 1.1 models.
      - 2 reads, 2 IDs, 2 writes, no reset
      - 4,664,813
      - 22,595,572
-     - 130
+     - 125
    * - messages_reset
      - 1 read, 1 ID, 2 writes, 1 reset of either domain
-     - 5,499,205
-     - 20,318,938
-     - 174
+     - 4,575,326
+     - 15,203,385
+     - 143
    * - messages_stream
      - 1 read, 1 ID, 3 writes, 2 tracker entries, 1 update in flight, no
        reset
      - 1,021,373
      - 3,743,378
      - 22
+   * - messages_relink
+     - 1 read, 1 ID, 1 write, 2 resets of either domain
+     - 692,862
+     - 2,051,774
+     - 13
    * - pipeline
      - 3 reads, 3 writes, 3 queue entries, 2 sets, no eviction
      - 393,700
@@ -212,17 +226,21 @@ two threads, with the release 1.1 models.
      - 3 reads, 2 writes, 3 queue entries, 2 sets, 1 eviction
      - 262,638
      - 948,440
-     - 25
+     - 26
 
-Every run reports no error. The whole ``make model`` took 428 s, generation
-and compilation included, where the release 1.0 models took 330 s on the
-same machine. The machine was shared with other jobs, with a load near 15 on
-15 cores, so times vary from run to run. An earlier ``make model`` without
-the stream run took 384 s. Most of the time is spent proving the liveness
-property, which the checker does on one thread. The release 1.0 models gave
-3,922,175 and 7,693,031 states for the two message runs (the reset run then
-had two IDs) and the same 393,700 for the pipeline run, which the release
-1.1 model repeats exactly when no eviction is allowed.
+Every run reports no error, and the whole ``make model`` took 418 s,
+generation and compilation included, with a load of about 3 on 15 cores. In
+the relink run 116,295 states have a core that entered RUN on the
+acknowledgement of a memory-side reset before it saw mc_up fall, and from such
+a run a read was dispatched in 824 states and a write issued in 552. Every
+property holds in them and after them. As at any memory-side reset, a data
+read dispatched then is answered SLVERR, a zero-tile read completes, the write
+is answered SLVERR with its tile in state 3, and the link comes up again. Most
+of the time is spent proving the liveness property, which the checker does on
+one thread. The release 1.0 models gave 3,922,175 and 7,693,031 states for the
+two message runs (the reset run then had two IDs) and the same 393,700 for the
+pipeline run, which the release 1.1 model repeats exactly when no eviction is
+allowed.
 
 4. What the models leave out
 ============================
@@ -232,6 +250,9 @@ The following are left out, each for the reason given:
 * Two reads together with a reset. The run exceeds five minutes. Reset cases
   are checked with one read and two writes, so a reset that meets two reads
   of one ID is not covered.
+* Two resets with more than one write. The relink run with two writes
+  exceeds five minutes, so a reset that meets a core in RAISE is checked
+  with one read and one write.
 * Sixteen tracker and commit-queue entries and four updates in flight. Only
   the stream run fills its tracker of two entries and its single slot for
   updates in flight, and it has no reset and one read. The other message
@@ -275,12 +296,31 @@ The following are left out, each for the reason given:
 
 The contract leaves these points open, and the models fix them as stated:
 
-* A reset of the memory side may not end until the core has left RUN. The
-  minimum length of rst_mc_n (4 clk_mc cycles, 5 ns) is longer than the core
-  needs to sample mc_up and drop core_req (3 clk_core cycles, 2.1 ns). The
-  model relies on this, so the minimum-length reset test must cover it.
-* A crossing FIFO is empty when either side clears its pointers, because its
-  content is the difference of the two pointers.
+* A reset of the memory side may not end until the core is in DOWN and has
+  seen mc_up low and the acknowledgement high. mc_up stays low for at least
+  7.5 ns after a minimum-length reset (Karst-SCR specification, section 9.8),
+  and the core needs about 5 ns at most, because the acknowledgement is set at
+  the first clk_mc edge of the reset, the core sees each signal within three
+  clk_core cycles of its arrival, and a core that has entered RUN on the
+  acknowledgement leaves it one cycle after it sees mc_up low. The model
+  relies on this, so the minimum-length reset test must cover it.
+* After a core reset the memory side sees core_req low long enough to clear
+  its pointers and drop the acknowledgement before it sees the request again.
+  A minimum-length core reset holds core_req low for at least nine clk_core
+  cycles (6.4 ns), because the core raises it only after its synchronizers
+  have left reset and shown the acknowledgement low, and the memory side needs
+  three clk_mc cycles (3.75 ns) with the request seen low. Without this bound
+  a core reset during RAISE can meet an acknowledgement raised on the old
+  request. The core then runs the link on it, while the memory side sees the
+  new request before it has dropped the acknowledgement and never takes the
+  link into use (liveness violated in a two-reset run).
+* A crossing FIFO's content is the difference of its two pointers. A side
+  that clears pointers it has moved since its last clear empties the FIFO,
+  and must not do so while the other side uses it, which is checked. A side
+  that clears pointers it has not moved changes nothing, as in the RTL. The
+  relink run needs this, because a core that has run the link on an
+  acknowledgement raised on an old request pushes commands before the memory
+  side clears again.
 * The wr_commit pulses are matched to commit-queue entries that wrote memory,
   skipping entries marked lost by a link loss. Matching a new pulse to a lost
   entry hangs the link recovery (C-5).
@@ -435,8 +475,8 @@ first.
    * - C-6
      - model
      - rst_mc_n is asserted. Before the core sees mc_up fall, a read miss
-       queues a fill command into the command FIFO, whose memory-side pointer
-       has already been cleared.
+       queues a fill command into the command FIFO, which the memory side
+       does not take while it is in reset.
      - The fill is requested again after the link runs, and exactly one fill
        of the line is installed.
    * - C-7
@@ -533,7 +573,7 @@ only if the checker reports an error for every one. Fault 10 is run without
 hints and prefetches, because a liveness failure is reported only after the
 whole space has been searched, and the full reset run does not finish in 300
 s with it. The table below lists the faults and the error that each gave in
-the last ``make model-fault`` on two threads, which took 510 s in all. With
+the last ``make model-fault`` on two threads, which took 489 s in all. With
 two threads the first error found can differ from run to run, and where two
 runs reported different errors both are given.
 
@@ -557,25 +597,24 @@ runs reported different errors both are given.
    * - messages_traffic
      - 3
      - A tracker entry blocks reads from its AW (R2-2)
-     - Liveness violated, read and write wait for each other (155 s)
+     - Liveness violated, read and write wait for each other (147 s)
    * - messages_reset
      - 4
      - mc_clr_ack synchronizer resets to 0 (F-3)
-     - Fill return from before a link reset, or fill return without its
-       command (2 s)
+     - Core clears pointers that the memory side uses (under 1 s)
    * - messages_traffic
      - 5
      - A fill does not wait for the victim register (F-2)
-     - Line owned by the cache and the victim register (under 1 s)
+     - Line owned by the cache and the victim register (2 s)
    * - messages_reset
      - 6
      - A core reset marks only dirty lines undefined (F-4)
-     - Read misses a write that held data or gave B before it (10 s)
+     - Read misses a write that held data or gave B before it (1 s)
    * - messages_traffic
      - 7
      - An eviction commits only at the commit-queue head (F-1)
      - Liveness violated, commit queue and victim register wait for each
-       other (139 s)
+       other (135 s)
    * - messages_traffic
      - 8
      - An entry is armed at its write-back, not when its last W beat is in the
@@ -590,7 +629,7 @@ runs reported different errors both are given.
      - 10
      - The send pointer sends only committed and zero-tile writes, and waits at
        a write cut off by a link loss (W-2)
-     - Liveness violated, B stops behind the cut-off write (75 s)
+     - Liveness violated, B stops behind the cut-off write (66 s)
    * - messages_traffic
      - 11
      - An update whose line is cached is done ahead of an older one that waits
@@ -601,18 +640,22 @@ runs reported different errors both are given.
      - A full tracker holds off W as well as AW
      - Liveness violated, the entries wait for W data that the tracker holds
        off (12 s)
+   * - messages_relink
+     - 13
+     - The memory side's copy of core_req reads 0 in reset
+     - Memory side clears pointers that the core uses (under 1 s)
    * - pipeline
      - 1
      - No freshness broadcast on a state update
-     - Dispatch with a state the data read will not see (under 1 s)
+     - Dispatch with a state the data read will not see (1 s)
    * - pipeline
      - 2
      - upd_done in the cycle the update lands
-     - Dispatch with a state the data read will not see (under 1 s)
+     - Dispatch with a state the data read will not see (1 s)
    * - pipeline
      - 3
      - Broadcast in the landing cycle, sparing that cycle's results
-     - Dispatch with a state the data read will not see (1 s)
+     - Dispatch with a state the data read will not see (2 s)
    * - pipeline
      - 4
      - A dirty merge register is dropped when another set is wanted
@@ -635,7 +678,9 @@ other line and waits for the busy victim register. That path follows from the
 rules but was not run. Faults 8 to 12 of the message model and 5 and 6 of the
 pipeline model plant the rules of the release 1.1 write path. Pipeline fault
 4 is now reported by the check of an evicted line, which sees the lost update
-in a line that the dropped register leaves invalid.
+in a line that the dropped register leaves invalid. Faults 4 and 13 break the
+reset values that keep each side's pointers until the other side has let go
+of them, and the checks of a clear under a running side report them at once.
 
 9. Running the models
 =====================
@@ -650,12 +695,13 @@ Makefile includes. Products are written to ``build/model/``.
    * - Command
      - Action
    * - ``make model``
-     - Generates, compiles and runs the five runs. Fails on any error or on
-       a run that does not finish in 300 s.
+     - Generates, compiles and runs the six runs. Fails on any error, on a
+       cover property that is not reached, or on a run that does not finish
+       in 300 s.
    * - ``make model-fault``
-     - Runs the eighteen planted faults one at a time. Fails if any of them
+     - Runs the nineteen planted faults one at a time. Fails if any of them
        is not reported.
    * - ``make model-pipeline``
      - Runs one configuration alone (also ``model-pipeline_evict``,
-       ``model-messages_traffic``, ``model-messages_reset`` and
-       ``model-messages_stream``).
+       ``model-messages_traffic``, ``model-messages_reset``,
+       ``model-messages_stream`` and ``model-messages_relink``).

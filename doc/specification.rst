@@ -798,14 +798,15 @@ DOWN   0         Uses no memory-side pointer. When mc_clr_ack is seen low, it
                  clears the core-side pointers and sets the credits to 64. It
                  then moves to RAISE once the core is out of reset.
 RAISE  1         Moves to RUN when mc_clr_ack and mc_up are both seen high, and
-                 back to DOWN when mc_up is seen low.
+                 back to DOWN when mc_clr_ack is seen high and mc_up low.
 RUN    1         Drives link_run. When mc_up is seen low, it pulses link_lost
                  and moves to DOWN.
 =====  ========  ==============================================================
 
 On the memory side, ``mc_up`` is low in reset and high otherwise, and it is
-gated asynchronously by the reset like a handshake output. ``mc_clr_ack`` is
-not reset and holds its value. When the memory side sees ``core_req`` low and
+gated asynchronously by the reset like a handshake output. During a
+memory-side reset ``mc_clr_ack`` is 1, and the memory side's copy of
+``core_req`` is held at 1. When the memory side sees ``core_req`` low and
 has drained, it clears its pointers and one cycle later drops ``mc_clr_ack``.
 When it sees ``core_req`` high, is out of reset and has cleared its pointers
 since its last reset, it raises ``mc_clr_ack``. It uses the crossings only
@@ -823,6 +824,14 @@ The synchronizers of ``core_req`` and ``mc_clr_ack`` come out of reset at 1.
 A reset of one side therefore never shows that side a request drop or an
 acknowledgement that the other side did not give, and no side clears its
 pointers while the other still reads them.
+
+``mc_up`` and ``mc_clr_ack`` cross through separate synchronizers, so a core
+in RAISE can see the acknowledgement set by a memory-side reset before it
+sees ``mc_up`` fall. It then enters RUN and takes requests until it sees
+``mc_up`` low, when it pulses link_lost and returns to DOWN. The requests
+taken meanwhile have the outcomes of a memory-side reset (section 9.6), and
+the link comes up again as after any memory-side reset (Karst-SCR protocol
+models, section 3).
 
 9.5 Core reset alone
 --------------------

@@ -22,19 +22,23 @@ MODEL_TRAFFIC  := $(call model_const,RESETS,0)
 MODEL_RESET    := $(call model_const,READS,1)$(call model_const,IDS,1)
 MODEL_STREAM   := $(call model_const,READS,1)$(call model_const,IDS,1)$(call model_const,WRITES,3)\
                   $(call model_const,FLIGHT,1)$(call model_const,RESETS,0)
+MODEL_RELINK   := $(call model_const,READS,1)$(call model_const,IDS,1)$(call model_const,WRITES,1)\
+                  $(call model_const,RESETS,2)
 MODEL_PIPELINE := $(call model_const,EVICTIONS,0)
 MODEL_EVICT    := $(call model_const,WRITES,2)
 
-MODEL_RUNS := messages_traffic messages_reset messages_stream pipeline pipeline_evict
+MODEL_RUNS := messages_traffic messages_reset messages_stream messages_relink pipeline pipeline_evict
 
 model_source_messages_traffic := scr_messages
 model_source_messages_reset   := scr_messages
 model_source_messages_stream  := scr_messages
+model_source_messages_relink  := scr_messages
 model_source_pipeline         := scr_meta_pipeline
 model_source_pipeline_evict   := scr_meta_pipeline
 model_sed_messages_traffic    := $(MODEL_TRAFFIC)
 model_sed_messages_reset      := $(MODEL_RESET)
 model_sed_messages_stream     := $(MODEL_STREAM)
+model_sed_messages_relink     := $(MODEL_RELINK)
 model_sed_pipeline            := $(MODEL_PIPELINE)
 model_sed_pipeline_evict      := $(MODEL_EVICT)
 
@@ -51,6 +55,7 @@ model_sed_pipeline_evict      := $(MODEL_EVICT)
 #   messages 10  send pointer waits at a write cut off by a link loss (W-2)
 #   messages 11  an update with its line cached is done ahead of older ones
 #   messages 12  a full tracker holds off W as well as AW
+#   messages 13  memory side's copy of core_req reads 0 in reset
 #   pipeline 1   no freshness broadcast on a state update
 #   pipeline 2   upd_done in the cycle the update lands
 #   pipeline 3   broadcast in the landing cycle
@@ -61,6 +66,7 @@ MODEL_FAULTS := messages_traffic:1 messages_traffic:2 messages_traffic:3 \
                 messages_reset:4 messages_traffic:5 messages_reset:6 \
                 messages_traffic:7 messages_traffic:8 messages_traffic:9 \
                 messages_reset:10 messages_traffic:11 messages_stream:12 \
+                messages_relink:13 \
                 pipeline:1 pipeline:2 pipeline:3 pipeline:4 \
                 pipeline_evict:5 pipeline_evict:6
 

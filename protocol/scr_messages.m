@@ -119,6 +119,7 @@ var
   link         : link_t;
   core_req     : boolean;
   core_cleared : boolean;
+  core_moved   : boolean;
   ack_s        : boolean;
   up_s         : boolean;
 
@@ -153,11 +154,16 @@ var
   req_s        : boolean;
   ack          : boolean;
   mc_cleared   : boolean;
+  mc_live      : boolean;
+  mc_moved     : boolean;
   cmd          : array [0..CMD_DEPTH-1] of cmd_t;
   cmd_count    : 0..CMD_DEPTH;
   ret          : array [0..RET_DEPTH-1] of ret_t;
   ret_count    : 0..RET_DEPTH;
   commits      : 0..WRITES+1;
+
+  -- the core entered RUN while the memory side was in reset
+  raced        : boolean;
 
 -- ----------------------------------------------------------------------------
 -- Queue helpers
@@ -216,6 +222,7 @@ begin
   end;
   undefine cmd[cmd_count-1];
   cmd_count := cmd_count - 1;
+  mc_moved := true;
 end;
 
 procedure pop_ret();
@@ -238,6 +245,7 @@ begin
   end;
   undefine rf[rf_count-1];
   rf_count := rf_count - 1;
+  core_moved := true;
 end;
 
 procedure pop_fl();
@@ -249,6 +257,7 @@ begin
   end;
   undefine fl[fl_count-1];
   fl_count := fl_count - 1;
+  core_moved := true;
 end;
 
 procedure push_cmd(k : cmd_kind_t; t : tile_t; v : ver_t; s : state_t);
@@ -265,6 +274,7 @@ begin
     cmd[cmd_count].state := s;
   end;
   cmd_count := cmd_count + 1;
+  core_moved := true;
 end;
 
 procedure push_cq(k : commit_kind_t);
@@ -286,7 +296,7 @@ end;
 
 function mc_linked() : boolean;
 begin
-  return !mc_rst & req_s & ack;
+  return !mc_rst & req_s & mc_live;
 end;
 
 -- An entry blocks reads of its tile from the arrival of its W data in the W
@@ -459,9 +469,14 @@ ruleset core : boolean do
       clear_core();
       clear_master();
     else
+      -- The acknowledgement reads 1 in reset and the copy of core_req is
+      -- held at 1, so the pointers stay put until the core lets go.
       mc_rst := true;
       mc_up := false;
-      req_s := false;
+      req_s := FAULT != 13;
+      ack := true;
+      mc_cleared := false;
+      mc_live := false;
       undefine ret;
       ret_count := 0;
     end;
@@ -475,21 +490,29 @@ begin
   core_rst := false;
 end;
 
--- The minimum length of rst_mc_n covers the core's sampling of mc_up and the
--- fall of core_req, so the core has left RUN before the memory side restarts.
+-- The minimum length of rst_mc_n covers the core's sampling of mc_up and of
+-- the acknowledgement, so the core is back in DOWN before the memory side
+-- restarts.
 rule "memory reset released"
-  mc_rst & link != L_RUN
+  mc_rst & link = L_DOWN & ack_s & !up_s
 ==>
 begin
   mc_rst := false;
   mc_up := true;
 end;
 
+-- A core reset holds core_req low for at least nine clk_core cycles, and
+-- a core out of reset raises it only once it has seen the acknowledgement
+-- low, so the memory side always has the three clk_mc cycles it needs to
+-- clear and drop the acknowledgement before it sees the request again.
 rule "sync core_req"
-  !mc_rst & req_s != core_req
+  !mc_rst & req_s != core_req & (!core_req | (mc_cleared & !ack))
 ==>
 begin
   req_s := core_req;
+  if !req_s then
+    mc_live := false;
+  end;
 end;
 
 rule "sync mc_up"
@@ -506,11 +529,12 @@ begin
   ack_s := ack;
 end;
 
--- Either side clearing its pointers empties a crossing FIFO, because its
--- content is the difference of the two pointers.
-rule "core clears pointers"
-  link = L_DOWN & !ack_s & !core_cleared
-==>
+-- A crossing FIFO's content is the difference of its two pointers. A side
+-- that clears pointers it has moved since its last clear leaves the FIFO
+-- meaningless until the other side clears too, which the model takes as
+-- empty, and the other side must not be using it then. A side that has not
+-- moved its pointers changes nothing.
+procedure clear_fifos();
 begin
   undefine cmd;
   cmd_count := 0;
@@ -519,22 +543,48 @@ begin
   rf_count := 0;
   undefine fl;
   fl_count := 0;
+end;
+
+rule "core clears pointers"
+  link = L_DOWN & !ack_s & !core_cleared
+==>
+begin
+  if core_moved then
+    assert !mc_linked() "core clears pointers that the memory side uses";
+    clear_fifos();
+    core_moved := false;
+  end;
   core_cleared := true;
 end;
 
 rule "core raises link"
-  link = L_DOWN & core_cleared & !core_rst
+  link = L_DOWN & core_cleared & !ack_s & !core_rst
 ==>
 begin
   link := L_RAISE;
   core_req := true;
 end;
 
+-- mc_up and the acknowledgement cross apart, so a core in RAISE may see
+-- the acknowledgement that a memory-side reset sets before it sees mc_up
+-- fall. It then runs the link until it sees mc_up low.
 rule "core runs link"
   link = L_RAISE & ack_s & up_s & !core_rst
 ==>
 begin
   link := L_RUN;
+  if mc_rst then
+    raced := true;
+  end;
+end;
+
+rule "core drops its request"
+  link = L_RAISE & ack_s & !up_s & !core_rst
+==>
+begin
+  link := L_DOWN;
+  core_req := false;
+  core_cleared := false;
 end;
 
 rule "core sees link lost"
@@ -548,13 +598,11 @@ rule "memory side clears pointers"
   !req_s & ret_count = 0 & !mc_cleared
 ==>
 begin
-  undefine cmd;
-  cmd_count := 0;
-  commits := 0;
-  undefine rf;
-  rf_count := 0;
-  undefine fl;
-  fl_count := 0;
+  if mc_moved then
+    assert link != L_RUN "memory side clears pointers that the core uses";
+    clear_fifos();
+    mc_moved := false;
+  end;
   mc_cleared := true;
 end;
 
@@ -571,6 +619,7 @@ rule "memory side raises ack"
 begin
   ack := true;
   mc_cleared := false;
+  mc_live := true;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -719,6 +768,8 @@ rule "dispatch"
 ==>
 var none : state_t;
 begin
+  cover "a read dispatched in a link run entered during a memory-side reset"
+    RESETS < 2 | (raced & mc_rst);
   undefine none;
   undefine resp[resp_count];
   resp[resp_count].id := rq[0].id;
@@ -767,6 +818,8 @@ begin
   if trk[n].kind = K_ZERO then
     push_cq(C_WRITE_ZERO);
   else
+    cover "a write issued in a link run entered during a memory-side reset"
+      RESETS < 2 | (raced & mc_rst);
     push_cmd(M_WRITE, trk[n].tile, trk[n].ver, none);
     push_cq(C_WRITE_MEM);
   end;
@@ -793,6 +846,7 @@ begin
   assert n < cq_count "commit without an issued write";
   cq[n].committed := true;
   commits := commits - 1;
+  core_moved := true;
 end;
 
 -- commit queue position of the n-th tracker entry, evictions passed over
@@ -965,19 +1019,21 @@ rule "controller returns"
   ret_count > 0 & !mc_rst
 ==>
 begin
-  if !req_s then
+  if !mc_linked() then
     pop_ret();
-  elsif ack then
+  else
     if ret[0].fill then
       if fl_count < FIFO_DEPTH then
         fl[fl_count] := ret[0];
         fl_count := fl_count + 1;
+        mc_moved := true;
         pop_ret();
       end;
     else
       if rf_count < FIFO_DEPTH then
         rf[rf_count] := ret[0];
         rf_count := rf_count + 1;
+        mc_moved := true;
         pop_ret();
       end;
     end;
@@ -1055,6 +1111,7 @@ begin
   link := L_RUN;
   core_req := true;
   core_cleared := false;
+  core_moved := false;
   ack_s := true;
   up_s := true;
   undefine rf;
@@ -1067,11 +1124,14 @@ begin
   req_s := true;
   ack := true;
   mc_cleared := false;
+  mc_live := true;
+  mc_moved := false;
   undefine cmd;
   cmd_count := 0;
   undefine ret;
   ret_count := 0;
   commits := 0;
+  raced := false;
 end;
 
 invariant "a line is owned by the cache or the victim register, not both"
@@ -1085,3 +1145,7 @@ invariant "a cached line is never being filled"
   forall l : tile_t do cached(l) -> miss[l] = MISS_NONE end;
 
 liveness "every request finishes" quiescent();
+
+-- A run with two resets must reach a core in RAISE that runs the link on the
+-- acknowledgement of a memory-side reset. Runs with fewer resets pass at once.
+cover "the link runs during a memory-side reset" RESETS < 2 | raced;
