@@ -396,9 +396,30 @@ def spread_gate(model, forcer, override, slack, arrivals, extra, name, pin, oper
     inputs = [input_pin for input_pin in model.library.cells[model.netlist.masters[cell]]["inputs"]
               if input_pin in model.netlist.instances[cell] and (cell, input_pin) not in override]
     scores = {input_pin: timing_score(slack, cell, input_pin, arrival) for input_pin in inputs}
+
+    # The gated inputs must give the gated output for every input of the
+    # cell, not only for the words simulated: a term left ungated may be
+    # false in every word and still true in some state.
+    function, names = model.compiled(model.netlist.masters[cell], driver[1])
+    local = exhaustive_words(names + ["__signal__"])
+    local_mask = local["__mask__"]
+    signal = local["__signal__"]
+
+    def gate(word):
+        return word & signal if operation == "and" else word | signal
+
+    plain = function(*[local[input_name] for input_name in names]) & local_mask
+
+    def holds(subset):
+        gated = function(*[gate(local[input_name]) if input_name in subset else local[input_name]
+                           for input_name in names]) & local_mask
+        return gated == gate(plain) & local_mask
+
     best = None
     for size in range(1, 4):
         for subset in itertools.combinations(inputs, size):
+            if not holds(subset):
+                continue
             trial = dict(override)
             for input_pin in subset:
                 word = model.pin_value(forcer.values, (cell, input_pin))
