@@ -254,6 +254,22 @@ In the common case, with R idle, the beat is transferred at edge 4. One
 metadata merge operation ahead of the lookup moves it to edge 5, and a burst
 in progress on R moves it by one more edge.
 
+Reads leave the read queue in order, whatever their IDs (specification,
+section 8.1), so a zero-tile hit behind an older read that waits for
+dispatch waits as well. Its first beat then comes within 6 cycles of the
+older read's first beat, or of the B of the write that held the older read.
+With a controller that returns reads 75 ns after taking them and RREADY
+high, the latency run measures the cases in the following table. They miss
+the requirement of 6 cycles from acceptance, which holds only as listed
+above.
+
+===============================================  ===================  ====================
+Zero-tile hit accepted one cycle behind          From acceptance      From the older event
+===============================================  ===================  ====================
+a metadata miss of another ID                    132 cycles           2 after its first beat
+a read of another ID held by a pending write     38 cycles            3 after the write's B
+===============================================  ===================  ====================
+
 4. Configuration window
 =======================
 

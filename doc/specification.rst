@@ -1306,6 +1306,8 @@ intentional skew   skew schedule                     at most 100 ps per offset, 
 hold               sign-off timing                   met at SS and FF with OCV
 hold buffers       the project's hold-buffer check   under 7% of cell area
 latency            latency run                       zero-tile hit, first beat within 6 cycles of acceptance
+                                                     with no older read waiting for dispatch; behind one
+                                                     it waits (a listed miss, Karst-SCR interface, 3.5)
 throughput         workload run                      at least 16 B per engine and cycle of all-sparse reads,
                                                      48 B per core cycle at 3 engines, 64 B at 4
 write rate         write_rate run                    at least 45 B per core cycle of sparse writes, a
