@@ -327,8 +327,9 @@ FF      0.77 V   12.6 mV, 1.64%    12.0 mV, 1.55%    190.8 mW    ``--only power,
 The drop is largest as a share at SS, where the supply is lowest, and leaves
 the chip 6.3 mV of VSS's 18.9 mV. At SS the worst VDD drop is at a read
 register file of the memory-side port and the worst VSS drop at a write
-register file. At FF both lie at macro clock buffers. On the metal change of
-release 1.2 (run 11) the side runs gave the same drops, 12.2 mV (1.94%) on
+register file. At FF both lie at macro clock buffers. On the first layout of the
+release 1.2 change (run 11, without the slot-0 flag's reset) the side runs
+gave the same drops, 12.2 mV (1.94%) on
 VDD and 12.6 mV (2.01%) on VSS at 171.8 mW at SS, and 12.6 mV (1.64%) and
 12.0 mV (1.55%) at 190.8 mW at FF.
 
@@ -675,7 +676,7 @@ File                            Content
                                 state (section 10)
 ==============================  ===================================================
 
-The views of the release 1.2 change are those of run 11, built from its
+The views of the release 1.2 change are those of run 12, built from its
 metal layout. Its abstract is byte-identical to release 1.1's, since no pin,
 cell or layer above M7 moved, and the Liberty models are built anew. The
 views of release 1.1 are those of run 09. They were built from the
@@ -807,28 +808,31 @@ A fix that is to keep the base layers uses spare cells as follows.
 10.4 Release 1.2 change
 -----------------------
 
-Release 1.2 adds the PREFETCH register (Karst-SCR interface, section 4) to
-the release 1.1 layout in metal alone. The start is the release 1.1 layout
-as this checkout rebuilds it from ``base/``, whose DEF must carry release
-1.1's checksum, 2346694304. The patch compares the netlist of the new RTL
-with the start's netlist cone by cone. It adds the two registers, joins
-read-ahead into one pin of the prefetch trigger and write-ahead into two
-pins of the hint's probe count, and gates the SLVERR flag of the
-configuration sequencer with the registers' load enable. The following
-table gives the spare cells that carry it in run 11.
+Release 1.2 adds the PREFETCH register (Karst-SCR interface, section 4) and
+the core reset of the write hint's slot-0 flag to the release 1.1 layout in
+metal alone. The start is the release 1.1 layout as this checkout rebuilds
+it from ``base/``, whose DEF must carry release 1.1's checksum, 2346694304.
+The patch compares the netlist of the new RTL with the start's netlist cone
+by cone. It adds the two registers, joins read-ahead into one pin of the
+prefetch trigger and write-ahead into two pins of the hint's probe count,
+gates the SLVERR flag of the configuration sequencer with the registers'
+load enable, and gates the reset into one input of each product term of the
+slot-0 flag's next state. The following table gives the spare cells that
+carry it in run 12.
 
 ===========  =====  =================================================
 Cell         Count  Use
 ===========  =====  =================================================
 SDFHx1       2      the read-ahead and write-ahead registers
 INVx2        3      the registers' own outputs, one offset bit
-NAND2x1      3      offset decode, write-ahead data with reset
+NAND2x1      2      offset decode
 NOR2x1       2      offset decode
-AO21x1       5      load enable, read-ahead data, two joins
-OA21x2       2      the two AND joins
+AO21x1       8      load enable, register data, two reset gates, two
+                    joins
+OA21x2       3      two AND joins, one reset gate
 ===========  =====  =================================================
 
-The 17 cells lie in 8 groups west of the centre, beside the metadata
+The 20 cells lie in 10 groups west of the centre, beside the metadata
 cache, each within 25.1 um of the place that its nets ask for. Each
 register's flip-flop takes its clock from the nearest leaf of the clk_core
 tree (``clknet_leaf_151_clk_core`` and ``clknet_leaf_145_clk_core``). Its
@@ -839,7 +843,7 @@ out of the scan chains, which keep their lengths. Scan neither loads nor
 observes the two bits, and both resets must follow a scan test
 (Karst-SCR interface, section 2.1).
 
-No cell is added, removed, moved or resized, and 44 nets are routed again
+No cell is added, removed, moved or resized, and 53 nets are routed again
 on M2 to M7 with the fill in place. M8, M9 and every layer below M1 stay as
 they are. The pins do not move, so the abstract of release 1.1 still
 serves the chip. The timing models are built again from the changed
