@@ -137,3 +137,15 @@ use ideal clocks and no wires.
      - 0 (router)
      - 20,872
      - `r11 <r11_metal.rst>`_
+   * - 12
+     - c011e75
+     - release 1.2 change with the reset of the write hint's slot-0 flag, in
+       metal on the rebuilt release 1.1 layout: own checks and the whole
+       sign-off of its record
+     - +15.7 (flow)
+     - 0
+     - +10.4 (flow)
+     - none
+     - 0 (router)
+     - 20,872
+     - `r12 <r12_metal.rst>`_
