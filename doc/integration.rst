@@ -327,9 +327,8 @@ FF      0.77 V   12.6 mV, 1.64%    12.0 mV, 1.55%    190.8 mW    ``--only power,
 The drop is largest as a share at SS, where the supply is lowest, and leaves
 the chip 6.3 mV of VSS's 18.9 mV. At SS the worst VDD drop is at a read
 register file of the memory-side port and the worst VSS drop at a write
-register file. At FF both lie at macro clock buffers. On the first layout of the
-release 1.2 change (run 11, without the slot-0 flag's reset) the side runs
-gave the same drops, 12.2 mV (1.94%) on
+register file. At FF both lie at macro clock buffers. On the layouts of the
+release 1.2 change (runs 11 and 12) the side runs gave the same drops, 12.2 mV (1.94%) on
 VDD and 12.6 mV (2.01%) on VSS at 171.8 mW at SS, and 12.6 mV (1.64%) and
 12.0 mV (1.55%) at 190.8 mW at FF.
 

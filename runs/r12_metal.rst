@@ -136,9 +136,20 @@ abstract                              byte-identical to release 1.1's
 ``signoff run signoff/karst_scr_metal.toml -j 4 --out build/signoff/full
 --record`` started at 02:21 at commit c011e75.
 
-6. Not run
+6. Power and drop at SS and FF
+==============================
+
+The side configurations ran ``--only power,ir`` on this layout at one job
+each, beside the whole sign-off. Both passed with the figures of run 11.
+
+======  ================  ================  ==========
+Corner  Drop on VDD       Drop on VSS       Power
+======  ================  ================  ==========
+SS      12.2 mV, 1.94%    12.6 mV, 2.01%    171.8 mW
+FF      12.6 mV, 1.64%    12.0 mV, 1.55%    190.8 mW
+======  ================  ================  ==========
+
+7. Not run
 ==========
 
-The release run with the release bars, and the power and drop side runs at
-SS and FF on this layout (run 11's are in the integration notes, section
-5.2).
+The release run with the release bars.
