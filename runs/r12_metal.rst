@@ -127,6 +127,15 @@ spare cells (``make check-spares``)   passed, 20 used; its -bad target caught
 layout figures (``check-figures``)    passed
 scan shift (``check-scan-shift``)     SCAN SHIFT PASS, 10 chains at their lengths
 flow reports                          passed, 0 failed
+timing models (``check-views``)       passed
+floorplan and scan check              passed, 10 chains
+reset simulation (``check-reset-x``)  RESET X PASS, 15 control outputs, with
+                                      traffic whose first hint is at slot 9
+own equivalence, synthesized netlist  EQUIVALENT; the three planted netlist
+                                      faults NOT-EQUIVALENT
+-bad targets                          spares, flow reports, scan shift, reset
+                                      (RRESP and the flag without reset) each
+                                      failed on its planted fault, as it must
 abstract                              byte-identical to release 1.1's
 ====================================  ==============================================
 
@@ -134,7 +143,49 @@ abstract                              byte-identical to release 1.1's
 =================
 
 ``signoff run signoff/karst_scr_metal.toml -j 4 --out build/signoff/full
---record`` started at 02:21 at commit c011e75.
+--record`` started at 02:21 at commit c011e75 and ended after 3 h 25 min
+with **SIGNOFF PASS karst_scr_metal: 31 passed; not applicable: antenna,
+levels, record**. Its figures are in ``runs/signoff.csv``. The following
+table gives the checks with the figures that matter to the change.
+
+==========  ======================  =========================================
+Check       Result                  Figures
+==========  ======================  =========================================
+rebuilt     PASS, 5 of 5            LEF, both models, patch and spare list
+                                    equal the committed views
+frozen      PASS, 12 of 12          nothing changed in the kept classes and
+                                    on M8, M9, V7, V8; clock_tree's two
+                                    changes are the excepted spare flops;
+                                    nets rerouted 53
+equiv       PASS, 6 of 6            30,801 registers' next states, clocks
+                                    and resets and 1,093 outputs equal to
+                                    the new synthesis
+rtl         PASS, 6 of 6            against the RTL
+bench       PASS, 16 of 16          zero-hit latency 6, behind a miss 132,
+                                    behind a held read 38 (listed miss)
+gatesim     PASS, 24 of 24
+slack       PASS, 42 of 42          func setup +18.8 ps at SS
+                                    (axi_bready to u_resp.b_skid_valid_q),
+                                    hold +10.6 ps at FF; shift setup
+                                    +187.3 ps, hold +10.6 ps
+ir          PASS, 2 of 2            11.0 mV (1.57%) on VDD, 11.4 mV (1.63%)
+                                    on VSS at TT; power 178.5 mW
+coverage    PASS, 3 of 3            lines 99.50%, branches 99.05%
+mutants     PASS, 2 of 2            28 of 30, control 19 of 20
+drc, lvs    PASS                    0 GDS differences; 82 of 408 windows
+faults      PASS, 6 of 6            the spare input on a wrong net caught by
+                                    equiv (95 registers differ); the
+                                    slot-0 flag without reset caught by the
+                                    prefetch run
+==========  ======================  =========================================
+
+Every other check (lock, placement, size, grid, structure, design,
+crossings, electrical, parasitics, corners, macros, power, routing, clocks,
+sdc, constrained, exceptions, goals) passed. Two lines of the run's
+output::
+
+   PASS  slack        42 of 42 items passed, 1290 s
+   SIGNOFF PASS karst_scr_metal: 31 passed; not applicable: antenna, levels, record
 
 6. Power and drop at SS and FF
 ==============================
@@ -152,4 +203,6 @@ FF      12.6 mV, 1.64%    12.0 mV, 1.55%    190.8 mW
 7. Not run
 ==========
 
-The release run with the release bars.
+The release run with the release bars, and the tag. The planted fault of
+the flag without reset was also run on its own (``--only faults``, all six
+caught, 1,422 s) before the whole run reached it.

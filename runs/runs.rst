@@ -140,11 +140,11 @@ use ideal clocks and no wires.
    * - 12
      - c011e75
      - release 1.2 change with the reset of the write hint's slot-0 flag, in
-       metal on the rebuilt release 1.1 layout: own checks and the whole
-       sign-off of its record
-     - +15.7 (flow)
+       metal on the rebuilt release 1.1 layout: own checks, and the whole
+       sign-off with --record: SIGNOFF PASS
+     - +18.8 (sign-off)
      - 0
-     - +10.4 (flow)
+     - +10.6 (sign-off)
      - none
      - 0 (router)
      - 20,872
