@@ -86,7 +86,7 @@ AO21x1    8      ``spare_g04``, ``g13``, ``g14``, ``g31``, ``g33``, ``g50``,
 OA21x2    3      ``spare_g04``, ``g05`` and ``g13_oa21x2_0``
 ========  =====  ==============================================================
 
-``flow/metal.tcl`` ran in 17 s. Its report against the start:
+``flow/metal.tcl`` ran in 16 s. Its report against the start:
 
 .. code-block:: text
 
