@@ -1383,10 +1383,11 @@ module karst_scr_tb;
 
   // Zero-tile hits one cycle behind an older read of another ID. Reads leave
   // the read queue from its head only, so such a hit waits until the older
-  // read has been dispatched, and its latency from acceptance has no bound
-  // in the interface (section 3.5 requires every older read dispatched).
-  // The bound of 6 cycles is counted instead from the first port event that
-  // follows the older read's dispatch:
+  // read has been dispatched. Its latency from acceptance misses the
+  // requirement's 6 cycles; it enters zero_hit_latency_cycles with every
+  // other zero-tile hit of the latency run, and the worst of these cases
+  // comes back in worst. The run's own bound of 6 cycles is counted from the
+  // first port event that follows the older read's dispatch:
   //
   // - behind a metadata miss of a zero tile, the older read's first R beat,
   //   which follows its dispatch by one edge, as the hit's own beat does;
@@ -1461,7 +1462,7 @@ module karst_scr_tb;
     order_record = 1;
   endfunction
 
-  task automatic hits_behind_older_reads();
+  task automatic hits_behind_older_reads(output int worst);
     int    worst_miss      = -1;
     int    worst_held      = -1;
     int    worst_after_r   = -1000;
@@ -1548,9 +1549,11 @@ module karst_scr_tb;
     $display("FIGURE zero_hit_behind_miss_after_fill_return_cycles %0d", worst_fill);
     $display("FIGURE zero_hit_behind_held_read_cycles %0d", worst_held);
     $display("FIGURE zero_hit_behind_held_read_after_b_cycles %0d", worst_after_b);
+    worst = worst_miss > worst_held ? worst_miss : worst_held;
   endtask
 
   task automatic test_latency();
+    int worst_behind;
     u_hbm.latency_ns = 40.0;
     set_base('0);
     for (int line = 42; line < 44; line++) begin
@@ -1639,13 +1642,20 @@ module karst_scr_tb;
     fill_sets(248, 255);
     check_sets(8, 255);
 
-    hits_behind_older_reads();
+    hits_behind_older_reads(worst_behind);
 
     if (model.latency_samples < 40) begin
       fail($sformatf("only %0d zero-tile hits measured", model.latency_samples));
     end
-    note($sformatf("%0d zero-tile hits measured", model.latency_samples));
-    $display("FIGURE zero_hit_latency_cycles %0d", model.worst_latency);
+    if (worst_behind < 0) begin
+      fail("no zero-tile hit behind an older read measured");
+    end
+    note($sformatf("%0d zero-tile hits measured alone, worst %0d cycles; behind older reads, worst %0d",
+                   model.latency_samples, model.worst_latency, worst_behind));
+    // the worst zero-tile hit from acceptance to first beat, over every case
+    // that this run measures
+    $display("FIGURE zero_hit_latency_cycles %0d",
+             model.worst_latency > worst_behind ? model.worst_latency : worst_behind);
   endtask
 
   // --------------------------------------------------------------------------
