@@ -1650,7 +1650,7 @@ module karst_scr_tb;
     if (worst_behind < 0) begin
       fail("no zero-tile hit behind an older read measured");
     end
-    note($sformatf("%0d zero-tile hits measured alone, worst %0d cycles; behind older reads, worst %0d",
+    note($sformatf("%0d zero-tile hits measured by the model, worst %0d cycles; behind older reads, worst %0d",
                    model.latency_samples, model.worst_latency, worst_behind));
     // the worst zero-tile hit from acceptance to first beat, over every case
     // that this run measures
