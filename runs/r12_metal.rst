@@ -181,7 +181,10 @@ faults      PASS, 6 of 6            the spare input on a wrong net caught by
 
 Every other check (lock, placement, size, grid, structure, design,
 crossings, electrical, parasitics, corners, macros, power, routing, clocks,
-sdc, constrained, exceptions, goals) passed. Two lines of the run's
+sdc, constrained, exceptions, goals) passed. The goals check passed the
+zero-tile hit latency on 6 cycles, a figure that left out the hits behind
+older reads (132 and 38 above), which the goal did not read; with them the
+goal fails and the design is not signed off (run 13). Two lines of the run's
 output::
 
    PASS  slack        42 of 42 items passed, 1290 s

@@ -149,3 +149,15 @@ use ideal clocks and no wires.
      - 0 (router)
      - 20,872
      - `r12 <r12_metal.rst>`_
+   * - 13
+     - 3a54abc
+     - bench, placement and goals on run 12's layout: the zero-tile hit
+       latency goal reads 132 cycles over every case and is open
+       (SIGNOFF PARTIAL); not signed off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r13 <r13_latency_goal.rst>`_
