@@ -24,8 +24,11 @@ and the skew schedule (section 9).
 
 Every figure in this document names the run that gave it. The runs are listed
 in the following table. Run 10 is release 1.1 (commit 6463955, tag
-``release-1.1``), the layout that the chip is to take, signed off with the
-release bars. The flow builds its layout deterministically from the
+``release-1.1``), the layout that the chip is to take. Its run with the
+release bars ended SIGNOFF PASS on a latency figure that left out the
+zero-tile hits behind older reads; with them the latency requirement is
+missed (Karst-SCR interface, section 3.5), and the block is not signed off
+while that miss stands. The flow builds its layout deterministically from the
 committed sources, and run 10 rebuilt run 09's layout with the same DEF and
 views, so the figures of run 09 are those of the release 1.1 layout. Its
 sign-off figures equal those of run 09's sign-off. Runs 06 to 08 are the
@@ -109,7 +112,7 @@ second track of M5 (0.048 um) on the north and south edges and of M4 on the
 west edge. Most of each group is at that pitch, with gaps of one to three
 empty pin positions in places. The pin placer sets the positions within
 these regions at every floorplan, so the chip takes them from the abstract
-of the signed-off layout.
+of the final layout.
 
 The pin positions changed from release 1.0. The floorplan of release 1.1
 placed the pins anew from its netlist, on the same edges and in the same
@@ -666,7 +669,7 @@ File                            Content
 ``karst_scr_func_ff.sdc``,
 ``karst_scr_shift_ss.sdc``,
 ``karst_scr_shift_ff.sdc``
-``karst_scr_skew.csv``          skew schedule as signed off, one row for each
+``karst_scr_skew.csv``          skew schedule of the layout, one row for each
                                 clock pin and corner, with the offset listed at
                                 that corner beside the one measured there, and
                                 whether it is the tree's target (SS) or its

@@ -1305,9 +1305,10 @@ intentional skew   skew schedule                     at most 100 ps per offset, 
                                                      listed at SS and FF, measured within 10 ps of it
 hold               sign-off timing                   met at SS and FF with OCV
 hold buffers       the project's hold-buffer check   under 7% of cell area
-latency            latency run                       zero-tile hit, first beat within 6 cycles of acceptance
-                                                     with no older read waiting for dispatch; behind one
-                                                     it waits (a listed miss, Karst-SCR interface, 3.5)
+latency            latency run, sign-off goal        zero-tile hit on the metadata cache, first beat within
+                                                     6 cycles of acceptance, worst over every hit that the
+                                                     run measures; missed behind an older read that waits
+                                                     for dispatch (a listed miss, Karst-SCR interface, 3.5)
 throughput         workload run                      at least 16 B per engine and cycle of all-sparse reads,
                                                      48 B per core cycle at 3 engines, 64 B at 4
 write rate         write_rate run                    at least 45 B per core cycle of sparse writes, a
