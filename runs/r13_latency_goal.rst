@@ -68,6 +68,12 @@ per engine), sequential sparse writes 47.92, cached 48.00, random 2.96,
 mixed 45.24 and 18.25, random writes 3.07 and 3.21. The four other goals
 pass (sparse reads 16 per engine, engines 3, die area 38,068 um2).
 
+The function checks of the landing check (``--only
+lock,design,bench,mutants,coverage`` on ``signoff/karst_scr.toml``, -j 8)
+ran on the same bench and RTL at commit e1103c1 and passed in 7 min 37
+s: mutants 28 of 30 and control 19 of 20 (survivors 6, 23 and 104, as
+in run 12), lines 99.495% and branches 99.045%.
+
 A run of the same checks before the die area's check was added ended
 SIGNOFF FAIL, because a goal then had no figure; it showed the latency goal
 open already.
